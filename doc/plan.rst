@@ -1,0 +1,389 @@
+Ditchling-SYNC specification
+============================
+
+Ditchling-SYNC is the symbol synchronizer of a four-channel bonded OFDM receiver
+for coax and powerline. Each channel front end delivers 16-bit I/Q samples at
+102.4 MS/s on its own clock. The block finds each channel's symbol timing from
+the cyclic prefix (or from a known preamble), strips the prefix, and reads the
+four channels out in lock-step as bonded symbols of 1,024 samples each on a
+256-bit valid/ready bus at 100 MHz.
+
+The design is built in IHP SG13G2 as a top level, ``ditchling_sync``, with four
+instances (``u_channel0`` to ``u_channel3``) of one hardened partition,
+``sync_channel``. This document is the specification. Ports and registers are
+listed in the interface specification, and the review findings in the design
+review table.
+
+Symbols and notation
+--------------------
+
+A symbol is ``NSYM = 1024 + L`` samples: a cyclic prefix of ``L`` samples
+followed by a body of 1,024 samples, whose last ``L`` samples equal the prefix.
+``L`` is one setting for the whole bond, between 64 and 256 samples (reset
+value 64).
+
+Within a channel, samples are numbered ``n = 0, 1, 2 ...`` from the first
+sample accepted after the channel's settings are loaded (see `Settings and the
+register ring`_). A sample is accepted in every ``clk_smp`` cycle in which
+``smp_valid`` is high. Every count below is in accepted samples, never in
+cycles. ``x(n) = I(n) + jQ(n)`` with ``I`` and ``Q`` signed 16-bit.
+
+``a >>> k`` is an arithmetic right shift (rounds towards minus infinity),
+``sat16`` clamps to [-32768, 32767], and ``wrap(v)`` maps ``v`` into
+[-NSYM/2, NSYM/2) by adding or subtracting NSYM.
+
+Channel partition
+-----------------
+
+Data path
+~~~~~~~~~
+
+The data path is short and fixed. ``chan_input`` registers the 33 sample bits
+at the south pins. ``cp_strip`` takes the registered samples and the symbol
+start marks of the flywheel, drops the ``L`` prefix samples of each symbol and
+packs the 1,024 body samples into 512 pairs. ``pair_fifo`` carries the pairs
+to ``clk_core``.
+
+A pair is 64 bits: bits [31:0] hold the earlier sample and bits [63:32] the
+later one, each as ``{Q[15:0], I[15:0]}``. The first pair of each symbol carries
+``pair_first``.
+
+Cyclic-prefix autocorrelator (``cp_autocorr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay-line SRAM (1024x32) stores ``x(n)`` at address ``n mod 1024``. The
+product history SRAM (256x32) stores ``p(n)`` at address ``n mod 256``.
+
+For each sample:
+
+- ``d(n) = x(n - 1024)`` for ``n >= 1024``, else 0.
+- ``pr(n) = sat16((I(n) Id(n) + Q(n) Qd(n)) >>> 16)`` and
+  ``pi(n) = sat16((Q(n) Id(n) - I(n) Qd(n)) >>> 16)``, where ``d = Id + jQd``.
+  So ``p(n)`` is zero while ``n < 1024``.
+- ``p(n)`` is written to the history as ``{pr[15:0], pi[15:0]}``
+  (``pr`` in bits [31:16]), including the forced zeros.
+- ``q(n) = p(n - L)`` read from the history for ``n >= 1024 + L``, else 0.
+- ``Pr(n) = Pr(n-1) + pr(n) - qr(n)`` and likewise ``Pi``, 24-bit signed, both
+  0 before sample 0. The sum adds exactly the words that it stores, so it
+  returns to zero with the signal and never accumulates an offset.
+- ``e(n) = min((I(n)^2 + Q(n)^2) >> 16, 32767)``.
+- ``E(n) = E(n-1) - (E(n-1) >> 6) + e(n)``, 21-bit unsigned, 0 before sample 0.
+  This is the moving energy, an exponential average over about 64 samples.
+- ``M(n) = |Pr(n)| + |Pi(n)|``, the correlation metric (25-bit unsigned).
+- ``above(n) = 16 M(n) >= thr * ((E(n) * L) >> 6)``, with the 4-bit setting
+  ``thr`` (reset value 8).
+- ``armed(n) = (n >= 1024 + L)``.
+
+The fill counter behind ``armed`` and the forced zeros restarts at every reset
+of the sample domain. ``L`` changes only while the channel is in reset, so that
+restart also covers every change of ``L``. SRAM read data is replaced by zero
+with a multiplexer, not multiplied by zero, so that the unknown contents of an
+SRAM after power-up never reach the sums.
+
+Both SRAMs are read ahead. The read of ``x(n - 1024)`` happens at the cycle in
+which sample ``n`` is registered, and ``x(n)`` is written to the same address
+one cycle later. The history is read at ``(n - L) mod 256`` and written at
+``n mod 256``, which never coincide because ``L`` is at least 64. Each read
+port is captured by a register at the macro's pins with no logic in between.
+
+When the prefix of a symbol fills the correlation window, ``M`` reaches its
+peak at the last sample of that symbol. The next sample is the first prefix
+sample of the following symbol.
+
+Plateau detector (``plateau_detect``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The thresholded metric is ``Mt(n) = M(n)`` when ``armed(n)`` and ``above(n)``,
+else 0. The reference design uses a differentiator to turn the flat plateau
+of a repeated preamble into a peak. The cyclic-prefix metric is already a
+triangle whose apex marks the symbol end, so the differentiator reduces to the
+comparison of successive samples in the instantaneous peak detector below.
+
+Peak detector (``peak_detect``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples are grouped in sixes from the first armed sample: group ``g`` holds
+samples ``1024 + L + 6g`` to ``1024 + L + 6g + 5``.
+
+- Instantaneous stage: within each group, a comparator and a maximum register
+  keep the largest ``Mt`` and its sample number. The earliest sample wins a
+  tie (strictly greater replaces).
+- Group stage: at the end of each group, ``G`` is the sum of its six ``Mt``
+  values. If ``G > Gbest``, then ``Gbest = G``, the candidate peak is that
+  group's maximum sample, and the group counter clears. Otherwise, if
+  ``Gbest > 0``, the counter counts up. When it reaches 8, a peak is declared
+  at the candidate sample ``np``, and ``Gbest`` and the counter clear.
+
+A peak is therefore declared at most 53 samples after ``np``.
+
+Preamble cross-correlator (``preamble_xcorr``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cross-correlator works on sign bits only: ``sI(n) = I(n)[15]`` and
+``sQ(n) = Q(n)[15]``. The reference has ``T = PREAMBLE_TAPS`` taps ``(rI_k,
+rQ_k)``, ``k = 0 .. T-1``. Tap ``k`` is compared with sample ``n - (T - 1 -
+k)``, so the newest sample meets the last tap. Over the window:
+
+- ``cI`` counts ``sI == rI``, ``cQ`` counts ``sQ == rQ``,
+- ``dQ`` counts ``sQ == rI``, ``dI`` counts ``sI == rQ``,
+- ``X(n) = |cI + cQ - T| + |dQ - dI|``, which is the magnitude of the
+  correlation with the conjugate reference, halved. A perfect match gives T.
+
+The reference bits come from a 9-bit LFSR ``s``, seeded with all ones. Each
+step outputs ``s[0]`` and then sets ``s = {s[0] ^ s[4], s[8:1]}``. The outputs
+``b0, b1, b2 ...`` give ``rI_k = b(2k)`` and ``rQ_k = b(2k+1)``. A tap bit of 1
+means a negative component, like a sign bit.
+
+Detection is armed from sample ``T - 1``. When ``X(n) >= xthr`` (8-bit setting,
+reset value ``3T/4``) and no search is open, a search opens over samples ``n``
+to ``n + 7``. At its end a preamble is declared at the earliest sample ``nx``
+with the largest ``X`` in those eight. No search opens during the ``NSYM``
+samples after a declaration.
+
+A preamble is a symbol whose first ``T`` body samples have the reference's
+signs. Its declaration therefore marks the sample with symbol phase
+``L + T - 1``. The chosen tap count is 64 (see `Sizes`_).
+
+Timing flywheel (``timing_flywheel``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flywheel counts the symbol phase of the samples in the data path, at the
+``chan_input`` register. Its phase register holds an 11-bit integer and a
+16-bit fraction, and ``phi(n)`` is the integer part while sample ``n`` is
+there. The drift register is signed, in units of 2^-16 sample a sample, and
+saturates at +-4096.
+
+Every peak or preamble is applied at exactly the 80th sample after the sample
+that it marks (``na = np + 80`` or ``nx + 80``). The expected phase of the
+marked sample is ``NSYM - 1`` for a peak and ``L + T - 1`` for a preamble, and
+the error is ``err = wrap(expected - (phi(na) - 80))``.
+
+In one sample cycle the flywheel computes, for sample ``n``:
+
+1. ``next = phase + 2^16 + drift``.
+2. The event, if one applies at ``n``, as the state table says.
+3. The terminal compare: if the integer part of ``next`` is at least NSYM,
+   subtract ``NSYM * 2^16``; if ``next`` is negative, add it. A wrap marks
+   sample ``n + 1`` as a symbol start.
+
+=========  ========================  ==========================================
+state      event at ``n``            action
+=========  ========================  ==========================================
+SEARCH     peak                      load ``next = 80 * 2^16``, drift 0,
+                                     go to LOCKED
+SEARCH     preamble                  load ``next = (L + T + 80) * 2^16``,
+                                     drift 0, go to LOCKED
+LOCKED     either, ``|err| <= 16``   ``next += (err * 2^16) >>> kp``,
+                                     ``drift += (err * 2^16) >>> ki``,
+                                     mark the symbol as seen
+LOCKED     either, ``|err| > 16``    nothing
+=========  ========================  ==========================================
+
+The load values follow from the event delay: a peak at ``np`` ends a symbol,
+so ``phi(np + 80) = 79`` and the next sample has phase 80. A single peak is
+enough to lock, because the symbol start that follows a peak has already
+passed when the peak is applied, and a second peak would cost a whole symbol
+of the restart budget. A false lock on noise ends after four misses.
+
+In LOCKED, each symbol start with no seen event since the previous start counts
+a miss, and a seen one clears the count. An event applied in the same update as
+a wrap counts for the symbol that the wrap ends. The fourth miss in a row
+returns to SEARCH and clears the drift. ``kp`` and ``ki`` are 4-bit settings
+with reset values 1 and 6. ``locked`` is the LOCKED state.
+
+Prefix strip and pairs (``cp_strip``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A symbol start while LOCKED, while no symbol is in progress and while no stop
+is pending begins a symbol. ``cp_strip`` counts its own samples: it drops the
+first ``L`` and passes the next 1,024 as 512 pairs, then ends the symbol. A
+symbol start during a symbol is ignored, so every symbol written is whole
+unless a stop cuts it (see `Stop and restart`_). A loss of lock during a symbol
+does not stop it.
+
+Pair FIFO (``pair_fifo``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Eight entries of 65 bits (pair and first flag), written on ``clk_smp`` and read
+on ``clk_core``, with Gray-coded pointers each crossed by a two-stage
+synchronizer. The read side presents ``pair_valid``, ``pair_data`` and
+``pair_first`` from registers and pops on ``pair_valid && pair_ready``. The top
+holds ``pair_ready`` high whenever the channel's core domain is out of reset,
+and reads one pair a cycle against one written every two sample cycles, so the
+FIFO never fills. An assertion checks that no write meets a full FIFO.
+
+Channel control (``chan_control``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``stop_req`` (clk_core) crosses into ``clk_smp`` by a two-stage synchronizer.
+Once it is seen, ``cp_strip`` begins no new symbol. A symbol in progress is
+finished if the channel is locked and cut at once if it is not. When no symbol
+is in progress, ``writes_ended`` is set, and it returns to ``clk_core`` as
+``stop_done``. The top never withdraws ``stop_req`` before it has reset the
+channel. ``locked`` crosses to ``clk_core`` by a two-stage synchronizer.
+
+Settings and the register ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each node of the ring (``ring_node`` at the top and ``chan_ring_node`` in each
+partition) registers every word that it receives and passes it on one
+``clk_cfg`` cycle later. The frame format and register map are in the
+interface specification.
+
+The prefix length has two copies in every node. The written value is what
+software last wrote. The active value follows the written value only while
+``all_stopped`` is high, which the top asserts while every channel is stopped,
+so that every node and the shared symbol counter change ``L`` together and
+never while a channel runs.
+
+A channel's settings (active ``L``, ``thr``, ``xthr``, ``kp``, ``ki``) cross
+into ``clk_smp`` as one bundle by a four-phase request and acknowledge. The
+ring node raises the request whenever the sample side has not loaded the
+current bundle, holds the bundle stable while the request is high, and drops
+it on the acknowledge. The sample side loads the bundle whenever it sees the
+request, then acknowledges. A reset of the sample domain clears its loaded
+flag, so the bundle is loaded again after every channel reset release without
+software. Sample counting (``n = 0``) starts at the first accepted sample after
+the first load.
+
+Top level
+---------
+
+Channel power (``channel_power``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a state machine on ``clk_core`` that runs the
+``pm_req``/``pm_ack`` handshake, drives ``stop_req``, the channel's two resets
+and the run request of its root clock gate, and owns the channel's running
+bit. After chip reset every channel is stopped, with its gate closed, its
+resets asserted and ``pm_ack`` low.
+
+Stop and restart
+~~~~~~~~~~~~~~~~
+
+Stop, when ``pm_req[N]`` falls:
+
+1. ``stop_req`` rises. The aligner stops assigning new symbols of the channel
+   to the bond.
+2. The partition finishes or cuts its symbol and returns ``stop_done``.
+3. When ``stop_done`` is high and ``pair_valid`` has been low for 4 cycles,
+   the aligner discards any incomplete symbol of the channel, both channel
+   resets assert, and the run request falls.
+4. When the gate reports closed, ``pm_ack[N]`` falls.
+
+Restart, when ``pm_req[N]`` rises:
+
+1. The run request rises. ``gate_control`` opens the gate and reports it open.
+2. ``rst_core_n`` releases, and 4 cycles later ``rst_smp_n`` releases.
+   ``pm_ack[N]`` rises with that second release.
+3. The partition reloads its settings and acquires timing from the prefix
+   alone. Its first whole symbol joins the bond at the nearest boundary.
+
+``pm_ack`` always finishes the transition that it has begun. A request that
+changes while a stop or restart is under way is served once that transition
+ends, so a withdrawn request gives a complete stop and a complete restart. A
+chip reset during a stop leaves every channel stopped. Channels are handled
+independently, so two channels may stop in the same cycle.
+
+Every reset asserts asynchronously and releases through one synchronizer per
+domain. In the partition, ``rst_smp_n`` is asynchronous and releases through
+the partition's ``reset_sync`` on ``clk_smp``. ``rst_core_n`` comes from a
+``clk_core`` register, so it releases synchronously already. In ``shift``
+(``test_mode`` high), ``channel_power``'s reset outputs and every
+``reset_sync`` select ``rst_n`` (the partition's selects ``rst_smp_n``, which
+then carries ``rst_n``), and every root clock gate is open.
+
+Clock gate control (``gate_control``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the raw ``clk_smpN``, in the gateN reset domain, a two-stage synchronizer
+takes the run request and drives the enable of the channel's root
+``clock_gate``. The enable state returns to ``clk_core`` through a two-stage
+synchronizer as the gate's open or closed report.
+
+Shared symbol counter (``symbol_counter``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bond's symbol boundary is kept in core cycles with 7 fraction bits. A
+symbol lasts ``(1024 + L) * 125 / 128`` core cycles (1062.5 at L = 64), which
+is exact in that format. The accumulator ``acc`` adds 128 each cycle. When it
+reaches ``(1024 + L) * 125`` it wraps, a boundary is marked and the 8-bit bond
+index counts up.
+
+At each boundary with channels in the bond, the loop steers the accumulator by
+the mean change of the in-bond channels' offsets since each joined:
+``corr = (sum of (offset_c - ref_c)) * recip(count) >>> (8 + steer)`` cycles,
+with ``recip`` = 256, 128, 85, 64 for one to four channels and the 4-bit setting
+``steer`` (reset 4). A positive ``corr`` (channels late) delays the next
+boundary. Because each channel is measured against its own reference, a channel
+joining or leaving does not step the loop.
+
+While no channel is in the bond, the first symbol of a locked channel places
+the boundary: its back-dated arrival becomes a boundary, the bond index counts
+up, and the channel joins with offset and reference 0. Four aligned, locked
+channels therefore always bond, whatever the counter's phase was.
+
+Offset tracking and the aligner (``offset_tracker``, ``aligner``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrival of a first pair at the aligner is back-dated by the fixed latency
+of 11 core cycles from the sample port. Its phase ``ph`` against the last
+boundary gives the nearest boundary and the offset: the last one with offset
+``ph`` if ``ph`` is at most half a symbol, else the next one with offset
+``ph`` minus one symbol. The window is ``W = L + 186`` core cycles either side
+(2.5 us at L = 64).
+
+A channel outside the bond joins with its next first pair whose offset is
+within the window, at the index of the nearest boundary, and records that
+offset as its reference. A channel in the bond gives each later symbol the
+next index. If that symbol's nearest boundary is not the expected one, or its
+offset is outside the window, the symbol is dropped and the channel leaves the
+bond, to rejoin as after a restart.
+
+Each symbol is written into slot ``index mod 2`` of the channel's even and odd
+banks, at address ``{slot, pair number}``, the earlier sample into the even
+bank. A slot is pending from its symbol's last write until its readout ends. A
+symbol whose slot is pending is dropped, masked for its index and counted in
+the channel's drop counter. A new first pair before the 512th pair discards
+the incomplete symbol.
+
+Readout (``readout``)
+~~~~~~~~~~~~~~~~~~~~~
+
+The readout of index ``k`` starts ``D = W + 1032`` core cycles after boundary
+``k`` (1282 at L = 64), or when readout ``k - 1`` ends if that is later. Its
+mask holds the channels whose slot ``k mod 2`` has a complete symbol of index
+``k``. A readout with an empty mask sends nothing, and a slot that holds an
+older index at that time is freed. Otherwise the readout sends 512 beats, one
+pair of every channel a beat, with ``out_mask`` and ``out_symbol = k`` held
+for the symbol. The 64 bits of a masked channel are zero.
+
+The output registers are a valid/ready stage. The live ``out_ready`` selects
+hold or load and drives ``out_valid``'s clear. The bank reads are issued
+against a registered copy of ``out_ready``, and a skid buffer of four beats
+beside each bank pair holds the beats in flight. With ``out_ready`` high, a
+readout takes exactly 512 cycles.
+
+Sizes
+-----
+
+Latency from a sample port to the bank write of a first pair is at most 12
+core cycles: 4 sample cycles to the FIFO write including the wait for the
+pair's second sample, 3 for the Gray pointer synchronizer, 4 for the read
+side, the corridor register, the aligner and the bank write, and 1 spare. The
+aligner back-dates by 11.
+
+Double buffering: symbol ``k`` is read between its readout start and the first
+write of symbol ``k + 2``. With the window ``W`` either side, the earliest
+write of ``k + 2`` comes ``2P - W`` after boundary ``k``, and the readout of
+``k`` ends by ``W + 1032 + 512``. The slack is ``2P - 2W - 1544`` core cycles:
+81 at L = 64 and 72 at L = 256. An ``out_ready`` held low for longer than that
+can drop the earliest channel's symbol ``k + 2``.
+
+The window: two symbol periods must hold 2W, 10 us of writing, 5.12 us of
+readout and a margin. At L = 64 that bounds W at 3 us, and we take 2.5 us.
+Longer prefixes widen it by one cycle a sample.
+
+The tap count ``PREAMBLE_TAPS`` is set after the first synthesis, within 32 to
+128, to bring the partition nearest 16,000 cells. The runs record gives the
+counts.
