@@ -1,0 +1,29 @@
+# TOOL COMMANDS
+SYNTH := gatesyn
+PLACE_ROUTE := laypnr
+SIMULATE := poppy
+EQUIVALENCE := eqcheck
+
+# LIBRARIES
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+# Slow corner. The standard cells come first, as they set the units.
+SLOW_LIBRARIES := \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# LAYOUT
+# Arguments: the stage script. The script sets its own thread count.
+LAYOUT = $(PLACE_ROUTE) -exit
+
+# SYNTHESIS
+# Arguments: top module, constraints, output folder, then the RTL files in order.
+SYNTHESIZE = SLOW_LIBRARIES="$(SLOW_LIBRARIES)" TECH_LEF=$(TECH_LEF) $(SYNTH) tools/synth.tcl
+
+# Reference for proving a layout netlist against the RTL: the chains drive scan_out there, where the RTL ties it low.
+# Arguments: top module, output file, RTL files.
+layout_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBRARIES)) \
+                   $(if $(filter ditchling_sync,$(1)),--blackbox sync_channel) --remove-port scan_out -o $(2) $(3)
