@@ -31,8 +31,8 @@ port                   dir    width  clock       function
 ``pm_ack``             out    4      clk_core    running per channel
 ``test_mode``          in     1      static      scan test; opens gates, bypasses resets
 ``scan_en``            in     1      shift       scan shift enable
-``scan_in``            in     40                 [7:0] top chains, [8N+15:8N+8] channel N
-``scan_out``           out    40                 as scan_in
+``scan_in``            in     44                 [11:0] top chains, [8N+19:8N+12] channel N
+``scan_out``           out    44                 as scan_in
 =====================  =====  =====  ==========  ========================================
 
 Within each channel's 64 bits, bits [31:0] hold the earlier sample and bits
@@ -124,6 +124,114 @@ address  name               kind  reset   function
 0x02     ``prefix_active``  RO    64      as at the top
 0x03     ``thr``            RW    8       [3:0] autocorrelator threshold, thr/16
 0x04     ``xthr``           RW    3T/4    [7:0] preamble threshold
-0x05     ``gains``          RW    0x61    [3:0] kp, [7:4] ki
+0x05     ``gains``          RW    0xE2    [3:0] kp, [7:4] ki
 0x06     ``status``         RO    0       [0] locked, [1] settings loaded
 =======  =================  ====  ======  =============================================
+
+Settings written to a channel node take effect in the sample domain through
+the settings handshake, within about 12 ``clk_cfg`` cycles. ``thr``,
+``xthr`` and ``gains`` take effect while the channel runs. The prefix length
+is applied as described below.
+
+Power-manager handshake
+-----------------------
+
+``pm_req[N]`` high asks for channel N to run and low asks for it to stop.
+``pm_ack[N]`` follows once the transition is complete. Both are on
+``clk_core``. After chip reset every channel is stopped, with ``pm_ack`` low.
+
+A stop finishes the symbol in progress if the channel is locked, so
+``pm_ack`` falls at most one symbol (about 11 us at L = 64, 13 us at L = 256)
+plus 40 core cycles after ``pm_req`` falls. A restart takes about 10 core
+cycles to open the gate and release the resets, and ``pm_ack`` rises with the
+release of the sample-domain reset. The channel then needs one symbol to fill
+its delay line, at most one more to see a prefix peak, and a third to write its
+first whole symbol, so it is in the bond within four bonded symbols of the
+request.
+
+Where requests meet
+-------------------
+
+==========================================  ==================================================
+case                                        outcome
+==========================================  ==================================================
+stop during a symbol, channel locked        the symbol is finished and read out as usual; the
+                                            channel is masked from the next bonded symbol on
+stop during acquisition or while unlocked   the channel stops at once; a partial symbol is
+                                            discarded by the aligner and never read out
+stop of a channel carrying only noise       as above; ``pm_ack`` falls within 60 core cycles
+stop just after a symbol start, before      the symbol has begun, so it is finished
+its first pair
+restart at any point of the bond's symbol   the channel joins at the bond index whose
+                                            boundary is nearest to its first whole symbol
+request withdrawn before its acknowledge    the transition under way completes, then the
+                                            opposite one runs; ``pm_ack`` shows both
+chip reset during a stop                    every domain resets; every channel is stopped
+                                            after the reset; ``pm_req`` high then restarts it
+two channels stopping in the same cycle     handled independently; the order of their
+                                            ``pm_ack`` falls is free
+ring write while channels run               ``thr``, ``xthr`` and ``gains`` apply to the
+                                            running channel within 12 ``clk_cfg`` cycles;
+                                            ``prefix_len`` is stored and waits
+write of ``prefix_len``                     the active L of every node and of the symbol
+                                            counter follows while every channel is stopped;
+                                            software writes L with node 7 and reads back
+                                            ``prefix_active`` before raising any ``pm_req``.
+                                            A ``pm_req`` that rises within 8 ``clk_cfg``
+                                            cycles of the write may start that channel with
+                                            either value
+channel restarted while a new L is pending  the channel reloads the active L, so it rejoins
+                                            the bond at the bond's L
+``out_ready`` held low                      nothing is lost while it stays low for at most
+                                            ``2P - 2W - 1544`` core cycles (81 at L = 64,
+                                            72 at L = 256); past that the earliest channel's
+                                            symbol two indices on may be dropped, masked for
+                                            its index and counted in ``drops``
+channel outside its offset window           its symbol is dropped and it leaves the bond; its
+                                            next symbol within the window rejoins it at the
+                                            nearest boundary's index
+all channels out of the bond                the next locked channel's first symbol places the
+                                            boundary and joins with offset zero
+==========================================  ==================================================
+
+Resets by domain
+----------------
+
+Every port of a domain in reset accepts nothing: ``pair_ready``-driven reads,
+ring words and sample inputs are ignored, and outputs are at their reset
+values.
+
+==============  ==============================================================
+domain          effect of its reset alone
+==============  ==============================================================
+core            all ``clk_core`` logic of the top: channel state machines,
+                symbol counter, aligners and readout restart; ``out_valid``
+                and ``pm_ack`` are low; channels are stopped
+cfg             every ring node and the settings they hold return to their
+                reset values; words in flight on the ring are lost
+gateN           the root gate of channel N closes until the core domain asks
+                for it again
+chanN core      partition N's FIFO read side; ``pair_valid`` is low
+chanN smp       partition N's acquisition, strip and FIFO write side; the
+                settings are loaded again after the release
+==============  ==============================================================
+
+The core, cfg and gate domains are reset only by ``rst_n``. The two channel
+domains of channel N are reset by its stop and released by its restart.
+
+Scan chains
+-----------
+
+==========================  ============  ==========================================
+chain (scan_in, scan_out)   clock         pins
+==========================  ============  ==========================================
+[6:0]                       clk_core      west edge
+[7]                         clk_cfg       west edge
+[8 + N]                     clk_smpN raw  south edge, below partition N
+[8N+17:8N+12]               clk_smpN      south edge, below partition N
+[8N+18]                     clk_core      south edge, below partition N
+[8N+19]                     clk_cfg       south edge, below partition N
+==========================  ============  ==========================================
+
+Inside the partition the same chains are ``scan_in[5:0]`` on ``clk_smp``,
+``scan_in[6]`` on ``clk_core`` and ``scan_in[7]`` on ``clk_cfg``.

@@ -113,8 +113,14 @@ samples ``1024 + L + 6g`` to ``1024 + L + 6g + 5``.
   group's maximum sample, and the group counter clears. Otherwise, if
   ``Gbest > 0``, the counter counts up. When it reaches 8, a peak is declared
   at the candidate sample ``np``, and ``Gbest`` and the counter clear.
+- After a declaration the group stage takes no new candidate until a group
+  with ``G = 0`` has ended. Without this rule the falling slope of a long
+  prefix (L above about 100) gives a second and third peak 50 samples apart.
 
-A peak is therefore declared at most 53 samples after ``np``.
+A peak is therefore declared at most 53 samples after ``np``. When the
+detector arms on the falling slope of a peak, its first peak is declared on
+the first armed samples, one or two samples late. The flywheel corrects that
+error with the following peaks.
 
 Preamble cross-correlator (``preamble_xcorr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,7 +195,11 @@ In LOCKED, each symbol start with no seen event since the previous start counts
 a miss, and a seen one clears the count. An event applied in the same update as
 a wrap counts for the symbol that the wrap ends. The fourth miss in a row
 returns to SEARCH and clears the drift. ``kp`` and ``ki`` are 4-bit settings
-with reset values 1 and 6. ``locked`` is the LOCKED state.
+with reset values 2 and 14. With these, a one-sample error moves the phase by
+a quarter of a sample at once and the drift by 0.07 samples a symbol, so the
+loop follows peak jitter of a few samples without losing lock. If a peak and a
+preamble apply at the same sample, the preamble is used and the peak is
+dropped. ``locked`` is the LOCKED state.
 
 Prefix strip and pairs (``cp_strip``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +326,9 @@ the mean change of the in-bond channels' offsets since each joined:
 with ``recip`` = 256, 128, 85, 64 for one to four channels and the 4-bit setting
 ``steer`` (reset 4). A positive ``corr`` (channels late) delays the next
 boundary. Because each channel is measured against its own reference, a channel
-joining or leaving does not step the loop.
+joins with zero error and a channel that leaves takes its own error with it. The
+mean then changes only by its weight, never by the channels' absolute offsets,
+so the spread of the bond no longer steers the boundary.
 
 While no channel is in the bond, the first symbol of a locked channel places
 the boundary: its back-dated arrival becomes a boundary, the bond index counts

@@ -1,0 +1,178 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+set design ditchling_sync
+set stage_dir $::env(BUILD_DIR)/floorplan
+set_thread_count $thread_count
+
+read_libraries [list $::env(PARTITION_LEF)] [list $::env(PARTITION_LIB)]
+read_verilog $::env(NETLIST)
+link_design $design
+read_checked_sdc $::env(SDC)
+source $rc_settings
+set_dont_use $dont_use_cells
+
+# The scan flops' own pins stay open until the chains are stitched, so
+# untimed endpoints are looked for ahead of the swap.
+check_endpoints
+
+# OUTLINE
+# South to north: a strip of rows, the partitions, the banks above them
+# and a strip of rows; a column of rows lies west of the partitions.
+set block [ord::get_db_block]
+set site_width [microns [[find_site $site] getWidth]]
+set row_height [microns [[find_site $site] getHeight]]
+set partitions {}
+set even_banks {}
+set odd_banks {}
+foreach n {0 1 2 3} {
+  lassign $top_partition master pattern
+  lappend partitions [find_macro $master [format $pattern $n]]
+  lassign $top_bank_even master pattern
+  lappend even_banks [find_macro $master [format $pattern $n]]
+  lassign $top_bank_odd master pattern
+  lappend odd_banks [find_macro $master [format $pattern $n]]
+}
+set partition_width [microns [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [microns [[[lindex $partitions 0] getMaster] getHeight]]
+set bank_width [microns [[[lindex $even_banks 0] getMaster] getWidth]]
+set bank_height [microns [[[lindex $even_banks 0] getMaster] getHeight]]
+
+set core_left $core_margin
+set core_bottom $row_height
+set partition_left [expr {$core_left + [snap_up $top_west_column $site_width]}]
+set partition_pitch [expr {[snap_up $partition_width $site_width] + [snap_down $top_channel_gap $site_width]}]
+set core_right [expr {$partition_left + 3 * $partition_pitch + [snap_up $partition_width $site_width]}]
+set partition_bottom [expr {$core_bottom + [snap_up $top_south_strip $row_height]}]
+set bank_bottom [expr {$partition_bottom + [snap_up $partition_height $row_height]}]
+set north_strip_bottom [snap_up [expr {$bank_bottom + $bank_height + $macro_halo}] $row_height]
+set core_top [expr {$north_strip_bottom + [snap_up $top_north_strip $row_height]}]
+set die_width [expr {$core_right + $core_margin}]
+set die_height [expr {$core_top + $row_height}]
+utl::info FLW 31 [format "outline %.2f x %.2f um" $die_width $die_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top] -site $site
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# PARTITIONS AND BANKS
+# The partition's corridor runs between its delay line, at the west end of
+# its core, and its history memory, at the east end.
+set delay_width [microns [[[ord::get_db] findMaster [lindex $channel_delay_line 0]] getWidth]]
+set history_width [microns [[[ord::get_db] findMaster [lindex $channel_history 0]] getWidth]]
+set corridor_begin [expr {$core_margin + $delay_width}]
+set corridor_end [expr {$partition_width - $core_margin - $history_width}]
+
+# Each partition's origin lies on the site and row grid, so that its pins
+# stay on the top's tracks. The banks are mirrored so that their pins face
+# the north strip, and their gap lies over the partition's corridor.
+foreach n {0 1 2 3} {
+  set x [expr {$partition_left + $n * $partition_pitch}]
+  place_fixed_macro [lindex $partitions $n] $x $partition_bottom R0
+  place_fixed_macro [lindex $even_banks $n] [expr {$x + $corridor_begin - $bank_width}] $bank_bottom MX
+  place_fixed_macro [lindex $odd_banks $n] [expr {$x + $corridor_end}] $bank_bottom MX
+}
+cut_rows
+foreach bank [concat $even_banks $odd_banks] {
+  set box [$bank getBBox]
+  create_blockage -region [list \
+    [expr {max([microns [$box xMin]] - $macro_halo, $core_left)}] [expr {[microns [$box yMin]] - $macro_halo}] \
+    [expr {min([microns [$box xMax]] + $macro_halo, $core_right)}] [expr {min([microns [$box yMax]] + $macro_halo, $core_top)}]]
+}
+check_macros
+
+# SCAN FLOPS
+source $flow_dir/scan_swap.tcl
+
+# REGIONS
+# The flops are swapped first, as a swapped flop would leave its group.
+set north_centre [expr {$die_width / 2.0}]
+set areas [dict create \
+  west [list $core_left $core_bottom $partition_left $core_top] \
+  north_centre [list [expr {$north_centre - $top_centre_span / 2.0}] $north_strip_bottom [expr {$north_centre + $top_centre_span / 2.0}] $core_top]]
+foreach n {0 1 2 3} {
+  set box [[lindex $partitions $n] getBBox]
+  dict set areas south$n [list [microns [$box xMin]] $core_bottom [microns [$box xMax]] $partition_bottom]
+}
+foreach {name patterns} $top_regions {
+  foreach area [dict keys $areas $name*] {
+    set n [string range $area [string length $name] end]
+    set members [lmap pattern $patterns {format $pattern $n}]
+    set region [odb::dbRegion_create $block $area]
+    $region setRegionType INCLUSIVE
+    lassign [dict get $areas $area] x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $area]
+    set count 0
+    foreach inst [$block getInsts] {
+      foreach pattern $members {
+        if {[string match $pattern [$inst getName]]} {
+          $group addInst $inst
+          incr count
+          break
+        }
+      }
+    }
+    if {$count == 0} {
+      utl::error FLW 33 "no cell matches $members for the $area region"
+    }
+    utl::info FLW 34 "$count cells held to the $area region"
+  }
+}
+
+# PINS
+foreach {edge stretch patterns} $top_pins {
+  set names [port_names $patterns]
+  if {[llength $names] == 0} {
+    utl::error FLW 32 "no port matches $patterns"
+  }
+  switch -glob $stretch {
+    edge {set span [list $core_bottom $core_top]}
+    centre {set span [list [expr {$north_centre - $top_centre_span / 2.0}] [expr {$north_centre + $top_centre_span / 2.0}]]}
+    u_channel* {
+      set box [[find_macro [lindex $top_partition 0] $stretch] getBBox]
+      set span [list [microns [$box xMin]] [microns [$box xMax]]]
+    }
+  }
+  constrain_pins $names $edge {*}$span
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance $corner_keepout
+
+# GRID
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins $top_supply_layer
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width_top1 -pitch $strap_pitch_top1 -offset [expr {$strap_pitch_top1 / 2.0}]
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width_top2 -pitch $strap_pitch_top2 -offset [expr {$strap_pitch_top2 / 2.0}]
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# The partitions bring their supply up to TopMetal1, where the top's
+# TopMetal2 straps cross it.
+define_pdn_grid -name partition_grid -macro -cells [lindex $top_partition 0] -voltage_domains CORE -halo 0 -grid_over_boundary
+add_pdn_connect -grid partition_grid -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name sram_grid -macro -cells [join $sram_cells |] -voltage_domains CORE -halo 0 -grid_over_boundary
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $strap_width_metal5 -pitch $sram_strap_pitch -offset [expr {$sram_strap_pitch / 2.0}]
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+pdngen
+
+# CHECKS
+set_routing_layers -signal $top_signal_layers
+check_macros
+check_supplies
+save_stage $stage_dir $design

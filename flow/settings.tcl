@@ -1,0 +1,121 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_settings $platform_dir/setRC.tcl
+set sram_cells {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set site CoreSite
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# THREADS
+set thread_count 4
+
+# FLOORPLAN, BOTH LEVELS
+set manufacturing_grid 0.005
+set target_utilization 54.0      ;# percent, routed, outside macros and halos
+set growth_allowance 8.0         ;# percent of the placed cell area, for tree and repair cells
+set macro_halo 10.0
+set core_margin 4.8              ;# die edge to rows, west and east; one row south and north
+set logic_rows 10                ;# at least, below the tallest memory
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch 4.0
+set corner_keepout 10.0
+
+# Tracks on the cells' 0.48 um grid. The platform's Metal1 to Metal5 tracks miss it.
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# FLOORPLAN, PARTITION
+set channel_corridor 190.0
+set channel_delay_line {RM_IHPSG13_2P_1024x32_c2_bm_bist *u_delay_line*}
+set channel_history {RM_IHPSG13_2P_256x32_c2_bm_bist *u_history*}
+set channel_facing south         ;# side of the memories that holds their pins
+set channel_signal_layers Metal2-Metal5
+set channel_supply_layer TopMetal1
+
+# Pins by edge and stretch: the whole edge, the corridor between the
+# memories, or the part of a side edge that no memory lies beside.
+set channel_pins {
+  bottom edge     {smp_i* smp_q* smp_valid clk_smp rst_smp_n test_mode scan_en scan_in* scan_out*}
+  top    corridor {pair_valid pair_ready pair_data* pair_first stop_req stop_done locked all_stopped clk_core rst_core_n}
+  left   clear    {ring_in_valid ring_in_data* clk_cfg rst_cfg_n}
+  right  clear    {ring_out_valid ring_out_data*}
+}
+
+# FLOORPLAN, TOP
+set top_south_strip 30.24        ;# eight rows
+set top_north_strip 90.72        ;# 24 rows
+set top_west_column 150.0
+set top_channel_gap 40.0         ;# at most, between partitions
+set top_bank_even {RM_IHPSG13_2P_1024x32_c2_bm_bist *u_bank_even%d*}
+set top_bank_odd {RM_IHPSG13_2P_1024x32_c2_bm_bist *u_bank_odd%d*}
+set top_partition {sync_channel u_channel%d}
+set top_aspect_ratio 4.0         ;# at least, width over height
+set top_centre_span 600.0
+set top_facing north
+set top_signal_layers Metal2-TopMetal1
+set top_supply_layer TopMetal2
+
+# Cells held to a strip of the top, by instance pattern. The west column
+# holds the ring node, the channels' power control and the cfg reset
+# synchronizer, the south strip below partition N its clock gate and gate
+# control, and the middle of the north strip the core reset synchronizer.
+set top_regions {
+  west          {u_ring_node.* u_power?.* u_cfg_reset.*}
+  south         {u_gate%d.* u_gate_reset%d.* u_clock_gate%d.*}
+  north_centre  {u_core_reset.*}
+}
+
+# Pins by edge and stretch: below or above partition N, the middle of
+# the north edge, or the whole edge. clk_cfg enters at the north centre
+# because from the west edge its tree cannot reach the far partition
+# within the insertion limit.
+set top_pins {}
+foreach n {0 1 2 3} {
+  set scan_bits [concat [expr {8 + $n}] [lmap bit {12 13 14 15 16 17 18 19} {expr {8 * $n + $bit}}]]
+  set south [concat smp${n}_i* smp${n}_q* smp${n}_valid clk_smp$n [lmap bit $scan_bits {string cat scan_in\[$bit\]}] [lmap bit $scan_bits {string cat scan_out\[$bit\]}]]
+  set north {}
+  for {set bit [expr {64 * $n}]} {$bit < 64 * $n + 64} {incr bit} {
+    lappend north out_data\[$bit\]
+  }
+  lappend top_pins bottom u_channel$n $south top u_channel$n $north
+}
+lappend top_pins top centre {out_valid out_ready out_mask* out_symbol* clk_core clk_cfg}
+lappend top_pins left edge [concat ring_* pm_* rst_n test_mode scan_en [lmap bit {0 1 2 3 4 5 6 7} {string cat scan_in\[$bit\]}] [lmap bit {0 1 2 3 4 5 6 7} {string cat scan_out\[$bit\]}]]
+
+# GRID
+set rail_width 0.44
+set strap_width_metal5 2.0
+set strap_width_top1 2.2
+set strap_pitch_top1 75.6
+set strap_width_top2 4.0
+set strap_pitch_top2 75.6
+set sram_strap_pitch 20.0
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set chain_limit 500
+set buffer_cells {sg13g2_buf_* sg13g2_dlygate*}
+set inverter_cells {sg13g2_inv_*}
+set tie_cells sg13g2_tie*
+
+# A synchronizer's first stage is the register meta in sync_bit and reset_sync.
+set sync_first_stage_patterns {*.meta *.meta$* */meta */meta$*}
+
+# The clock of each chain comes from the constraints, by bit of scan_in.
+source [file join [file dirname [info script]] .. constraints scan_chains.tcl]
+set channel_chains $channel_chain_clocks
+set top_chains [lrange $top_chain_clocks 0 11]
+
+# PLACE
+set place_density 0.62
+set max_wire_length 600.0        ;# longest unbuffered wire, um
+set placed_slack_share 0.05      ;# worst placed slack may miss by this share of the period

@@ -1,0 +1,92 @@
+// Drops the cyclic prefix of each symbol and packs the body into sample pairs.
+module cp_strip (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [15:0] in_i,
+  input  logic [15:0] in_q,
+  input  logic        sym_start,
+  input  logic        locked,
+  input  logic [8:0]  prefix_len,
+  input  logic        stopping,        // begin no new symbol
+  input  logic        cut,             // end the symbol in progress now
+  output logic        write_valid,
+  output logic [63:0] write_pair,
+  output logic        write_first,
+  output logic        busy
+);
+
+  logic        in_symbol;
+  logic        in_body;
+  logic [8:0]  prefix_left;            // prefix samples still to drop
+  logic [9:0]  body_count;
+  logic [31:0] earlier;
+  logic        begin_symbol;
+  logic        take_prefix;
+  logic        take_body;
+
+  assign begin_symbol = in_valid && sym_start && locked && !in_symbol && !stopping;
+  assign take_prefix = in_valid && in_symbol && !in_body;
+  assign take_body = in_valid && in_symbol && in_body;
+
+  // SYMBOL STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_symbol <= 1'b0;
+      in_body <= 1'b0;
+      prefix_left <= '0;
+      body_count <= '0;
+    end else if (cut) begin
+      in_symbol <= 1'b0;
+      in_body <= 1'b0;
+    end else if (begin_symbol) begin
+      in_symbol <= 1'b1;
+      in_body <= 1'b0;
+      prefix_left <= prefix_len - 9'd1;
+      body_count <= '0;
+    end else if (take_prefix) begin
+      prefix_left <= prefix_left - 9'd1;
+      if (prefix_left == 9'd1) begin
+        in_body <= 1'b1;
+      end
+    end else if (take_body) begin
+      body_count <= body_count + 10'd1;
+      if (body_count == 10'd1023) begin
+        in_symbol <= 1'b0;
+        in_body <= 1'b0;
+      end
+    end
+  end
+
+  // PAIR ASSEMBLY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      earlier <= '0;
+      write_valid <= 1'b0;
+      write_pair <= '0;
+      write_first <= 1'b0;
+    end else begin
+      write_valid <= 1'b0;
+      if (take_body && !cut) begin
+        if (!body_count[0]) begin
+          earlier <= {in_q, in_i};
+        end else begin
+          write_valid <= 1'b1;
+          write_pair <= {in_q, in_i, earlier};
+          write_first <= (body_count[9:1] == 9'd0);
+        end
+      end
+    end
+  end
+
+  assign busy = in_symbol || write_valid;
+
+  // LATENCY BOUND
+  // Every pair is written one cycle after its later sample left the input
+  // register, so the FIFO takes it on the second edge.
+  pair_follows_sample : assert property (
+    @(posedge clk)
+    write_valid |-> ($past(in_valid) && write_pair[63:32] == $past({in_q, in_i}))
+  );
+
+endmodule

@@ -1,0 +1,1575 @@
+module ditchling_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import ditchling_pkg::*;
+
+  localparam real CORE_PERIOD = 10.0;
+  localparam real CFG_PERIOD = 40.0;
+  localparam real SAMPLE_PERIOD = 9.765625;
+  localparam int CAPACITY = 120000;
+  localparam int BEATS = PAIRS_PER_SYMBOL;
+  localparam int REQUIRED = 0;
+  localparam int OPTIONAL = 1;
+  localparam int FORBIDDEN = 2;
+  localparam int CANDIDATES = 19;
+  localparam int CANDIDATE_STEP = 7;       // covers every group phase of six
+  localparam int RING_LATENCY = 6;
+  localparam int WORKLOAD_CYCLES = 50000;
+
+  // CLOCKS AND RESET
+  logic clk_smp [4];
+  logic clk_core;
+  logic clk_cfg;
+  logic rst_n;
+  real sample_period [4];
+  real sample_phase [4];
+  real core_phase;
+  real cfg_phase;
+  bit clocks_on;
+
+  for (genvar c = 0; c < 4; c++) begin : g_sample_clock
+    initial begin
+      clk_smp[c] = 1'b0;
+      wait (clocks_on);
+      #(sample_phase[c]);
+      forever begin
+        #(sample_period[c] / 2.0);
+        clk_smp[c] = ~clk_smp[c];
+      end
+    end
+  end
+
+  initial begin
+    clk_core = 1'b0;
+    wait (clocks_on);
+    #(core_phase);
+    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_cfg = 1'b0;
+    wait (clocks_on);
+    #(cfg_phase);
+    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+  end
+
+  // DESIGN
+  logic [15:0] smp_i [4];
+  logic [15:0] smp_q [4];
+  logic smp_valid [4];
+  logic [255:0] out_data;
+  logic out_valid;
+  logic out_ready;
+  logic [3:0] out_mask;
+  logic [7:0] out_symbol;
+  logic ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic [3:0] pm_req;
+  logic [3:0] pm_ack;
+  logic [39:0] scan_out;
+
+  ditchling_sync dut (
+    .clk_smp0       (clk_smp[0]),
+    .clk_smp1       (clk_smp[1]),
+    .clk_smp2       (clk_smp[2]),
+    .clk_smp3       (clk_smp[3]),
+    .smp0_i         (smp_i[0]),
+    .smp0_q         (smp_q[0]),
+    .smp0_valid     (smp_valid[0]),
+    .smp1_i         (smp_i[1]),
+    .smp1_q         (smp_q[1]),
+    .smp1_valid     (smp_valid[1]),
+    .smp2_i         (smp_i[2]),
+    .smp2_q         (smp_q[2]),
+    .smp2_valid     (smp_valid[2]),
+    .smp3_i         (smp_i[3]),
+    .smp3_q         (smp_q[3]),
+    .smp3_valid     (smp_valid[3]),
+    .clk_core       (clk_core),
+    .out_data       (out_data),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_mask       (out_mask),
+    .out_symbol     (out_symbol),
+    .clk_cfg        (clk_cfg),
+    .rst_n          (rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .pm_req         (pm_req),
+    .pm_ack         (pm_ack),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (40'h0),
+    .scan_out       (scan_out)
+  );
+
+  // RUN STATE
+  string test_name;
+  int seed;
+  int errors;
+  int error_lines;
+  real watchdog_ns;
+  longint unsigned random_state;
+
+  function automatic void error(string text);
+    errors++;
+    if (error_lines < 25) begin
+      error_lines++;
+      $display("ERROR at %0.1f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return int'((random_state * 64'd2685821657736338717) >> 32);
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random_word()) / 4294967296.0;
+  endfunction
+
+  // BOND SETTINGS
+  int active_prefix;                      // prefix in use by every node and the symbol counter
+  int setting_thr [4];
+  int setting_xthr [4];
+  int setting_kp [4];
+  int setting_ki [4];
+
+  function automatic int symbol_samples(int prefix);
+    return 1024 + prefix;
+  endfunction
+
+  function automatic real period_cycles(int prefix);
+    return real'(1024 + prefix) * 125.0 / 128.0;
+  endfunction
+
+  function automatic int window_cycles(int prefix);
+    return prefix + WINDOW_BASE;
+  endfunction
+
+  function automatic int delay_cycles(int prefix);
+    return window_cycles(prefix) + READOUT_BASE;
+  endfunction
+
+  // SAMPLE STREAMS
+  sample_source source [4];
+  bit sources_ready;
+  bit transmit [4];
+  bit hold_valid [4];
+  int stream_count [4];
+  int accepted [4];
+  int unsigned accepted_word [4][CAPACITY];
+  real accepted_time [4][CAPACITY];       // clk_smp edge at which the port takes the sample
+  int accepted_stream [4][CAPACITY];
+  int lead [4];                           // noise samples ahead of each transmitter's first symbol
+  bit preamble_on_start [4];
+
+  // MODELS
+  channel_model model [4];
+  int model_base [4];
+  int harvested [4];
+  bit pin_start [4];
+  channel_model candidates [4][$];
+  int candidate_base [4][$];
+  int window_first [4];
+  int window_last [4];
+
+  typedef struct {
+    int start;                            // accepted index of the first prefix sample
+    int body;                             // accepted index of the first body sample
+    int prefix;
+    int symbol;                           // transmitted symbol, -1 misaligned, -2 not known yet
+    bit consumed;
+    bit stopped;
+    real stop_time;
+    bit unlocked_at_stop;
+    int generation;                       // restarts of the channel before this symbol
+  } record_t;
+
+  record_t records [4][$];
+  bit stopping [4];
+  real stop_time [4];
+  int generation [4];
+  int symbols_checked [4];
+  int drops_seen [4];
+  int restarts_done;
+
+  function automatic channel_model new_model(int c);
+    channel_model made;
+    made = new(active_prefix, setting_thr[c], setting_xthr[c], setting_kp[c], setting_ki[c]);
+    return made;
+  endfunction
+
+  function automatic void harvest(int c);
+    record_t entry;
+    while (harvested[c] < model[c].written.size()) begin
+      entry.start = model_base[c] + model[c].written[harvested[c]];
+      entry.prefix = model[c].prefix;
+      entry.body = entry.start + entry.prefix;
+      entry.symbol = -2;
+      entry.consumed = 0;
+      entry.stopped = stopping[c];
+      entry.stop_time = stop_time[c];
+      entry.unlocked_at_stop = 0;
+      entry.generation = generation[c];
+      records[c].push_back(entry);
+      harvested[c]++;
+    end
+  endfunction
+
+  function automatic void open_candidates(int c, int last);
+    channel_model made;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      made = new_model(c);
+      for (int a = window_first[c] + i * CANDIDATE_STEP; a <= last; a++)
+        made.step(accepted_word[c][a]);
+      candidates[c].push_back(made);
+      candidate_base[c].push_back(window_first[c] + i * CANDIDATE_STEP);
+    end
+    window_last[c] = -1;
+  endfunction
+
+  // The channel's first counted sample is not visible at the ports, so several
+  // start samples are modelled and must agree before one model is kept.
+  function automatic void resolve_candidates(int c);
+    channel_model first;
+    bit settled;
+    bit agree;
+    first = candidates[c][0];
+    settled = (first.written.size() > 0 && first.n >= first.written[0] + 400) || first.n >= 4 * first.nsym;
+    if (!settled)
+      return;
+    agree = 1;
+    for (int i = 1; i < candidates[c].size(); i++) begin
+      if (candidates[c][i].written.size() != first.written.size() || candidates[c][i].locked != first.locked)
+        agree = 0;
+      else
+        for (int w = 0; w < first.written.size(); w++)
+          if (candidates[c][i].written[w] + candidate_base[c][i] != first.written[w] + candidate_base[c][0])
+            agree = 0;
+    end
+    if (!agree)
+      error($sformatf("channel %0d: the model's symbols depend on which sample the channel counts first", c));
+    model[c] = first;
+    model_base[c] = candidate_base[c][0];
+    harvested[c] = 0;
+    candidates[c].delete();
+    candidate_base[c].delete();
+    harvest(c);
+  endfunction
+
+  function automatic void feed_models(int c, int a, int unsigned word);
+    if (pin_start[c]) begin
+      model[c] = new_model(c);
+      model_base[c] = a;
+      harvested[c] = 0;
+      pin_start[c] = 0;
+    end
+    if (model[c] != null) begin
+      model[c].step(word);
+      harvest(c);
+    end
+    if (window_last[c] >= 0) begin
+      if (a >= window_last[c])
+        open_candidates(c, a);
+    end else if (candidates[c].size() > 0) begin
+      foreach (candidates[c][i])
+        candidates[c][i].step(word);
+      resolve_candidates(c);
+    end
+  endfunction
+
+  function automatic void take_sample(int c, int unsigned word);
+    int a;
+    a = accepted[c];
+    if (a >= CAPACITY)
+      $fatal(1, "BENCH FAIL: sample log of channel %0d is full", c);
+    accepted_word[c][a] = word;
+    accepted_time[c][a] = $realtime + sample_period[c];
+    accepted_stream[c][a] = stream_count[c];
+    accepted[c] = a + 1;
+    feed_models(c, a, word);
+  endfunction
+
+  for (genvar c = 0; c < 4; c++) begin : g_samples
+    int unsigned word;
+    bit valid;
+
+    initial begin
+      smp_i[c] = 16'h0;
+      smp_q[c] = 16'h0;
+      smp_valid[c] = 1'b0;
+    end
+
+    always @(posedge clk_smp[c]) begin
+      if (sources_ready) begin
+        word = source[c].sample(stream_count[c]);
+        valid = transmit[c] && !hold_valid[c];
+        smp_i[c] <= word[15:0];
+        smp_q[c] <= word[31:16];
+        smp_valid[c] <= valid;
+        if (valid)
+          take_sample(c, word);
+        stream_count[c]++;
+      end
+    end
+  end
+
+  // RECORD STATE
+  function automatic void fill_symbol(int c, int i);
+    int t;
+    int j;
+    if (records[c][i].symbol != -2 || records[c][i].body >= accepted[c])
+      return;
+    t = accepted_stream[c][records[c][i].body];
+    j = source[c].symbol_of[t];
+    if (j >= 0 && source[c].phase_of[t] == source[c].symbol_prefix[j] && source[c].symbol_prefix[j] == records[c][i].prefix)
+      records[c][i].symbol = j;
+    else begin
+      records[c][i].symbol = -1;
+      error($sformatf("channel %0d: the model writes a symbol from stream sample %0d, which is not a symbol body start (false lock)", c, t));
+    end
+  endfunction
+
+  function automatic real body_time(int c, int i);
+    return (records[c][i].body < accepted[c]) ? accepted_time[c][records[c][i].body] : 1.0e30;
+  endfunction
+
+  // A stop lets the symbol whose first pair reached the bond go out, and never
+  // begins a symbol after the request has crossed. Between the two either is right.
+  function automatic int fate(int c, int i);
+    real start_at;
+    real body_at;
+    real stop_at;
+    if (!records[c][i].stopped)
+      return REQUIRED;
+    stop_at = records[c][i].stop_time;
+    start_at = (records[c][i].start < accepted[c]) ? accepted_time[c][records[c][i].start] : 1.0e30;
+    body_at = body_time(c, i);
+    if (start_at > stop_at + 4.0 * sample_period[c] + 3.0 * CORE_PERIOD)
+      return FORBIDDEN;
+    if (body_at < stop_at - 14.0 * CORE_PERIOD && !records[c][i].unlocked_at_stop)
+      return REQUIRED;
+    return OPTIONAL;
+  endfunction
+
+  function automatic int find_symbol(int c, int j);
+    foreach (records[c][i]) begin
+      fill_symbol(c, i);
+      if (records[c][i].symbol == j)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit first_pair_matches(int c, int i, logic [63:0] pair);
+    int a;
+    a = records[c][i].body;
+    if (a + 1 >= accepted[c])
+      return 0;
+    return pair === {accepted_word[c][a + 1], accepted_word[c][a]};
+  endfunction
+
+  function automatic int find_by_data(int c, logic [63:0] pair);
+    foreach (records[c][i])
+      if (!records[c][i].consumed && first_pair_matches(c, i, pair))
+        return i;
+    return -1;
+  endfunction
+
+  function automatic void prune_records(int c);
+    while (records[c].size() > 0 && records[c][0].consumed)
+      void'(records[c].pop_front());
+  endfunction
+
+  // OUTPUT MONITOR
+  bit monitor_on;
+  bit bond_known;
+  int bond_offset;                        // bond index minus transmitted symbol number
+  bit have_index;
+  int last_index;
+  int beat;
+  int readout_index;
+  logic [3:0] readout_mask;
+  logic [7:0] readout_symbol;
+  int readout_record [4];
+  bit readout_started;
+  real readout_valid_at;
+  int readout_cycles;
+  bit readout_ready_low;
+  bit readout_delayed;
+  int readouts_done;
+  int readout_cycles_most;
+  real readout_begin [int];
+  real readout_end [int];
+  int readout_channels [int];
+  bit readout_was_delayed [int];
+  bit held;
+  logic [255:0] held_data;
+  logic [3:0] held_mask;
+  logic [7:0] held_symbol;
+  real ready_low_since;
+
+  typedef struct {
+    int channel;
+    real request_at;
+    int first_index;
+    int generation;
+    bit measure;
+  } restart_t;
+
+  restart_t restart_log [$];
+
+  function automatic void monitor_reset();
+    beat = 0;
+    readout_started = 0;
+    held = 0;
+    bond_known = 0;
+  endfunction
+
+  // symbol k+2 of a channel is dropped when readout k still holds its slot
+  function automatic int drop_rule(int c, int k, int i);
+    real first_write_early;
+    real first_write_late;
+    real ends;
+    if (!readout_end.exists(k - 2) || !readout_channels.exists(k - 2) || !readout_channels[k - 2][c])
+      return 0;
+    ends = readout_end[k - 2];
+    first_write_early = body_time(c, i) + 4.0 * CORE_PERIOD;
+    first_write_late = body_time(c, i) + 14.0 * CORE_PERIOD;
+    if (first_write_late < ends - 6.0 * CORE_PERIOD)
+      return 1;
+    if (first_write_early > ends + 6.0 * CORE_PERIOD)
+      return -1;
+    return 0;
+  endfunction
+
+  function automatic void expect_absent(int k);
+    int i;
+    int rule;
+    for (int c = 0; c < 4; c++) begin
+      i = find_symbol(c, k - bond_offset);
+      if (i < 0 || records[c][i].consumed)
+        continue;
+      records[c][i].consumed = 1;
+      if (fate(c, i) != REQUIRED)
+        continue;
+      rule = drop_rule(c, k, i);
+      if (rule >= 0)
+        drops_seen[c]++;
+      else
+        error($sformatf("index %0d: channel %0d symbol %0d is missing from the bond (first sample at %0.1f ns)",
+                        k, c, k - bond_offset, body_time(c, i)));
+    end
+  endfunction
+
+  function automatic void lost_before(int k);
+    for (int c = 0; c < 4; c++)
+      foreach (records[c][i]) begin
+        fill_symbol(c, i);
+        if (!records[c][i].consumed && records[c][i].symbol >= 0 && records[c][i].symbol + bond_offset < k) begin
+          records[c][i].consumed = 1;
+          if (fate(c, i) == REQUIRED)
+            error($sformatf("channel %0d symbol %0d (first sample at %0.1f ns) was never read out", c, records[c][i].symbol, body_time(c, i)));
+        end
+      end
+  endfunction
+
+  function automatic void check_timing(int k);
+    real earliest;
+    real latest;
+    real window;
+    real delay;
+    real low;
+    real high;
+    bit any;
+    any = 0;
+    earliest = 1.0e30;
+    latest = -1.0e30;
+    for (int c = 0; c < 4; c++)
+      if (readout_record[c] >= 0) begin
+        any = 1;
+        if (body_time(c, readout_record[c]) < earliest)
+          earliest = body_time(c, readout_record[c]);
+        if (body_time(c, readout_record[c]) > latest)
+          latest = body_time(c, readout_record[c]);
+      end
+    if (!any)
+      return;
+    window = (window_cycles(active_prefix) + 3) * CORE_PERIOD;
+    delay = delay_cycles(active_prefix) * CORE_PERIOD;
+    low = latest - window + delay;
+    high = earliest + window + delay;
+    if (readout_end.exists(k - 1) && readout_end[k - 1] + 3.0 * CORE_PERIOD > high)
+      high = readout_end[k - 1] + 3.0 * CORE_PERIOD;
+    if (readout_valid_at < low - CORE_PERIOD)
+      error($sformatf("readout %0d started %0.1f ns before its boundary's fixed delay allows", k, low - readout_valid_at));
+    if (readout_valid_at > high + CORE_PERIOD)
+      error($sformatf("readout %0d started %0.1f ns after its boundary's fixed delay", k, readout_valid_at - high));
+  endfunction
+
+  function automatic void start_readout();
+    int k;
+    int delta;
+    int i;
+    int rule;
+    logic [63:0] pair;
+
+    if (out_mask === 4'h0)
+      error($sformatf("index %0d: a readout with an empty mask sent beats", out_symbol));
+    if (!have_index)
+      k = 256 + int'(out_symbol);
+    else begin
+      delta = (int'(out_symbol) - last_index) & 255;
+      if (delta == 0) begin
+        error($sformatf("index %0d read out twice", out_symbol));
+        delta = 256;
+      end
+      k = last_index + delta;
+    end
+
+    if (!bond_known)
+      for (int c = 0; c < 4 && !bond_known; c++)
+        if (out_mask[c]) begin
+          i = find_by_data(c, out_data[64 * c +: 64]);
+          if (i >= 0) begin
+            fill_symbol(c, i);
+            if (records[c][i].symbol >= 0) begin
+              bond_offset = k - records[c][i].symbol;
+              bond_known = 1;
+            end
+          end
+        end
+    if (!bond_known) begin
+      error($sformatf("index %0d: no channel's data matches a predicted symbol", k));
+      bond_offset = k;
+      bond_known = 1;
+    end
+
+    if (have_index)
+      for (int skipped = last_index + 1; skipped < k; skipped++)
+        expect_absent(skipped);
+    lost_before(k);
+
+    for (int c = 0; c < 4; c++) begin
+      readout_record[c] = -1;
+      i = find_symbol(c, k - bond_offset);
+      pair = out_data[64 * c +: 64];
+      if (out_mask[c]) begin
+        if (i < 0 || records[c][i].consumed) begin
+          i = find_by_data(c, pair);
+          if (i >= 0) begin
+            fill_symbol(c, i);
+            error($sformatf("index %0d: channel %0d carries symbol %0d, which belongs at index %0d", k, c,
+                            records[c][i].symbol, records[c][i].symbol + bond_offset));
+          end else
+            error($sformatf("index %0d: channel %0d is in the mask but no symbol of it was expected (first pair %h)", k, c, pair));
+        end else if (fate(c, i) == FORBIDDEN)
+          error($sformatf("index %0d: channel %0d symbol %0d began after its stop request and must not be read out", k, c, k - bond_offset));
+        if (i >= 0) begin
+          records[c][i].consumed = 1;
+          readout_record[c] = i;
+          rule = drop_rule(c, k, i);
+          if (rule > 0)
+            error($sformatf("index %0d: channel %0d wrote its symbol into a slot still being read, yet it was not dropped", k, c));
+        end
+      end else if (i >= 0 && !records[c][i].consumed) begin
+        records[c][i].consumed = 1;
+        if (fate(c, i) == REQUIRED) begin
+          rule = drop_rule(c, k, i);
+          if (rule >= 0)
+            drops_seen[c]++;
+          else
+            error($sformatf("index %0d: channel %0d symbol %0d is masked (first sample at %0.1f ns)", k, c, k - bond_offset, body_time(c, i)));
+        end
+      end
+    end
+
+    foreach (restart_log[r])
+      if (restart_log[r].first_index < 0 && readout_record[restart_log[r].channel] >= 0
+          && records[restart_log[r].channel][readout_record[restart_log[r].channel]].generation == restart_log[r].generation)
+        restart_log[r].first_index = k;
+
+    check_timing(k);
+    readout_index = k;
+    readout_mask = out_mask;
+    readout_symbol = out_symbol;
+    readout_begin[k] = readout_valid_at;
+    readout_channels[k] = int'(out_mask);
+    readout_was_delayed[k] = readout_end.exists(k - 1) && readout_valid_at < readout_end[k - 1] + 3.0 * CORE_PERIOD;
+    have_index = 1;
+    last_index = k;
+  endfunction
+
+  function automatic void check_beat();
+    logic [63:0] expected;
+    logic [63:0] got;
+    int a;
+    if (beat > 0 && (out_mask !== readout_mask || out_symbol !== readout_symbol))
+      error($sformatf("index %0d beat %0d: mask or index changed within the symbol (%b, %0d)", readout_index, beat, out_mask, out_symbol));
+    for (int c = 0; c < 4; c++) begin
+      got = out_data[64 * c +: 64];
+      if (readout_mask[c] && readout_record[c] >= 0) begin
+        a = records[c][readout_record[c]].body + 2 * beat;
+        expected = {accepted_word[c][a + 1], accepted_word[c][a]};
+        if (got !== expected)
+          error($sformatf("index %0d beat %0d channel %0d: expected %h, got %h", readout_index, beat, c, expected, got));
+      end else if (!readout_mask[c] && got !== 64'h0)
+        error($sformatf("index %0d beat %0d channel %0d: masked channel carries %h", readout_index, beat, c, got));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_n !== 1'b1) begin
+      monitor_reset();
+      if (monitor_on && out_valid !== 1'b0)
+        error("out_valid is not low during chip reset");
+    end else if (monitor_on) begin
+      if ($isunknown(out_valid))
+        error("out_valid is unknown");
+      if (held && (out_valid !== 1'b1 || out_data !== held_data || out_mask !== held_mask || out_symbol !== held_symbol))
+        error("a beat changed or was withdrawn before it was taken");
+      held = (out_valid === 1'b1 && out_ready === 1'b0);
+      held_data = out_data;
+      held_mask = out_mask;
+      held_symbol = out_symbol;
+
+      if (out_valid === 1'b1 && !readout_started) begin
+        readout_started = 1;
+        readout_valid_at = $realtime;
+        readout_cycles = 0;
+        readout_ready_low = 0;
+      end
+      if (readout_started) begin
+        readout_cycles++;
+        if (out_ready !== 1'b1)
+          readout_ready_low = 1;
+      end
+
+      if (out_valid === 1'b1 && out_ready === 1'b1) begin
+        if (beat == 0)
+          start_readout();
+        check_beat();
+        beat++;
+        if (beat == BEATS) begin
+          for (int c = 0; c < 4; c++)
+            if (readout_record[c] >= 0)
+              symbols_checked[c]++;
+          readout_end[readout_index] = $realtime;
+          if (!readout_ready_low && readout_cycles > readout_cycles_most)
+            readout_cycles_most = readout_cycles;
+          readouts_done++;
+          beat = 0;
+          readout_started = 0;
+          for (int c = 0; c < 4; c++)
+            prune_records(c);
+        end
+      end
+    end
+  end
+
+  // OUT_READY
+  int ready_mode;                         // 0 high, 1 random, 2 held low
+  int ready_burst;
+
+  initial out_ready = 1'b0;
+
+  always @(posedge clk_core) begin
+    case (ready_mode)
+      0: out_ready <= 1'b1;
+      1: begin
+        if (ready_burst > 0) begin
+          ready_burst--;
+          out_ready <= 1'b0;
+        end else if (random_below(100) < 2) begin
+          ready_burst = 1 + random_below(5);
+          out_ready <= 1'b0;
+        end else
+          out_ready <= random_below(100) >= 10;
+      end
+      default: out_ready <= 1'b0;
+    endcase
+  end
+
+  // REGISTER RING
+  logic [15:0] ring_words [$];
+  real ring_word_at [$];
+  bit ring_busy;
+
+  initial begin
+    ring_in_valid = 1'b0;
+    ring_in_data = 16'h0;
+  end
+
+  always @(posedge clk_cfg) begin
+    if (rst_n !== 1'b1) begin
+      if (monitor_on && ring_out_valid !== 1'b0)
+        error("ring_out_valid is not low during chip reset");
+    end else if (monitor_on) begin
+      if ($isunknown(ring_out_valid))
+        error("ring_out_valid is unknown");
+      else if (ring_out_valid) begin
+        ring_words.push_back(ring_out_data);
+        ring_word_at.push_back($realtime);
+      end
+    end
+  end
+
+  function automatic logic [15:0] header_after_ring(logic [15:0] header);
+    int node;
+    node = int'(header[14:12]);
+    for (int c = 0; c < 4; c++)
+      if (node >= 1 && node <= 6)
+        node--;
+    return {header[15], 3'(node), header[11:0]};
+  endfunction
+
+  task automatic ring_access(input bit write, input int node, input int address, input logic [15:0] data, input int gap,
+                             output logic [15:0] data_back);
+    logic [15:0] header;
+    logic [15:0] header_back;
+    real sent_at;
+    int waited;
+    header = {write, 3'(node), 4'h0, 8'(address)};
+    while (ring_busy)
+      @(posedge clk_cfg);
+    ring_busy = 1;
+    if (ring_words.size() != 0) begin
+      error($sformatf("the ring returned %0d words that no request sent", ring_words.size()));
+      ring_words.delete();
+      ring_word_at.delete();
+    end
+    @(posedge clk_cfg);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= header;
+    sent_at = $realtime;
+    repeat (gap) begin
+      @(posedge clk_cfg);
+      ring_in_valid <= 1'b0;
+      ring_in_data <= 16'(random_word());
+    end
+    @(posedge clk_cfg);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= data;
+    @(posedge clk_cfg);
+    ring_in_valid <= 1'b0;
+    waited = 0;
+    while (ring_words.size() < 2 && waited < 4 * RING_LATENCY + gap) begin
+      @(posedge clk_cfg);
+      waited++;
+    end
+    data_back = 16'hxxxx;
+    if (ring_words.size() < 2)
+      error($sformatf("ring: no answer to header %h", header));
+    else begin
+      if ($rtoi((ring_word_at[0] - sent_at) / CFG_PERIOD + 0.5) != RING_LATENCY + 1)
+        error($sformatf("ring: header %h took %0.0f ns, not %0d cycles", header, ring_word_at[0] - sent_at, RING_LATENCY));
+      header_back = ring_words.pop_front();
+      data_back = ring_words.pop_front();
+      void'(ring_word_at.pop_front());
+      void'(ring_word_at.pop_front());
+      if (header_back !== header_after_ring(header))
+        error($sformatf("ring: header %h left the ring as %h, expected %h", header, header_back, header_after_ring(header)));
+      if ((write || node > 4) && data_back !== data)
+        error($sformatf("ring: header %h changed its data word %h to %h", header, data, data_back));
+    end
+    ring_busy = 0;
+  endtask
+
+  task automatic ring_write(input int node, input int address, input int value);
+    logic [15:0] back;
+    ring_access(1'b1, node, address, 16'(value), random_below(3), back);
+  endtask
+
+  task automatic ring_read(input int node, input int address, output int value);
+    logic [15:0] back;
+    ring_access(1'b0, node, address, 16'(random_word()), random_below(3), back);
+    value = int'(back);
+  endtask
+
+  task automatic ring_expect(input int node, input int address, input int expected, input string what);
+    int value;
+    ring_read(node, address, value);
+    if (value != expected)
+      error($sformatf("ring: %s (node %0d, address %h) reads %h, expected %h", what, node, address, value, expected));
+  endtask
+
+  // POWER MANAGER
+  bit rejoin_measure;
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_symbols(input real count);
+    wait_cycles($rtoi(count * period_cycles(active_prefix)));
+  endtask
+
+  function automatic void note_stop(int c);
+    stopping[c] = 1;
+    stop_time[c] = $realtime;
+    foreach (records[c][i])
+      if (!records[c][i].consumed) begin
+        records[c][i].stopped = 1;
+        records[c][i].stop_time = stop_time[c];
+        records[c][i].unlocked_at_stop = model[c] != null && !model[c].locked;
+      end
+  endfunction
+
+  function automatic void note_stopped(int c, bit pinned);
+    model[c] = null;
+    candidates[c].delete();
+    candidate_base[c].delete();
+    window_last[c] = -1;
+    pin_start[c] = 0;
+    if (pinned)
+      hold_valid[c] = 1;
+  endfunction
+
+  task automatic stop_channel(input int c, input int limit, input bit pinned, output int taken);
+    @(posedge clk_core);
+    pm_req[c] <= 1'b0;
+    note_stop(c);
+    taken = 0;
+    while (pm_ack[c] !== 1'b0 && taken < limit) begin
+      @(posedge clk_core);
+      taken++;
+    end
+    if (pm_ack[c] !== 1'b0)
+      error($sformatf("channel %0d: pm_ack did not fall within %0d cycles of the stop request", c, limit));
+    note_stopped(c, pinned);
+  endtask
+
+  task automatic stop_symbol_end(input int c, input bit pinned);
+    int taken;
+    stop_channel(c, $rtoi(period_cycles(active_prefix)) + 200, pinned, taken);
+  endtask
+
+  // Pinned: sample valid stays low until the channel reports its settings loaded,
+  // so the model counts from the exact first sample. Otherwise samples run on.
+  task automatic start_channel(input int c, input bit pinned);
+    int waited;
+    int status;
+    restart_t entry;
+    @(posedge clk_core);
+    pm_req[c] <= 1'b1;
+    stopping[c] = 0;
+    generation[c]++;
+    entry.channel = c;
+    entry.generation = generation[c];
+    entry.request_at = $realtime;
+    entry.first_index = -1;
+    entry.measure = rejoin_measure;
+    restart_log.push_back(entry);
+    waited = 0;
+    while (pm_ack[c] !== 1'b1 && waited < 300) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pm_ack[c] !== 1'b1)
+      error($sformatf("channel %0d: pm_ack did not rise within 300 cycles of the restart request", c));
+    if (pinned) begin
+      status = 0;
+      for (int poll = 0; poll < 40 && !status[1]; poll++)
+        ring_read(c + 1, 8'h06, status);
+      if (!status[1])
+        error($sformatf("channel %0d: status never showed its settings loaded", c));
+      @(posedge clk_smp[c]);
+      if (preamble_on_start[c]) begin
+        source[c].preamble_next = 1;
+        preamble_on_start[c] = 0;
+      end
+      hold_valid[c] = 0;
+      pin_start[c] = 1;
+    end else begin
+      hold_valid[c] = 0;
+      window_first[c] = accepted[c] - 4;
+      window_last[c] = window_first[c] + (CANDIDATES - 1) * CANDIDATE_STEP;
+    end
+    restarts_done++;
+  endtask
+
+  task automatic wait_bond(input logic [3:0] channels, input real limit_symbols);
+    int waited;
+    int limit;
+    limit = $rtoi(limit_symbols * period_cycles(active_prefix));
+    waited = 0;
+    while (!(readout_started && out_valid === 1'b1 && (out_mask & channels) == channels) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= limit)
+      error($sformatf("channels %b did not read out together within %0.1f symbols", channels, limit_symbols));
+  endtask
+
+  // SET-UP
+  task automatic set_settings(input int thr);
+    ring_write(7, 8'h03, thr);
+    for (int c = 0; c < 4; c++)
+      setting_thr[c] = thr;
+  endtask
+
+  task automatic chip_reset_release();
+    #(random_fraction() * 50.0);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk_cfg);
+  endtask
+
+  // WAITING AND DRAINING
+  task automatic drain();
+    wait_cycles(delay_cycles(active_prefix) + BEATS + 2 * $rtoi(period_cycles(active_prefix)));
+  endtask
+
+  task automatic check_lost_at_end();
+    real horizon;
+    horizon = $realtime - (delay_cycles(active_prefix) + window_cycles(active_prefix) + BEATS + 100) * CORE_PERIOD;
+    for (int c = 0; c < 4; c++)
+      foreach (records[c][i])
+        if (!records[c][i].consumed && body_time(c, i) < horizon && fate(c, i) == REQUIRED)
+          error($sformatf("channel %0d: symbol with first sample at %0.1f ns was never read out", c, body_time(c, i)));
+  endtask
+
+  task automatic check_drop_counters();
+    for (int c = 0; c < 4; c++)
+      ring_expect(0, 8'h08 + c, drops_seen[c], $sformatf("drops of channel %0d", c));
+  endtask
+
+  int most_rejoin;
+
+  function automatic int boundary_before(real at);
+    int best;
+    real best_distance;
+    real boundary;
+    int k;
+    best = -1;
+    best_distance = 1.0e30;
+    foreach (readout_begin[index])
+      if (!readout_was_delayed[index]) begin
+        boundary = readout_begin[index] - delay_cycles(active_prefix) * CORE_PERIOD;
+        if ((boundary - at) * (boundary - at) < best_distance) begin
+          best_distance = (boundary - at) * (boundary - at);
+          best = index;
+        end
+      end
+    if (best < 0)
+      return -1;
+    boundary = readout_begin[best] - delay_cycles(active_prefix) * CORE_PERIOD;
+    k = best + $rtoi($floor((at - boundary) / (period_cycles(active_prefix) * CORE_PERIOD)));
+    return k;
+  endfunction
+
+  function automatic void measure_rejoins();
+    int previous;
+    foreach (restart_log[r]) begin
+      if (!restart_log[r].measure)
+        continue;
+      previous = boundary_before(restart_log[r].request_at);
+      if (restart_log[r].first_index < 0 || previous < 0) begin
+        error($sformatf("channel %0d restarted at %0.1f ns never rejoined the bond", restart_log[r].channel, restart_log[r].request_at));
+        continue;
+      end
+      $display("channel %0d restart at %0.1f ns: rejoined at index %0d, %0d bonded symbols after the request", restart_log[r].channel,
+               restart_log[r].request_at, restart_log[r].first_index, restart_log[r].first_index - previous);
+      if (restart_log[r].first_index - previous > most_rejoin)
+        most_rejoin = restart_log[r].first_index - previous;
+    end
+  endfunction
+
+  task automatic finish_run(input string summary);
+    drain();
+    check_lost_at_end();
+    for (int c = 0; c < 4; c++)
+      if (candidates[c].size() > 0 || window_last[c] >= 0)
+        error($sformatf("channel %0d: the start-sample candidates were still open at the end", c));
+    check_drop_counters();
+    $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, %0d core cycles, %0d errors%s",
+             test_name, readouts_done, symbols_checked[0], symbols_checked[1], symbols_checked[2], symbols_checked[3], restarts_done,
+             drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3], $rtoi($realtime / CORE_PERIOD), errors, summary);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in run %s", errors, test_name);
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic start_all(input bit pinned);
+    fork
+      start_channel(0, pinned);
+      start_channel(1, pinned);
+      start_channel(2, pinned);
+      start_channel(3, pinned);
+    join
+  endtask
+
+  task automatic stop_all();
+    fork
+      stop_symbol_end(0, 1);
+      stop_symbol_end(1, 1);
+      stop_symbol_end(2, 1);
+      stop_symbol_end(3, 1);
+    join
+  endtask
+
+  task automatic bring_up(input bit pinned);
+    chip_reset_release();
+    set_settings(12);
+    start_all(pinned);
+  endtask
+
+  task automatic cycle_channel(input int c, input int stop_at, input int down, input bit pinned);
+    wait_cycles(stop_at);
+    stop_symbol_end(c, pinned);
+    wait_cycles(down);
+    start_channel(c, pinned);
+  endtask
+
+  task automatic new_bond();
+    wait_symbols(2.5);
+    bond_known = 0;
+  endtask
+
+  task automatic check_rejoin_limit();
+    measure_rejoins();
+    if (most_rejoin > 4)
+      error($sformatf("a restarted channel took %0d bonded symbols to rejoin", most_rejoin));
+  endtask
+
+  // Threshold 12 keeps noise windows of 64 products well clear of the threshold; at
+  // 8 a stray crossing every few 10,000 samples can start a false lock.
+  task automatic test_workload();
+    int order [4];
+    int stop_at [4];
+    int down [4];
+    int swap;
+    int pick;
+    int status;
+    rejoin_measure = 1;
+    bring_up(0);
+    wait_bond(4'hF, 8);
+
+    for (int c = 0; c < 4; c++)
+      order[c] = c;
+    for (int c = 3; c > 0; c--) begin
+      pick = random_below(c + 1);
+      swap = order[c];
+      order[c] = order[pick];
+      order[pick] = swap;
+    end
+    for (int i = 0; i < 4; i++) begin
+      stop_at[order[i]] = $rtoi((3.4 * i + 1.2 * random_fraction()) * period_cycles(active_prefix));
+      down[order[i]] = random_below($rtoi(period_cycles(active_prefix)));
+    end
+    fork
+      cycle_channel(0, stop_at[0], down[0], 0);
+      cycle_channel(1, stop_at[1], down[1], 0);
+      cycle_channel(2, stop_at[2], down[2], 0);
+      cycle_channel(3, stop_at[3], down[3], 0);
+    join
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+
+    ring_expect(0, 8'h03, 16'h0FFF, "top status with every channel running");
+    for (int c = 0; c < 4; c++)
+      ring_expect(c + 1, 8'h06, 3, $sformatf("channel %0d status", c));
+    measure_rejoins();
+    if ($realtime / CORE_PERIOD > WORKLOAD_CYCLES)
+      error($sformatf("the workload took %0d core cycles", $rtoi($realtime / CORE_PERIOD)));
+    $display("FIGURE readout_cycles %0d", readout_cycles_most);
+    $display("FIGURE rejoin_symbols %0d", most_rejoin);
+    finish_run($sformatf(", readout %0d cycles, rejoin %0d symbols", readout_cycles_most, most_rejoin));
+  endtask
+
+  task automatic test_backpressure();
+    ready_mode = 1;
+    bring_up(1);
+    wait_bond(4'hF, 8);
+    wait_symbols(8);
+    finish_run("");
+  endtask
+
+  task automatic test_rejoin();
+    rejoin_measure = 1;
+    bring_up(0);
+    wait_bond(4'hF, 8);
+    wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
+    stop_symbol_end(1, 0);
+    start_channel(1, 0);
+    wait_bond(4'hF, 6);
+    wait_symbols(1.5);
+    stop_symbol_end(2, 1);
+    start_channel(2, 1);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    check_rejoin_limit();
+    finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
+  endtask
+
+  task automatic test_unlocked();
+    int taken;
+    bring_up(1);
+    wait_bond(4'b1011, 8);
+    wait_symbols(1);
+    stop_channel(2, 100, 1, taken);
+    $display("noise-only channel 2 stopped in %0d cycles", taken);
+
+    stop_symbol_end(3, 1);
+    start_channel(3, 1);
+    wait_symbols(0.4);
+    if (model[3] == null || model[3].locked)
+      error("channel 3 was expected to be still acquiring");
+    stop_channel(3, 100, 1, taken);
+    $display("acquiring channel 3 stopped in %0d cycles", taken);
+    wait_cycles(random_below(500));
+    start_channel(3, 0);
+    wait_bond(4'b1011, 6);
+    wait_symbols(1);
+    finish_run("");
+  endtask
+
+  task automatic stall_at_readout(input int cycles);
+    while (!(out_valid === 1'b1 && beat == 0 && !readout_started))
+      @(posedge clk_core);
+    ready_mode = 2;
+    wait_cycles(cycles);
+    ready_mode = 0;
+  endtask
+
+  task automatic test_stall();
+    bring_up(1);
+    wait_bond(4'hF, 8);
+    wait_symbols(1);
+    stall_at_readout(420);
+    wait_symbols(4);
+    stall_at_readout(700);
+    wait_symbols(3);
+    if (drops_seen[0] + drops_seen[1] + drops_seen[2] + drops_seen[3] == 0)
+      error("no symbol was dropped, so the stall did not reach the slot being read");
+    check_drop_counters();
+    ring_write(0, 8'h08, 0);
+    ring_expect(0, 8'h08, 0, "drops of channel 0 after a write");
+    drops_seen[0] = 0;
+    finish_run("");
+  endtask
+
+  task automatic test_rate();
+    bring_up(1);
+    wait_bond(4'hF, 8);
+    wait_symbols(24);
+    finish_run($sformatf(", sample clocks %0.3f %0.3f %0.3f %0.3f ns", sample_period[0], sample_period[1], sample_period[2], sample_period[3]));
+  endtask
+
+  task automatic test_long_prefix();
+    bring_up(1);
+    wait_bond(4'hF, 8);
+    wait_symbols(2);
+    for (int c = 0; c < 4; c++)
+      source[c].prefix = 256;
+    stop_all();
+    ring_write(7, 8'h01, 256);
+    ring_expect(0, 8'h01, 256, "top prefix_len");
+    ring_expect(0, 8'h02, 256, "top prefix_active");
+    for (int c = 0; c < 4; c++) begin
+      ring_expect(c + 1, 8'h01, 256, "channel prefix_len");
+      ring_expect(c + 1, 8'h02, 256, "channel prefix_active");
+    end
+    new_bond();
+    active_prefix = 256;
+    preamble_on_start[1] = 1;
+    start_all(1);
+    wait_bond(4'hF, 8);
+    wait_symbols(2);
+    for (int c = 0; c < 4; c++) begin
+      if (model[c] == null || model[c].lock_at < 0)
+        error($sformatf("channel %0d: no model lock at L = 256", c));
+      else if (c == 1 && (model[c].preambles.size() == 0 || model[c].lock_at != model[c].preambles[0] + EVENT_DELAY))
+        error("channel 1 did not acquire from its preamble");
+      else if (c != 1 && (model[c].peaks.size() == 0 || model[c].lock_at != model[c].peaks[0] + EVENT_DELAY))
+        error($sformatf("channel %0d did not acquire from a prefix peak", c));
+    end
+    finish_run("");
+  endtask
+
+  task automatic test_ring();
+    int value;
+    logic [15:0] back;
+    chip_reset_release();
+
+    ring_expect(0, 8'h00, TOP_ID, "top id");
+    ring_expect(0, 8'h01, 64, "top prefix_len");
+    ring_expect(0, 8'h02, 64, "top prefix_active");
+    ring_expect(0, 8'h03, 0, "top status");
+    ring_expect(0, 8'h04, 4, "top steer");
+    for (int c = 0; c < 4; c++)
+      ring_expect(0, 8'h08 + c, 0, "top drops");
+    ring_expect(0, 8'h05, 0, "top unmapped 05");
+    ring_expect(0, 8'h07, 0, "top unmapped 07");
+    ring_expect(0, 8'h0C, 0, "top unmapped 0C");
+    ring_expect(0, 8'hFF, 0, "top unmapped FF");
+    for (int c = 0; c < 4; c++) begin
+      ring_expect(c + 1, 8'h00, CHANNEL_ID, "channel id");
+      ring_expect(c + 1, 8'h01, 64, "channel prefix_len");
+      ring_expect(c + 1, 8'h02, 64, "channel prefix_active");
+      ring_expect(c + 1, 8'h03, 8, "channel thr");
+      ring_expect(c + 1, 8'h04, 3 * PREAMBLE_TAPS / 4, "channel xthr");
+      ring_expect(c + 1, 8'h05, 16'h61, "channel gains");
+      ring_expect(c + 1, 8'h06, 0, "channel status");
+      ring_expect(c + 1, 8'h07, 0, "channel unmapped 07");
+      ring_expect(c + 1, 8'h08, 0, "channel unmapped 08");
+      ring_expect(c + 1, 8'hFF, 0, "channel unmapped FF");
+    end
+
+    // READ-WRITE REGISTERS
+    ring_write(0, 8'h04, 9);
+    ring_expect(0, 8'h04, 9, "top steer after a write");
+    for (int c = 0; c < 4; c++) begin
+      ring_write(c + 1, 8'h03, 3 + c);
+      ring_write(c + 1, 8'h04, 8'h5A + c);
+      ring_write(c + 1, 8'h05, 8'h23 + 16 * c);
+    end
+    for (int c = 0; c < 4; c++) begin
+      ring_expect(c + 1, 8'h03, 3 + c, "channel thr after a write");
+      ring_expect(c + 1, 8'h04, 8'h5A + c, "channel xthr after a write");
+      ring_expect(c + 1, 8'h05, 8'h23 + 16 * c, "channel gains after a write");
+    end
+
+    // READ-ONLY AND UNMAPPED WRITES
+    ring_write(0, 8'h00, 16'h1234);
+    ring_write(0, 8'h02, 100);
+    ring_write(0, 8'h03, 16'hFFFF);
+    ring_write(0, 8'h05, 16'hFFFF);
+    ring_write(2, 8'h00, 16'h4321);
+    ring_write(2, 8'h06, 16'hFFFF);
+    ring_write(2, 8'h07, 16'hFFFF);
+    ring_expect(0, 8'h00, TOP_ID, "top id after a write");
+    ring_expect(0, 8'h02, 64, "top prefix_active after a write");
+    ring_expect(0, 8'h03, 0, "top status after a write");
+    ring_expect(0, 8'h05, 0, "top unmapped 05 after a write");
+    ring_expect(2, 8'h00, CHANNEL_ID, "channel 1 id after a write");
+    ring_expect(2, 8'h06, 0, "channel 1 status after a write");
+    ring_expect(2, 8'h07, 0, "channel 1 unmapped 07 after a write");
+
+    // PREFIX LENGTH
+    ring_write(7, 8'h01, 100);
+    ring_expect(0, 8'h01, 100, "top prefix_len");
+    ring_expect(0, 8'h02, 100, "top prefix_active while all stopped");
+    ring_expect(3, 8'h02, 100, "channel 2 prefix_active while all stopped");
+    ring_write(7, 8'h01, 63);
+    ring_write(7, 8'h01, 257);
+    ring_write(0, 8'h01, 16'h8040);
+    ring_expect(0, 8'h01, 100, "top prefix_len after writes out of range");
+    ring_expect(4, 8'h01, 100, "channel 3 prefix_len after writes out of range");
+    ring_write(7, 8'h01, 256);
+    ring_expect(1, 8'h02, 256, "channel 0 prefix_active");
+    ring_write(7, 8'h01, 64);
+    ring_expect(0, 8'h02, 64, "top prefix_active");
+
+    // BROADCAST, AND FIELDS NO NODE TAKES
+    ring_write(7, 8'h03, 10);
+    for (int c = 0; c < 4; c++)
+      ring_expect(c + 1, 8'h03, 10, "channel thr after a broadcast");
+    ring_expect(0, 8'h03, 0, "top status after a broadcast");
+    ring_access(1'b0, 7, 8'h00, 16'hBEEF, 0, back);
+    ring_access(1'b0, 5, 8'h00, 16'hCAFE, 1, back);
+    ring_access(1'b0, 6, 8'h01, 16'hF00D, 2, back);
+    ring_access(1'b1, 6, 8'h03, 16'h0005, 0, back);
+    for (int c = 0; c < 4; c++)
+      ring_expect(c + 1, 8'h03, 10, "channel thr after a write to node 6");
+
+    // STATUS WITH ONE CHANNEL IN THE BOND
+    set_settings(12);
+    for (int c = 0; c < 4; c++) begin
+      ring_write(c + 1, 8'h04, 3 * PREAMBLE_TAPS / 4);
+      ring_write(c + 1, 8'h05, 16'h61);
+    end
+    start_channel(0, 1);
+    wait_bond(4'b0001, 8);
+    ring_expect(0, 8'h03, 16'h0111, "top status with channel 0 in the bond");
+    ring_expect(1, 8'h06, 3, "channel 0 status");
+    ring_expect(2, 8'h06, 0, "channel 1 status");
+    wait_symbols(1);
+    finish_run("");
+  endtask
+
+  // Channels left with pm_req high restart by themselves after the chip reset.
+  task automatic follow_restart(input int c);
+    int waited;
+    waited = 0;
+    while (pm_ack[c] !== 1'b1 && waited < 400) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pm_ack[c] !== 1'b1)
+      error($sformatf("channel %0d did not restart after the chip reset with pm_req high", c));
+    stopping[c] = 0;
+    generation[c]++;
+    window_first[c] = accepted[c] - 4;
+    window_last[c] = window_first[c] + (CANDIDATES - 1) * CANDIDATE_STEP;
+    restarts_done++;
+  endtask
+
+  task automatic test_resets();
+    logic [15:0] back;
+    ready_mode = 1;
+    bring_up(0);
+    wait_bond(4'hF, 8);
+    wait_symbols(1.2 + random_fraction());
+
+    // CHIP RESET IN MID-TRAFFIC
+    #(random_fraction() * CORE_PERIOD);
+    rst_n = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      note_stopped(c, 0);
+      foreach (records[c][i])
+        records[c][i].consumed = 1;
+      drops_seen[c] = 0;
+    end
+    ring_words.delete();
+    ring_word_at.delete();
+    repeat (3) begin
+      @(posedge clk_core);
+      if (pm_ack !== 4'h0)
+        error("pm_ack is not low during chip reset");
+    end
+    wait_cycles(20 + random_below(40));
+    #(random_fraction() * CORE_PERIOD);
+    rst_n = 1'b1;
+
+    // A ring word in the first cycle after the release meets a node still in reset.
+    @(posedge clk_cfg);
+    ring_in_valid <= 1'b1;
+    ring_in_data <= {1'b0, 3'd0, 4'h0, 8'h00};
+    @(posedge clk_cfg);
+    ring_in_valid <= 1'b0;
+    bond_known = 0;
+    fork
+      follow_restart(0);
+      follow_restart(1);
+      follow_restart(2);
+      follow_restart(3);
+      begin
+        repeat (2) @(posedge clk_cfg);
+        set_settings(12);
+      end
+    join
+    ring_expect(0, 8'h00, TOP_ID, "top id after the chip reset");
+    ring_expect(0, 8'h04, 4, "top steer after the chip reset");
+    wait_bond(4'hF, 8);
+    wait_symbols(1);
+
+    // ONE CHANNEL'S DOMAINS
+    stop_symbol_end(2, 0);
+    start_channel(2, 0);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    finish_run("");
+  endtask
+
+  task automatic test_bond_spread();
+    chip_reset_release();
+    set_settings(12);
+    start_channel(0, 1);
+    wait_bond(4'b0001, 8);
+    fork
+      start_channel(1, 1);
+      start_channel(2, 1);
+      start_channel(3, 1);
+    join
+    wait_bond(4'hF, 8);
+    wait_symbols(1);
+
+    stop_symbol_end(0, 1);
+    source[0].gap = 246;
+    wait_symbols(0.5);
+    start_channel(0, 1);
+    wait_bond(4'hF, 8);
+    wait_symbols(1);
+
+    stop_symbol_end(3, 1);
+    wait_symbols(2);
+    start_channel(3, 0);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    finish_run("");
+  endtask
+
+  task automatic test_bond_phase();
+    int shift;
+    bring_up(1);
+    wait_bond(4'hF, 8);
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_symbols(1);
+      shift = 300 + random_below(400);
+      for (int c = 0; c < 4; c++)
+        source[c].gap = shift;
+      stop_all();
+      new_bond();
+      wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
+      $display("trial %0d: transmitters moved by %0d samples", trial, shift);
+      start_all(1);
+      wait_bond(4'hF, 6);
+    end
+    wait_symbols(1);
+    finish_run("");
+  endtask
+
+  task automatic test_pending_prefix();
+    rejoin_measure = 1;
+    bring_up(1);
+    wait_bond(4'hF, 8);
+    ring_write(7, 8'h01, 128);
+    ring_expect(0, 8'h01, 128, "top prefix_len while channels run");
+    ring_expect(0, 8'h02, 64, "top prefix_active while channels run");
+    ring_expect(2, 8'h01, 128, "channel 1 prefix_len while channels run");
+    ring_expect(2, 8'h02, 64, "channel 1 prefix_active while channels run");
+    wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
+    stop_symbol_end(1, 1);
+    ring_expect(2, 8'h02, 64, "channel 1 prefix_active while one channel is stopped");
+    start_channel(1, 1);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    ring_expect(2, 8'h06, 3, "channel 1 status after its restart");
+    check_rejoin_limit();
+    finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
+  endtask
+
+  function automatic void configure_test();
+    for (int c = 0; c < 4; c++) begin
+      lead[c] = random_below(40);
+      preamble_on_start[c] = 0;
+    end
+    case (test_name)
+      "stall": begin
+        lead[0] = 0;
+        for (int c = 1; c < 4; c++)
+          lead[c] = 154 + random_below(8);
+      end
+      "rate": begin
+        sample_period[0] = SAMPLE_PERIOD * 1.013;
+        sample_period[1] = SAMPLE_PERIOD * 1.011;
+        sample_period[2] = SAMPLE_PERIOD * 1.012;
+        sample_period[3] = SAMPLE_PERIOD * 1.012;
+      end
+      "bond_spread": begin
+        lead[0] = 256;
+        lead[1] = 502;
+        lead[2] = 10;
+        lead[3] = 10;
+      end
+      "bond_phase":
+        for (int c = 0; c < 4; c++)
+          lead[c] = random_below(4);
+      "unlocked":
+        source[2].noise_only = 1;
+      default: ;
+    endcase
+    for (int c = 0; c < 4; c++)
+      source[c].gap = lead[c];
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "rejoin": test_rejoin();
+      "unlocked": test_unlocked();
+      "stall": test_stall();
+      "rate": test_rate();
+      "long_prefix": test_long_prefix();
+      "ring": test_ring();
+      "resets": test_resets();
+      "bond_spread": test_bond_spread();
+      "bond_phase": test_bond_phase();
+      "pending_prefix": test_pending_prefix();
+      default: begin
+        $display("BENCH FAIL: unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) << 16);
+    errors = 0;
+    error_lines = 0;
+    monitor_on = 0;
+    have_index = 0;
+    bond_known = 0;
+    beat = 0;
+    readouts_done = 0;
+    readout_cycles_most = 0;
+    readout_started = 0;
+    held = 0;
+    ready_mode = 0;
+    ready_burst = 0;
+    ring_busy = 0;
+    rejoin_measure = 0;
+    most_rejoin = 0;
+    restarts_done = 0;
+    active_prefix = PREFIX_RESET;
+    rst_n = 1'b0;
+    pm_req = 4'h0;
+    for (int c = 0; c < 4; c++) begin
+      sample_period[c] = SAMPLE_PERIOD;
+      sample_phase[c] = random_fraction() * SAMPLE_PERIOD;
+      source[c] = new(seed, c);
+      transmit[c] = 1;
+      hold_valid[c] = 1;
+      stream_count[c] = 0;
+      accepted[c] = 0;
+      model[c] = null;
+      harvested[c] = 0;
+      pin_start[c] = 0;
+      window_first[c] = 0;
+      window_last[c] = -1;
+      stopping[c] = 0;
+      stop_time[c] = 0.0;
+      generation[c] = 0;
+      symbols_checked[c] = 0;
+      drops_seen[c] = 0;
+      setting_thr[c] = 8;
+      setting_xthr[c] = 3 * PREAMBLE_TAPS / 4;
+      setting_kp[c] = 1;
+      setting_ki[c] = 6;
+    end
+    core_phase = random_fraction() * CORE_PERIOD;
+    cfg_phase = random_fraction() * CFG_PERIOD;
+    configure_test();
+    sources_ready = 1;
+    watchdog_ns = 4.0e6;
+    clocks_on = 1;
+    repeat (6) @(posedge clk_cfg);
+    monitor_on = 1;
+    run_test();
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (clocks_on);
+    #(watchdog_ns);
+    $display("BENCH FAIL: watchdog after %0.0f ns in run %s", watchdog_ns, test_name);
+    $fatal(1, "watchdog");
+  end
+
+endmodule
