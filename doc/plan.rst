@@ -204,12 +204,14 @@ dropped. ``locked`` is the LOCKED state.
 Prefix strip and pairs (``cp_strip``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A symbol start while LOCKED, while no symbol is in progress and while no stop
-is pending begins a symbol. ``cp_strip`` counts its own samples: it drops the
-first ``L`` and passes the next 1,024 as 512 pairs, then ends the symbol. A
-symbol start during a symbol is ignored, so every symbol written is whole
-unless a stop cuts it (see `Stop and restart`_). A loss of lock during a symbol
-does not stop it.
+A symbol start while LOCKED and while no stop is pending begins a symbol with
+its prefix count. After ``L`` samples its body begins, and ``cp_strip`` passes
+the next 1,024 samples as 512 pairs. The flywheel can shorten a period by a
+sample or two, so a start mark may come while the previous body still runs.
+The prefix count then runs beside the end of that body and neither symbol is
+lost. Only a body that is still running when the next prefix count ends makes
+that next symbol lost. Every symbol written is whole unless a stop cuts it (see
+`Stop and restart`_). A loss of lock during a symbol does not stop it.
 
 Pair FIFO (``pair_fifo``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,8 +228,9 @@ Channel control (``chan_control``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``stop_req`` (clk_core) crosses into ``clk_smp`` by a two-stage synchronizer.
-Once it is seen, ``cp_strip`` begins no new symbol. A symbol in progress is
-finished if the channel is locked and cut at once if it is not. When no symbol
+Once it is seen, ``cp_strip`` begins no new symbol. A symbol in progress,
+from its start mark on, is finished if the channel is locked and cut at once if
+it is not. When no symbol
 is in progress, ``writes_ended`` is set, and it returns to ``clk_core`` as
 ``stop_done``. The top never withdraws ``stop_req`` before it has reset the
 channel. ``locked`` crosses to ``clk_core`` by a two-stage synchronizer.
@@ -254,7 +257,10 @@ it on the acknowledge. The sample side loads the bundle whenever it sees the
 request, then acknowledges. A reset of the sample domain clears its loaded
 flag, so the bundle is loaded again after every channel reset release without
 software. Sample counting (``n = 0``) starts at the first accepted sample after
-the first load.
+the first load. A bundle offered before the reset may be loaded first, and the
+bundle with the active ``L`` follows within a few ``clk_cfg`` cycles, long
+before sample 1024, so the fill rule and the detectors always use the active
+``L``.
 
 Top level
 ---------

@@ -31,6 +31,11 @@ module chan_ring_node (
   localparam logic [2:0] NODE_SELF = 3'd1;
   localparam logic [2:0] NODE_ALL = 3'd7;
 
+  localparam logic [3:0] THR_RESET = 4'd8;
+  localparam logic [7:0] XTHR_RESET = 8'(PREAMBLE_TAPS * 3 / 4);
+  localparam logic [3:0] KP_RESET = 4'd2;
+  localparam logic [3:0] KI_RESET = 4'd14;
+
   logic        all_stopped_cfg;
   logic        locked_cfg;
   logic        loaded_cfg;
@@ -148,10 +153,10 @@ module chan_ring_node (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prefix_len <= 9'(PREFIX_RESET);
-      thr <= 4'd8;
-      xthr <= 8'(PREAMBLE_TAPS * 3 / 4);
-      kp <= 4'd1;
-      ki <= 4'd6;
+      thr <= THR_RESET;
+      xthr <= XTHR_RESET;
+      kp <= KP_RESET;
+      ki <= KI_RESET;
     end else if (write_now) begin
       case (address)
         ADDR_PREFIX_LEN: begin
@@ -192,10 +197,10 @@ module chan_ring_node (
     if (!rst_n) begin
       request <= 1'b0;
       offer_prefix_len <= 9'(PREFIX_RESET);
-      offer_thr <= 4'd8;
-      offer_xthr <= 8'(PREAMBLE_TAPS * 3 / 4);
-      offer_kp <= 4'd1;
-      offer_ki <= 4'd6;
+      offer_thr <= THR_RESET;
+      offer_xthr <= XTHR_RESET;
+      offer_kp <= KP_RESET;
+      offer_ki <= KI_RESET;
     end else if (request) begin
       if (ack_cfg) begin
         request <= 1'b0;

@@ -19,6 +19,11 @@ module chan_settings (
 
   import ditchling_pkg::*;
 
+  localparam logic [3:0] THR_RESET = 4'd8;
+  localparam logic [7:0] XTHR_RESET = 8'(PREAMBLE_TAPS * 3 / 4);
+  localparam logic [3:0] KP_RESET = 4'd2;
+  localparam logic [3:0] KI_RESET = 4'd14;
+
   logic request_seen;
 
   sync_bit u_request_sync (
@@ -35,10 +40,10 @@ module chan_settings (
       ack <= 1'b0;
       settings_loaded <= 1'b0;
       prefix_len <= 9'(PREFIX_RESET);
-      thr <= 4'd8;
-      xthr <= 8'(PREAMBLE_TAPS * 3 / 4);
-      kp <= 4'd1;
-      ki <= 4'd6;
+      thr <= THR_RESET;
+      xthr <= XTHR_RESET;
+      kp <= KP_RESET;
+      ki <= KI_RESET;
     end else if (request_seen && !ack) begin
       ack <= 1'b1;
       settings_loaded <= 1'b1;

@@ -16,7 +16,7 @@ module cp_strip (
   output logic        busy
 );
 
-  logic        in_symbol;
+  logic        in_prefix;
   logic        in_body;
   logic [8:0]  prefix_left;            // prefix samples still to drop
   logic [9:0]  body_count;
@@ -24,37 +24,47 @@ module cp_strip (
   logic        begin_symbol;
   logic        take_prefix;
   logic        take_body;
+  logic        body_done;
 
-  assign begin_symbol = in_valid && sym_start && locked && !in_symbol && !stopping;
-  assign take_prefix = in_valid && in_symbol && !in_body;
-  assign take_body = in_valid && in_symbol && in_body;
+  // A start mark may come a sample or two before the running body ends, when the flywheel shortens a period.
+  // The prefix count then runs beside the body's last samples, so that neither symbol is lost.
+  assign begin_symbol = in_valid && sym_start && locked && !stopping;
+  assign take_prefix = in_valid && in_prefix && !begin_symbol;
+  assign take_body = in_valid && in_body;
+  assign body_done = take_body && body_count == 10'd1023;
 
-  // SYMBOL STATE
+  // PREFIX COUNT
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      in_symbol <= 1'b0;
-      in_body <= 1'b0;
+      in_prefix <= 1'b0;
       prefix_left <= '0;
-      body_count <= '0;
     end else if (cut) begin
-      in_symbol <= 1'b0;
-      in_body <= 1'b0;
+      in_prefix <= 1'b0;
     end else if (begin_symbol) begin
-      in_symbol <= 1'b1;
-      in_body <= 1'b0;
+      in_prefix <= 1'b1;
       prefix_left <= prefix_len - 9'd1;
-      body_count <= '0;
+    end else if (take_prefix && prefix_left == 9'd1) begin
+      in_prefix <= 1'b0;
     end else if (take_prefix) begin
       prefix_left <= prefix_left - 9'd1;
-      if (prefix_left == 9'd1) begin
-        in_body <= 1'b1;
-      end
+    end
+  end
+
+  // BODY COUNT
+  // A prefix that ends while the previous body still runs loses its symbol.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_body <= 1'b0;
+      body_count <= '0;
+    end else if (cut) begin
+      in_body <= 1'b0;
+    end else if (take_prefix && prefix_left == 9'd1 && (!in_body || body_done)) begin
+      in_body <= 1'b1;
+      body_count <= '0;
+    end else if (body_done) begin
+      in_body <= 1'b0;
     end else if (take_body) begin
       body_count <= body_count + 10'd1;
-      if (body_count == 10'd1023) begin
-        in_symbol <= 1'b0;
-        in_body <= 1'b0;
-      end
     end
   end
 
@@ -79,7 +89,7 @@ module cp_strip (
     end
   end
 
-  assign busy = in_symbol || write_valid;
+  assign busy = in_prefix || in_body || write_valid;
 
   // LATENCY BOUND
   // Every pair is written one cycle after its later sample left the input
