@@ -27,3 +27,8 @@ SYNTHESIZE = SLOW_LIBRARIES="$(SLOW_LIBRARIES)" TECH_LEF=$(TECH_LEF) $(SYNTH) to
 # Arguments: top module, output file, RTL files.
 layout_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBRARIES)) \
                    $(if $(filter ditchling_sync,$(1)),--blackbox sync_channel) --remove-port scan_out -o $(2) $(3)
+
+# SIMULATION
+# Four-state run of the files that a list names, with the timing checks of the kit's models left out.
+# Arguments: top module, file list, macros to define.
+simulate_list = $(SIMULATE) sim -nospecify --seed 1 $(addprefix -D ,$(3)) --top $(1) -f $(2)
