@@ -1,0 +1,132 @@
+# PROJECT CHECKS
+# They judge what the flow has left and build nothing, so they run after
+# the stages that they read.
+CHECKS_DIR ?= build/checks
+CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck clock-report ir-split
+
+.PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
+        check-reset-xcheck-rtl check-reset-xcheck-netlist check-scripts-cases
+
+SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Runs a command into a log, prints its verdict lines (or the end of the
+# log when it has none) and keeps its exit status.
+run_check = { $(1); } > $(2) 2>&1; status=$$?; grep -E '^(ok|FAIL) ' $(2) || tail -20 $(2); test $$status -eq 0
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	  echo "== $$check"; \
+	  $(SUBMAKE) check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "all checks passed"
+
+# INPUTS
+TOP_FINAL ?= build/ditchling_sync/final
+PARTITION_FINAL ?= build/sync_channel/final
+TOP_CHAINS ?= build/ditchling_sync/place/scan_chains.txt
+PARTITION_CHAINS ?= build/sync_channel/place/scan_chains.txt
+PARTITION_ABSTRACT ?= build/sync_channel/views/sync_channel.lef
+TOP_SYNTH ?= build/ditchling_sync/synth/synth.v
+PARTITION_SYNTH ?= build/sync_channel/synth/synth.v
+SIGNOFF_DIR ?= build/signoff
+XCHECK_RTL ?= $(call design_files,ditchling_sync)
+FLAT_MODES ?= func shift
+
+flat_inputs = TOP_NETLIST=$(1)/final.v TOP_SPEF=$(1)/%s.spef PARTITION_NETLIST=$(2)/final.v PARTITION_SPEF=$(2)/%s.spef
+
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MEMORY_MODELS := $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                   RM_IHPSG13_2P_1024x32_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+CELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# UTILIZATION AND CHANNELS
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,DESIGN=sync_channel DEF=$(PARTITION_FINAL)/final.def $(LAYOUT) scripts/utilization.tcl, \
+	  $(CHECKS_DIR)/utilization_sync_channel.log); partition=$$?; \
+	$(call run_check,DESIGN=ditchling_sync DEF=$(TOP_FINAL)/final.def PARTITION_LEF=$(PARTITION_ABSTRACT) \
+	  $(LAYOUT) scripts/utilization.tcl,$(CHECKS_DIR)/utilization_ditchling_sync.log); top=$$?; \
+	test $$partition -eq 0 -a $$top -eq 0
+
+# FLAT TIMING
+# The top's netlist with the partition's below each instance, each level
+# with its own parasitics. Timing and resets are run once for each mode.
+check-flat-timing check-reset-report: check-%:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  $(call run_check,MODE=$$mode $(call flat_inputs,$(TOP_FINAL),$(PARTITION_FINAL)) \
+	    $(LAYOUT) scripts/$(subst -,_,$*).tcl,$(CHECKS_DIR)/$(subst -,_,$*)_$$mode.log) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+check-clock-report:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,$(call flat_inputs,$(TOP_FINAL),$(PARTITION_FINAL)) $(LAYOUT) scripts/clock_report.tcl, \
+	  $(CHECKS_DIR)/clock_report.log)
+
+# SCAN SHIFT
+# The routed netlists run on cell models written from the slow Liberty into
+# the check's folder, and on the kit's memory models where they lie.
+check-scan-shift: check-scan-shift-sync_channel check-scan-shift-ditchling_sync
+
+scan_inputs_sync_channel = --netlist $(PARTITION_FINAL)/final.v --chains $(PARTITION_CHAINS)
+scan_inputs_ditchling_sync = --netlist $(TOP_FINAL)/final.v --netlist $(PARTITION_FINAL)/final.v \
+                             --chains $(TOP_CHAINS) --partition-chains $(PARTITION_CHAINS)
+
+check-scan-shift-sync_channel check-scan-shift-ditchling_sync: check-scan-shift-%:
+	@mkdir -p $(CHECKS_DIR)/scan_shift_$*
+	@python3 scripts/scan_shift.py bench --top $* $(scan_inputs_$*) --liberty $(CELL_LIBERTY) \
+	  $(addprefix --model ,$(MEMORY_MODELS)) --output $(CHECKS_DIR)/scan_shift_$*
+	@$(call simulate_list,scan_shift_bench,$(CHECKS_DIR)/scan_shift_$*/files.f,FUNCTIONAL) \
+	  > $(CHECKS_DIR)/scan_shift_$*/simulation.log 2>&1; \
+	python3 scripts/scan_shift.py judge --output $(CHECKS_DIR)/scan_shift_$* \
+	  --log $(CHECKS_DIR)/scan_shift_$*/simulation.log --status $$?
+
+# RESET X CHECK
+# The RTL and the synthesized netlists run from chip reset with the
+# memories unknown.
+check-reset-xcheck: check-reset-xcheck-rtl check-reset-xcheck-netlist
+
+xcheck_files_rtl = $(CELL_MODELS) $(MEMORY_MODELS) $(XCHECK_RTL) scripts/reset_xcheck.sv
+xcheck_files_netlist = $(CELL_MODELS) $(MEMORY_MODELS) $(PARTITION_SYNTH) $(TOP_SYNTH) scripts/reset_xcheck.sv
+xcheck_defines_rtl = FUNCTIONAL
+xcheck_defines_netlist = FUNCTIONAL NETLIST
+
+check-reset-xcheck-rtl check-reset-xcheck-netlist: check-reset-xcheck-%:
+	@mkdir -p $(CHECKS_DIR)/reset_xcheck_$*
+	@printf '%s\n' $(xcheck_files_$*) > $(CHECKS_DIR)/reset_xcheck_$*/files.f
+	@$(call run_check,$(call simulate_list,reset_xcheck,$(CHECKS_DIR)/reset_xcheck_$*/files.f,$(xcheck_defines_$*)), \
+	  $(CHECKS_DIR)/reset_xcheck_$*/simulation.log) && grep -q '^[0-9]* passed, 0 failed$$' $(CHECKS_DIR)/reset_xcheck_$*/simulation.log
+
+# IR DROP SHARES
+check-ir-split:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,python3 scripts/ir_split.py --signoff $(SIGNOFF_DIR) --level sync_channel:2.0 \
+	  --level ditchling_sync:1.0 --total 3.0,$(CHECKS_DIR)/ir_split.log)
+
+# BAD INPUTS
+# Each check runs on a copy of its input with one fault, and must fail on
+# that fault.
+CASES_DIR = $(CHECKS_DIR)/cases
+case_run = if $(SUBMAKE) $(1) CHECKS_DIR=$(CASES_DIR)/$(strip $(2)) > $(CASES_DIR)/$(strip $(2)).log 2>&1; \
+           then echo "check $(strip $(2)) passed on a damaged input"; false; \
+           else grep -q $(3) $(CASES_DIR)/$(strip $(2)).log || (tail -30 $(CASES_DIR)/$(strip $(2)).log; false); fi
+
+check-scripts-cases:
+	@mkdir -p $(CASES_DIR)
+	tclsh tests/cases/damage_checks.tcl $(CASES_DIR) top_def $(TOP_FINAL)/final.def top_netlist $(TOP_FINAL)/final.v \
+	  top_spef $(TOP_FINAL)/%s.spef partition_netlist $(PARTITION_FINAL)/final.v \
+	  partition_chains $(PARTITION_CHAINS) readout rtl/readout.sv
+	$(call case_run,check-utilization TOP_FINAL=$(CASES_DIR)/moved,utilization,"^FAIL  channel u_channel0 to u_channel1")
+	$(call case_run,check-reset-report FLAT_MODES=func TOP_FINAL=$(CASES_DIR)/lost,reset_report,"^FAIL  cfg: 0 release registers")
+	$(call case_run,check-flat-timing FLAT_MODES=func TOP_FINAL=$(CASES_DIR)/bare,flat_timing,"^FAIL  [0-9]* loaded drivers without parasitics")
+	$(call case_run,check-clock-report TOP_FINAL=$(CASES_DIR)/slow_clock,clock_report,"^FAIL  clk_core slow .* insertion")
+	$(call case_run,check-scan-shift-sync_channel PARTITION_FINAL=$(CASES_DIR)/chain,scan_shift,"^FAIL  scan bit  0 chain 0 .*a reset in")
+	$(call case_run,check-reset-xcheck-rtl XCHECK_RTL="$(subst rtl/readout.sv,$(CASES_DIR)/rtl/readout.sv,$(XCHECK_RTL))", \
+	  reset_xcheck,"^FAIL  out_valid")
+	$(call case_run,check-ir-split SIGNOFF_DIR=tests/cases/ir_over_share,ir_split,"^FAIL  sync_channel    VDD")
+	@echo "every check failed on its damaged input"
