@@ -54,7 +54,9 @@ if {$mode eq "func"} {
 } else {
   set sample_budget [expr {10.0 + $strip}]
 }
-set core_budget [expr {$core_period / 2.0}]
+# The clk_core ports keep the functional half period in shift too, because stop_req and all_stopped also enter
+# synchronizers within the 9.7 ns crossing bound, which counts the input delay.
+set core_budget 5.0
 set ring_budget [expr {$cfg_period / 2.0}]
 
 # SAMPLE CLOCK

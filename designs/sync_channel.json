@@ -46,12 +46,12 @@
     {
       "port": "rst_core_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rst_cfg_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {
