@@ -32,3 +32,17 @@ layout_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBRARIES))
 # Four-state run of the files that a list names, with the timing checks of the kit's models left out.
 # Arguments: top module, file list, macros to define.
 simulate_list = $(SIMULATE) sim -nospecify --seed 1 $(addprefix -D ,$(3)) --top $(1) -f $(2)
+
+# EQUIVALENCE OF A PLACED LEVEL
+# The chains' scan_out ports come off both sides and scan_en is held low, so the placed netlist is compared with the
+# RTL in functional mode. The checker refuses paths through links and inputs in its working folder, so it runs in
+# the level's real build folder with the inputs one folder below.
+equiv-place-%: place-%
+	python3 scripts/drop_output_ports.py build/$*/place/$*.v $* build/$*/place/$*.noscan.v scan_out
+	sed -e "s#synth/ref.v'#synth/ref_layout.v'#; s#synth/ref.v.boxes#synth/ref_layout.v.boxes#g" \
+	    -e "s#synth/synth.v#place/$*.noscan.v#; s#synth/equiv_report.json#place/equiv_report.json#" \
+	    build/$*/synth/equiv.yaml > build/$*/place/equiv.yaml
+	echo "constants: {scan_en: 0}" >> build/$*/place/equiv.yaml
+	cd $$(realpath build/$*) && $(EQUIVALENCE) --config place/equiv.yaml > place/equiv.log 2>&1 \
+	  || (tail -20 place/equiv.log; false)
+	grep -q "Verdict: EQUIVALENT" build/$*/place/equiv.log
