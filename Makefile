@@ -23,3 +23,21 @@ build/%/synth/synth.v: $$(call design_files,$$*) designs/%.json constraints/%.sd
 	  || (tail -20 $(@D)/synth.log; false)
 	$(call layout_reference,$*,$(@D)/ref_layout.v,$(call design_files,$*)) > $(@D)/ref_layout.log 2>&1 \
 	  || (tail -20 $(@D)/ref_layout.log; false)
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off, the partition's flow through global placement with its equivalence proof and
+# floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
+# no routed partition views exist yet, paths into the partitions are left out of that run.
+.PHONY: ci ci-function ci-layout ci-early
+
+ci: ci-function ci-layout ci-early
+
+ci-function:
+	signoff run signoff/ditchling_sync.toml --only lock,design,bench --out build/signoff/ci.ditchling_sync
+	signoff run signoff/sync_channel.toml --only lock,design --out build/signoff/ci.sync_channel
+
+ci-layout: place-sync_channel equiv-place-sync_channel check-floorplan-sync_channel check-floorplan-cases
+
+ci-early: place-sync_channel synth-ditchling_sync
+	signoff run signoff/sync_channel.toml --early build/sync_channel/place/sync_channel.def
+	signoff run signoff/ditchling_sync.toml --early build/ditchling_sync/synth/synth.v

@@ -1,6 +1,9 @@
 include = "signoff/ditchling_sync.limits.toml"
 design = "designs/ditchling_sync.json"
 
+[vars]
+views = "build/sync_channel/views"
+
 [files]
 synth = "build/ditchling_sync/synth/synth.v"
 def = "build/ditchling_sync/final/final.def"
@@ -29,9 +32,9 @@ reason = "scan chains are stitched in the layout flow after the first placement"
 
 [[macro]]
 name = "sync_channel"
-lef = "build/sync_channel/views/sync_channel.lef"
+lef = "$views/sync_channel.lef"
 gds = "build/sync_channel/final/final.gds"
-lib = { slow = "build/sync_channel/views/sync_channel_slow.lib", typical = "build/sync_channel/views/sync_channel_typ.lib", fast = "build/sync_channel/views/sync_channel_fast.lib" }
+lib = { slow = "$views/sync_channel_slow.lib", typical = "$views/sync_channel_typ.lib", fast = "$views/sync_channel_fast.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
