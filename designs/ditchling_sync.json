@@ -70,6 +70,7 @@
   "bench": {
     "top": "ditchling_tb",
     "files": [
+      "tb/sample_source.sv",
       "tb/channel_model.sv",
       "tb/ditchling_tb.sv"
     ],
@@ -77,7 +78,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=rejoin",
+      "+test=unlocked",
+      "+test=stall",
+      "+test=rate",
+      "+test=long_prefix",
+      "+test=ring",
+      "+test=resets",
+      "+test=bond_spread",
+      "+test=bond_phase",
+      "+test=pending_prefix"
     ]
   },
   "spec": "doc/plan.rst",

@@ -67,6 +67,7 @@
       "rtl/readout.sv",
       "rtl/ring_node.sv",
       "rtl/ditchling_sync.sv",
+      "tb/sample_source.sv",
       "tb/channel_model.sv",
       "tb/ditchling_tb.sv"
     ],
@@ -75,7 +76,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure",
+      "+test=rejoin",
+      "+test=unlocked",
+      "+test=stall",
+      "+test=rate",
+      "+test=long_prefix",
+      "+test=ring",
+      "+test=resets",
+      "+test=bond_spread",
+      "+test=bond_phase",
+      "+test=pending_prefix"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,6 +62,8 @@ class channel_model;
   int peaks[$];
   int preambles[$];
   int lock_at;
+  bit applied;                            // an event was applied at the last sample
+  int applied_error;
 
   function new(int prefix_len, int thr_value, int xthr_value, int kp_value, int ki_value);
     logic [8:0] lfsr;
@@ -104,6 +106,8 @@ class channel_model;
     in_symbol = 0;
     position = 0;
     lock_at = -1;
+    applied = 0;
+    applied_error = 0;
   endfunction
 
   static function int sat16(longint value);
@@ -256,6 +260,7 @@ class channel_model;
 
     phi = int'(phase >>> 16);
     next = phase + 65536 + drift;
+    applied = 0;
     while (event_at.size() > 0 && event_at[0] < n) begin
       void'(event_at.pop_front());
       void'(event_kind.pop_front());
@@ -274,6 +279,8 @@ class channel_model;
       end else begin
         expected = (kind == PEAK) ? nsym - 1 : prefix + TAPS - 1;
         error = wrap_phase(expected - (phi - DELAY));
+        applied = 1;
+        applied_error = error;
         if (error >= -16 && error <= 16) begin
           step = longint'(error) << 16;
           next += step >>> kp;
@@ -312,13 +319,15 @@ class channel_model;
   endfunction
 
   // STRIP
+  // A start on the last sample of a symbol begins the next one there: that sample
+  // is the new symbol's first prefix sample, which is dropped, so both stay whole.
   function void strip(bit stop_pending);
     if (in_symbol) begin
       position++;
       if (position == nsym)
         in_symbol = 0;
     end
-    if (start_next && locked && !in_symbol && !stop_pending) begin
+    if (start_next && locked && (!in_symbol || position == nsym - 1) && !stop_pending) begin
       in_symbol = 1;
       position = 0;
       written.push_back(n);

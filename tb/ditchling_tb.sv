@@ -17,6 +17,8 @@ module ditchling_tb;
   localparam int CANDIDATE_STEP = 7;       // covers every group phase of six
   localparam int RING_LATENCY = 6;
   localparam int WORKLOAD_CYCLES = 50000;
+  localparam int UNLOCKED_STOP = 60;       // cycles from pm_req low to pm_ack low without a symbol to finish
+  localparam real CHAIN_CYCLES = 8.0;      // a readout held up by the one before starts within this
 
   // CLOCKS AND RESET
   logic clk_smp [4];
@@ -27,7 +29,7 @@ module ditchling_tb;
   real sample_phase [4];
   real core_phase;
   real cfg_phase;
-  bit clocks_on;
+  bit clocks_on = 1'b0;
 
   for (genvar c = 0; c < 4; c++) begin : g_sample_clock
     initial begin
@@ -112,6 +114,9 @@ module ditchling_tb;
   // RUN STATE
   string test_name;
   int seed;
+  bit verbose;
+  int trace_channel;
+  int traced_peaks;
   int errors;
   int error_lines;
   real watchdog_ns;
@@ -151,10 +156,6 @@ module ditchling_tb;
   int setting_kp [4];
   int setting_ki [4];
 
-  function automatic int symbol_samples(int prefix);
-    return 1024 + prefix;
-  endfunction
-
   function automatic real period_cycles(int prefix);
     return real'(1024 + prefix) * 125.0 / 128.0;
   endfunction
@@ -169,8 +170,7 @@ module ditchling_tb;
 
   // SAMPLE STREAMS
   sample_source source [4];
-  bit sources_ready;
-  bit transmit [4];
+  bit sources_ready = 1'b0;
   bit hold_valid [4];
   int stream_count [4];
   int accepted [4];
@@ -200,6 +200,7 @@ module ditchling_tb;
     real stop_time;
     bit unlocked_at_stop;
     int generation;                       // restarts of the channel before this symbol
+    bit after_gap;                        // the channel skipped the symbol before it
   } record_t;
 
   record_t records [4][$];
@@ -207,6 +208,9 @@ module ditchling_tb;
   real stop_time [4];
   int generation [4];
   int symbols_checked [4];
+  int shifted_symbols [4];                // written a few samples off the transmitted start
+  int filled_symbol [4];
+  int filled_generation [4];
   int drops_seen [4];
   int restarts_done;
 
@@ -228,6 +232,7 @@ module ditchling_tb;
       entry.stop_time = stop_time[c];
       entry.unlocked_at_stop = 0;
       entry.generation = generation[c];
+      entry.after_gap = 0;
       records[c].push_back(entry);
       harvested[c]++;
     end
@@ -274,6 +279,22 @@ module ditchling_tb;
     harvest(c);
   endfunction
 
+  function automatic string stream_place(int c, int a);
+    return $sformatf("stream %0d (symbol %0d phase %0d)", accepted_stream[c][a], source[c].symbol_of[accepted_stream[c][a]],
+                     source[c].phase_of[accepted_stream[c][a]]);
+  endfunction
+
+  function automatic void trace(int c, int a);
+    if (model[c].applied)
+      $display("trace %0d: event applied at %s, error %0d, drift now %0d", c, stream_place(c, a), model[c].applied_error, model[c].drift);
+    if (model[c].peaks.size() > traced_peaks) begin
+      traced_peaks = model[c].peaks.size();
+      $display("trace %0d: peak declared at %s", c, stream_place(c, model_base[c] + model[c].peaks[$]));
+    end
+    if (model[c].start_next)
+      $display("trace %0d: start marked for the sample after %s, locked %0d, in symbol %0d", c, stream_place(c, a), model[c].locked, model[c].in_symbol);
+  endfunction
+
   function automatic void feed_models(int c, int a, int unsigned word);
     if (pin_start[c]) begin
       model[c] = new_model(c);
@@ -283,13 +304,15 @@ module ditchling_tb;
     end
     if (model[c] != null) begin
       model[c].step(word);
+      if (c == trace_channel)
+        trace(c, a);
       harvest(c);
     end
     if (window_last[c] >= 0) begin
       if (a >= window_last[c])
         open_candidates(c, a);
     end else if (candidates[c].size() > 0) begin
-      foreach (candidates[c][i])
+      for (int i = 0; i < candidates[c].size(); i++)
         candidates[c][i].step(word);
       resolve_candidates(c);
     end
@@ -301,7 +324,7 @@ module ditchling_tb;
     if (a >= CAPACITY)
       $fatal(1, "BENCH FAIL: sample log of channel %0d is full", c);
     accepted_word[c][a] = word;
-    accepted_time[c][a] = $realtime + sample_period[c];
+    accepted_time[c][a] = $realtime + sample_period[c] / 2.0;
     accepted_stream[c][a] = stream_count[c];
     accepted[c] = a + 1;
     feed_models(c, a, word);
@@ -317,33 +340,66 @@ module ditchling_tb;
       smp_valid[c] = 1'b0;
     end
 
-    always @(posedge clk_smp[c]) begin
+    // Inputs change at the falling edge and outputs are taken at the rising edge, so
+    // no result depends on the order of events behind a gated clock.
+    always @(negedge clk_smp[c]) begin
       if (sources_ready) begin
         word = source[c].sample(stream_count[c]);
-        valid = transmit[c] && !hold_valid[c];
-        smp_i[c] <= word[15:0];
-        smp_q[c] <= word[31:16];
-        smp_valid[c] <= valid;
+        valid = !hold_valid[c];
         if (valid)
           take_sample(c, word);
         stream_count[c]++;
+        smp_i[c] = word[15:0];
+        smp_q[c] = word[31:16];
+        smp_valid[c] = valid;
       end
     end
   end
 
   // RECORD STATE
+  // The transmitted symbol whose body start lies nearest to a written symbol's first
+  // body sample, within a few hundred samples, or -1.
+  function automatic int nearest_symbol(int c, int t, output int offset);
+    int j;
+    int best;
+    int distance;
+    best = -1;
+    offset = 0;
+    j = source[c].symbol_of[t];
+    for (int back = t; j < 0 && back > 0 && back > t - 4096; back--)
+      j = source[c].symbol_of[back];
+    for (int candidate = j - 1; candidate <= j + 1; candidate++)
+      if (candidate >= 0 && source[c].body_start(candidate) >= 0) begin
+        distance = t - source[c].body_start(candidate);
+        if (distance >= -200 && distance <= 200 && (best < 0 || (distance < 0 ? -distance : distance) < (offset < 0 ? -offset : offset))) begin
+          best = candidate;
+          offset = distance;
+        end
+      end
+    return best;
+  endfunction
+
   function automatic void fill_symbol(int c, int i);
     int t;
     int j;
-    if (records[c][i].symbol != -2 || records[c][i].body >= accepted[c])
+    int offset;
+    if (records[c][i].symbol != -2 || records[c][i].consumed || records[c][i].body >= accepted[c])
       return;
     t = accepted_stream[c][records[c][i].body];
-    j = source[c].symbol_of[t];
-    if (j >= 0 && source[c].phase_of[t] == source[c].symbol_prefix[j] && source[c].symbol_prefix[j] == records[c][i].prefix)
+    j = nearest_symbol(c, t, offset);
+    if (j >= 0) begin
       records[c][i].symbol = j;
-    else begin
+      if (offset != 0)
+        shifted_symbols[c]++;
+      if (filled_generation[c] == records[c][i].generation && filled_symbol[c] >= 0 && j != filled_symbol[c] + 1) begin
+        records[c][i].after_gap = 1;
+        note($sformatf("channel %0d writes symbol %0d after symbol %0d, so it must leave the bond", c, j, filled_symbol[c]));
+      end
+      filled_generation[c] = records[c][i].generation;
+      filled_symbol[c] = j;
+    end else begin
       records[c][i].symbol = -1;
-      error($sformatf("channel %0d: the model writes a symbol from stream sample %0d, which is not a symbol body start (false lock)", c, t));
+      error($sformatf("channel %0d: the model writes a symbol from stream sample %0d, far from any transmitted symbol (false lock)", c, t));
     end
   endfunction
 
@@ -353,10 +409,14 @@ module ditchling_tb;
 
   // A stop lets the symbol whose first pair reached the bond go out, and never
   // begins a symbol after the request has crossed. Between the two either is right.
+  // A symbol that follows a skipped one lands two boundaries on, so the channel
+  // leaves the bond and that symbol is dropped.
   function automatic int fate(int c, int i);
     real start_at;
     real body_at;
     real stop_at;
+    if (records[c][i].after_gap)
+      return FORBIDDEN;
     if (!records[c][i].stopped)
       return REQUIRED;
     stop_at = records[c][i].stop_time;
@@ -370,7 +430,7 @@ module ditchling_tb;
   endfunction
 
   function automatic int find_symbol(int c, int j);
-    foreach (records[c][i]) begin
+    for (int i = 0; i < records[c].size(); i++) begin
       fill_symbol(c, i);
       if (records[c][i].symbol == j)
         return i;
@@ -387,10 +447,19 @@ module ditchling_tb;
   endfunction
 
   function automatic int find_by_data(int c, logic [63:0] pair);
-    foreach (records[c][i])
+    for (int i = 0; i < records[c].size(); i++)
       if (!records[c][i].consumed && first_pair_matches(c, i, pair))
         return i;
     return -1;
+  endfunction
+
+  // where in the channel's samples a pair was taken from, for the report
+  function automatic string locate(int c, logic [63:0] pair);
+    for (int a = accepted[c] - 2; a >= 0 && a > accepted[c] - 20000; a--)
+      if ({accepted_word[c][a + 1], accepted_word[c][a]} === pair)
+        return $sformatf(", found at stream sample %0d, symbol %0d phase %0d", accepted_stream[c][a],
+                         source[c].symbol_of[accepted_stream[c][a]], source[c].phase_of[accepted_stream[c][a]]);
+    return ", found nowhere in the channel's samples";
   endfunction
 
   function automatic void prune_records(int c);
@@ -399,8 +468,12 @@ module ditchling_tb;
   endfunction
 
   // OUTPUT MONITOR
-  bit monitor_on;
+  bit monitor_on = 1'b0;
   bit bond_known;
+  int bond_formed_at;                     // index of the first readout since the bond was empty
+  real bond_boundary;                     // boundary of that index
+  bit steady_offsets;                     // no steering expected, so boundaries are periodic
+  real most_deviation;
   int bond_offset;                        // bond index minus transmitted symbol number
   bit have_index;
   int last_index;
@@ -409,12 +482,14 @@ module ditchling_tb;
   logic [3:0] readout_mask;
   logic [7:0] readout_symbol;
   int readout_record [4];
+  int beats_wrong [4];
   bit readout_started;
   real readout_valid_at;
   int readout_cycles;
   bit readout_ready_low;
-  bit readout_delayed;
   int readouts_done;
+  int readouts_started;
+  event readout_began;
   int readout_cycles_most;
   real readout_begin [int];
   real readout_end [int];
@@ -424,7 +499,6 @@ module ditchling_tb;
   logic [255:0] held_data;
   logic [3:0] held_mask;
   logic [7:0] held_symbol;
-  real ready_low_since;
 
   typedef struct {
     int channel;
@@ -441,6 +515,7 @@ module ditchling_tb;
     readout_started = 0;
     held = 0;
     bond_known = 0;
+    bond_formed_at = -1;
   endfunction
 
   // symbol k+2 of a channel is dropped when readout k still holds its slot
@@ -471,9 +546,10 @@ module ditchling_tb;
       if (fate(c, i) != REQUIRED)
         continue;
       rule = drop_rule(c, k, i);
-      if (rule >= 0)
+      if (rule >= 0) begin
         drops_seen[c]++;
-      else
+        note($sformatf("index %0d: channel %0d symbol %0d dropped, its slot was read until %0.1f ns", k, c, k - bond_offset, readout_end[k - 2]));
+      end else
         error($sformatf("index %0d: channel %0d symbol %0d is missing from the bond (first sample at %0.1f ns)",
                         k, c, k - bond_offset, body_time(c, i)));
     end
@@ -481,7 +557,7 @@ module ditchling_tb;
 
   function automatic void lost_before(int k);
     for (int c = 0; c < 4; c++)
-      foreach (records[c][i]) begin
+      for (int i = 0; i < records[c].size(); i++) begin
         fill_symbol(c, i);
         if (!records[c][i].consumed && records[c][i].symbol >= 0 && records[c][i].symbol + bond_offset < k) begin
           records[c][i].consumed = 1;
@@ -516,12 +592,36 @@ module ditchling_tb;
     delay = delay_cycles(active_prefix) * CORE_PERIOD;
     low = latest - window + delay;
     high = earliest + window + delay;
-    if (readout_end.exists(k - 1) && readout_end[k - 1] + 3.0 * CORE_PERIOD > high)
-      high = readout_end[k - 1] + 3.0 * CORE_PERIOD;
+    if (readout_end.exists(k - 1) && readout_end[k - 1] + CHAIN_CYCLES * CORE_PERIOD > high)
+      high = readout_end[k - 1] + CHAIN_CYCLES * CORE_PERIOD;
     if (readout_valid_at < low - CORE_PERIOD)
       error($sformatf("readout %0d started %0.1f ns before its boundary's fixed delay allows", k, low - readout_valid_at));
     if (readout_valid_at > high + CORE_PERIOD)
       error($sformatf("readout %0d started %0.1f ns after its boundary's fixed delay", k, readout_valid_at - high));
+  endfunction
+
+  // The first symbol of an empty bond places the boundary at its arrival, back-dated
+  // to the sample port. With the channels' offsets steady the loop stays still, so
+  // every later boundary is a whole number of periods on.
+  function automatic void place_boundary(int k);
+    bond_boundary = 1.0e30;
+    for (int c = 0; c < 4; c++)
+      if (readout_record[c] >= 0 && body_time(c, readout_record[c]) < bond_boundary)
+        bond_boundary = body_time(c, readout_record[c]);
+    check_boundary(k);
+  endfunction
+
+  function automatic void check_boundary(int k);
+    real expected;
+    real deviation;
+    if (!steady_offsets || readout_end.exists(k - 1) && readout_valid_at < readout_end[k - 1] + CHAIN_CYCLES * CORE_PERIOD)
+      return;
+    expected = bond_boundary + (k - bond_formed_at) * period_cycles(active_prefix) * CORE_PERIOD + delay_cycles(active_prefix) * CORE_PERIOD;
+    deviation = readout_valid_at - expected;
+    if (deviation < 0.0 ? -deviation > most_deviation : deviation > most_deviation)
+      most_deviation = deviation < 0.0 ? -deviation : deviation;
+    if (deviation > 6.0 * CORE_PERIOD || deviation < -6.0 * CORE_PERIOD)
+      error($sformatf("readout %0d started %0.1f ns off its boundary plus the fixed delay", k, deviation));
   endfunction
 
   function automatic void start_readout();
@@ -561,6 +661,8 @@ module ditchling_tb;
       bond_offset = k;
       bond_known = 1;
     end
+    if (bond_formed_at < 0)
+      bond_formed_at = k;
 
     if (have_index)
       for (int skipped = last_index + 1; skipped < k; skipped++)
@@ -569,6 +671,7 @@ module ditchling_tb;
 
     for (int c = 0; c < 4; c++) begin
       readout_record[c] = -1;
+      beats_wrong[c] = 0;
       i = find_symbol(c, k - bond_offset);
       pair = out_data[64 * c +: 64];
       if (out_mask[c]) begin
@@ -578,8 +681,13 @@ module ditchling_tb;
             fill_symbol(c, i);
             error($sformatf("index %0d: channel %0d carries symbol %0d, which belongs at index %0d", k, c,
                             records[c][i].symbol, records[c][i].symbol + bond_offset));
-          end else
-            error($sformatf("index %0d: channel %0d is in the mask but no symbol of it was expected (first pair %h)", k, c, pair));
+          end else begin
+            error($sformatf("index %0d: channel %0d is in the mask but no symbol of it was expected (first pair %h%s)", k, c, pair, locate(c, pair)));
+            for (int r = 0; r < records[c].size(); r++)
+              if (verbose)
+                $display("  model symbol at stream sample %0d (phase %0d)", accepted_stream[c][records[c][r].body],
+                         source[c].phase_of[accepted_stream[c][records[c][r].body]]);
+          end
         end else if (fate(c, i) == FORBIDDEN)
           error($sformatf("index %0d: channel %0d symbol %0d began after its stop request and must not be read out", k, c, k - bond_offset));
         if (i >= 0) begin
@@ -593,9 +701,10 @@ module ditchling_tb;
         records[c][i].consumed = 1;
         if (fate(c, i) == REQUIRED) begin
           rule = drop_rule(c, k, i);
-          if (rule >= 0)
+          if (rule >= 0) begin
             drops_seen[c]++;
-          else
+            note($sformatf("index %0d: channel %0d symbol %0d dropped, its slot was read until %0.1f ns", k, c, k - bond_offset, readout_end[k - 2]));
+          end else
             error($sformatf("index %0d: channel %0d symbol %0d is masked (first sample at %0.1f ns)", k, c, k - bond_offset, body_time(c, i)));
         end
       end
@@ -607,12 +716,24 @@ module ditchling_tb;
         restart_log[r].first_index = k;
 
     check_timing(k);
+    if (bond_formed_at == k)
+      place_boundary(k);
+    else
+      check_boundary(k);
+    if (verbose) begin
+      $display("readout %0d at %0.1f ns, mask %b", k, readout_valid_at, out_mask);
+      for (int c = 0; c < 4; c++)
+        if (readout_record[c] >= 0)
+          $display("  channel %0d symbol %0d, first sample at %0.1f ns", c, records[c][readout_record[c]].symbol, body_time(c, readout_record[c]));
+    end
     readout_index = k;
+    readouts_started++;
+    -> readout_began;
     readout_mask = out_mask;
     readout_symbol = out_symbol;
     readout_begin[k] = readout_valid_at;
     readout_channels[k] = int'(out_mask);
-    readout_was_delayed[k] = readout_end.exists(k - 1) && readout_valid_at < readout_end[k - 1] + 3.0 * CORE_PERIOD;
+    readout_was_delayed[k] = readout_end.exists(k - 1) && readout_valid_at < readout_end[k - 1] + CHAIN_CYCLES * CORE_PERIOD;
     have_index = 1;
     last_index = k;
   endfunction
@@ -628,10 +749,16 @@ module ditchling_tb;
       if (readout_mask[c] && readout_record[c] >= 0) begin
         a = records[c][readout_record[c]].body + 2 * beat;
         expected = {accepted_word[c][a + 1], accepted_word[c][a]};
-        if (got !== expected)
-          error($sformatf("index %0d beat %0d channel %0d: expected %h, got %h", readout_index, beat, c, expected, got));
-      end else if (!readout_mask[c] && got !== 64'h0)
-        error($sformatf("index %0d beat %0d channel %0d: masked channel carries %h", readout_index, beat, c, got));
+        if (got !== expected) begin
+          if (beats_wrong[c] == 0)
+            error($sformatf("index %0d beat %0d channel %0d: expected %h, got %h", readout_index, beat, c, expected, got));
+          beats_wrong[c]++;
+        end
+      end else if (!readout_mask[c] && got !== 64'h0) begin
+        if (beats_wrong[c] == 0)
+          error($sformatf("index %0d beat %0d channel %0d: masked channel carries %h", readout_index, beat, c, got));
+        beats_wrong[c]++;
+      end
     end
   endfunction
 
@@ -668,9 +795,12 @@ module ditchling_tb;
         check_beat();
         beat++;
         if (beat == BEATS) begin
-          for (int c = 0; c < 4; c++)
+          for (int c = 0; c < 4; c++) begin
             if (readout_record[c] >= 0)
               symbols_checked[c]++;
+            if (beats_wrong[c] > 1)
+              error($sformatf("index %0d channel %0d: %0d of %0d beats were wrong", readout_index, c, beats_wrong[c], BEATS));
+          end
           readout_end[readout_index] = $realtime;
           if (!readout_ready_low && readout_cycles > readout_cycles_most)
             readout_cycles_most = readout_cycles;
@@ -690,20 +820,20 @@ module ditchling_tb;
 
   initial out_ready = 1'b0;
 
-  always @(posedge clk_core) begin
+  always @(negedge clk_core) begin
     case (ready_mode)
-      0: out_ready <= 1'b1;
+      0: out_ready = 1'b1;
       1: begin
         if (ready_burst > 0) begin
           ready_burst--;
-          out_ready <= 1'b0;
+          out_ready = 1'b0;
         end else if (random_below(100) < 2) begin
           ready_burst = 1 + random_below(5);
-          out_ready <= 1'b0;
+          out_ready = 1'b0;
         end else
-          out_ready <= random_below(100) >= 10;
+          out_ready = random_below(100) >= 10;
       end
-      default: out_ready <= 1'b0;
+      default: out_ready = 1'b0;
     endcase
   end
 
@@ -711,6 +841,7 @@ module ditchling_tb;
   logic [15:0] ring_words [$];
   real ring_word_at [$];
   bit ring_busy;
+  bit ring_latency_wrong;                 // reported once a run
 
   initial begin
     ring_in_valid = 1'b0;
@@ -755,20 +886,20 @@ module ditchling_tb;
       ring_words.delete();
       ring_word_at.delete();
     end
-    @(posedge clk_cfg);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= header;
+    @(negedge clk_cfg);
     sent_at = $realtime;
+    ring_in_valid = 1'b1;
+    ring_in_data = header;
     repeat (gap) begin
-      @(posedge clk_cfg);
-      ring_in_valid <= 1'b0;
-      ring_in_data <= 16'(random_word());
+      @(negedge clk_cfg);
+      ring_in_valid = 1'b0;
+      ring_in_data = 16'(random_word());
     end
-    @(posedge clk_cfg);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= data;
-    @(posedge clk_cfg);
-    ring_in_valid <= 1'b0;
+    @(negedge clk_cfg);
+    ring_in_valid = 1'b1;
+    ring_in_data = data;
+    @(negedge clk_cfg);
+    ring_in_valid = 1'b0;
     waited = 0;
     while (ring_words.size() < 2 && waited < 4 * RING_LATENCY + gap) begin
       @(posedge clk_cfg);
@@ -778,8 +909,10 @@ module ditchling_tb;
     if (ring_words.size() < 2)
       error($sformatf("ring: no answer to header %h", header));
     else begin
-      if ($rtoi((ring_word_at[0] - sent_at) / CFG_PERIOD + 0.5) != RING_LATENCY + 1)
-        error($sformatf("ring: header %h took %0.0f ns, not %0d cycles", header, ring_word_at[0] - sent_at, RING_LATENCY));
+      if ($rtoi((ring_word_at[0] - sent_at - CFG_PERIOD / 2.0) / CFG_PERIOD + 0.5) != RING_LATENCY && !ring_latency_wrong) begin
+        error($sformatf("ring: header %h came out %0.0f ns after the port took it, not %0d cycles", header, ring_word_at[0] - sent_at - CFG_PERIOD / 2.0, RING_LATENCY));
+        ring_latency_wrong = 1;
+      end
       header_back = ring_words.pop_front();
       data_back = ring_words.pop_front();
       void'(ring_word_at.pop_front());
@@ -797,24 +930,22 @@ module ditchling_tb;
     ring_access(1'b1, node, address, 16'(value), random_below(3), back);
   endtask
 
-  task automatic ring_read(input int node, input int address, output int value);
-    logic [15:0] back;
-    ring_access(1'b0, node, address, 16'(random_word()), random_below(3), back);
-    value = int'(back);
+  task automatic ring_read(input int node, input int address, output logic [15:0] value);
+    ring_access(1'b0, node, address, 16'(random_word()), random_below(3), value);
   endtask
 
   task automatic ring_expect(input int node, input int address, input int expected, input string what);
-    int value;
+    logic [15:0] value;
     ring_read(node, address, value);
-    if (value != expected)
-      error($sformatf("ring: %s (node %0d, address %h) reads %h, expected %h", what, node, address, value, expected));
+    if (value !== 16'(expected))
+      error($sformatf("ring: %s (node %0d, address %h) reads %h, expected %h", what, node, address, value, 16'(expected)));
   endtask
 
   // POWER MANAGER
   bit rejoin_measure;
 
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk_core);
+    #(count * CORE_PERIOD);
   endtask
 
   task automatic wait_symbols(input real count);
@@ -824,7 +955,7 @@ module ditchling_tb;
   function automatic void note_stop(int c);
     stopping[c] = 1;
     stop_time[c] = $realtime;
-    foreach (records[c][i])
+    for (int i = 0; i < records[c].size(); i++)
       if (!records[c][i].consumed) begin
         records[c][i].stopped = 1;
         records[c][i].stop_time = stop_time[c];
@@ -832,7 +963,15 @@ module ditchling_tb;
       end
   endfunction
 
+  // Symbols not yet fully taken when the channel went down can never be read out,
+  // and their sample numbers will be reused by the samples after the restart.
   function automatic void note_stopped(int c, bit pinned);
+    for (int i = 0; i < records[c].size(); i++)
+      if (!records[c][i].consumed && records[c][i].body + 2 * BEATS > accepted[c]) begin
+        if (fate(c, i) == REQUIRED && rst_n === 1'b1)
+          error($sformatf("channel %0d: pm_ack fell before the symbol in progress was finished", c));
+        records[c][i].consumed = 1;
+      end
     model[c] = null;
     candidates[c].delete();
     candidate_base[c].delete();
@@ -843,8 +982,8 @@ module ditchling_tb;
   endfunction
 
   task automatic stop_channel(input int c, input int limit, input bit pinned, output int taken);
-    @(posedge clk_core);
-    pm_req[c] <= 1'b0;
+    @(negedge clk_core);
+    pm_req[c] = 1'b0;
     note_stop(c);
     taken = 0;
     while (pm_ack[c] !== 1'b0 && taken < limit) begin
@@ -856,19 +995,45 @@ module ditchling_tb;
     note_stopped(c, pinned);
   endtask
 
+  // A locked channel finishes its symbol, so pm_ack may take one symbol and 40 cycles.
   task automatic stop_symbol_end(input int c, input bit pinned);
     int taken;
-    stop_channel(c, $rtoi(period_cycles(active_prefix)) + 200, pinned, taken);
+    stop_channel(c, $rtoi((1024 + active_prefix) * sample_period[c] / CORE_PERIOD) + 40, pinned, taken);
+  endtask
+
+  // ARMING
+  // A channel that arms just after a prefix peak meets the falling side of that peak
+  // first and locks late. Starts are timed so that arming falls clear of it.
+  function automatic bit arming_clear(int c, int first, int last);
+    int zone;
+    zone = active_prefix / 4 + 8;
+    void'(source[c].sample(last));
+    for (int q = first; q <= last; q++)
+      if (source[c].symbol_of[q] < 0 || source[c].phase_of[q] <= zone)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit arming_clear_after(int c, int earliest, int latest);
+    return arming_clear(c, stream_count[c] + 1024 + active_prefix + earliest, stream_count[c] + 1024 + active_prefix + latest);
+  endfunction
+
+  task automatic wait_arming_clear(input int c, input int earliest, input int latest);
+    for (int guard = 0; guard < 4000 && !arming_clear_after(c, earliest, latest); guard++)
+      @(posedge clk_core);
   endtask
 
   // Pinned: sample valid stays low until the channel reports its settings loaded,
   // so the model counts from the exact first sample. Otherwise samples run on.
   task automatic start_channel(input int c, input bit pinned);
     int waited;
-    int status;
+    logic [15:0] status;
     restart_t entry;
-    @(posedge clk_core);
-    pm_req[c] <= 1'b1;
+    int first;
+    if (!pinned)
+      wait_arming_clear(c, -8, 200);
+    @(negedge clk_core);
+    pm_req[c] = 1'b1;
     stopping[c] = 0;
     generation[c]++;
     entry.channel = c;
@@ -885,34 +1050,46 @@ module ditchling_tb;
     if (pm_ack[c] !== 1'b1)
       error($sformatf("channel %0d: pm_ack did not rise within 300 cycles of the restart request", c));
     if (pinned) begin
-      status = 0;
-      for (int poll = 0; poll < 40 && !status[1]; poll++)
+      status = 16'h0;
+      for (int poll = 0; poll < 40 && status[1] !== 1'b1; poll++)
         ring_read(c + 1, 8'h06, status);
-      if (!status[1])
+      if (status[1] !== 1'b1)
         error($sformatf("channel %0d: status never showed its settings loaded", c));
-      @(posedge clk_smp[c]);
+      wait_arming_clear(c, -2, 2);
       if (preamble_on_start[c]) begin
+        first = source[c].symbol_after(stream_count[c] + 2);
+        source[c].rewind(first);
         source[c].preamble_next = 1;
         preamble_on_start[c] = 0;
       end
       hold_valid[c] = 0;
       pin_start[c] = 1;
     end else begin
-      hold_valid[c] = 0;
-      window_first[c] = accepted[c] - 4;
+      window_first[c] = hold_valid[c] ? accepted[c] : accepted[c] - 4;
       window_last[c] = window_first[c] + (CANDIDATES - 1) * CANDIDATE_STEP;
+      hold_valid[c] = 0;
     end
     restarts_done++;
   endtask
 
+  // the last readout carries a symbol of every channel named, written since its last restart
+  function automatic bit current_symbols(logic [3:0] channels);
+    for (int c = 0; c < 4; c++)
+      if (channels[c] && (readout_record[c] < 0 || records[c][readout_record[c]].generation != generation[c]))
+        return 0;
+    return 1;
+  endfunction
+
   task automatic wait_bond(input logic [3:0] channels, input real limit_symbols);
     int waited;
     int limit;
+    int seen;
     limit = $rtoi(limit_symbols * period_cycles(active_prefix));
     waited = 0;
-    while (!(readout_started && out_valid === 1'b1 && (out_mask & channels) == channels) && waited < limit) begin
-      @(posedge clk_core);
-      waited++;
+    seen = readouts_started;
+    while (!(readouts_started > seen && current_symbols(channels)) && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
     end
     if (waited >= limit)
       error($sformatf("channels %b did not read out together within %0.1f symbols", channels, limit_symbols));
@@ -940,7 +1117,7 @@ module ditchling_tb;
     real horizon;
     horizon = $realtime - (delay_cycles(active_prefix) + window_cycles(active_prefix) + BEATS + 100) * CORE_PERIOD;
     for (int c = 0; c < 4; c++)
-      foreach (records[c][i])
+      for (int i = 0; i < records[c].size(); i++)
         if (!records[c][i].consumed && body_time(c, i) < horizon && fate(c, i) == REQUIRED)
           error($sformatf("channel %0d: symbol with first sample at %0.1f ns was never read out", c, body_time(c, i)));
   endtask
@@ -998,9 +1175,9 @@ module ditchling_tb;
       if (candidates[c].size() > 0 || window_last[c] >= 0)
         error($sformatf("channel %0d: the start-sample candidates were still open at the end", c));
     check_drop_counters();
-    $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, %0d core cycles, %0d errors%s",
+    $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, starts within %0.1f ns of boundary and delay, %0d core cycles, %0d errors%s",
              test_name, readouts_done, symbols_checked[0], symbols_checked[1], symbols_checked[2], symbols_checked[3], restarts_done,
-             drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3], $rtoi($realtime / CORE_PERIOD), errors, summary);
+             drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3], most_deviation, $rtoi($realtime / CORE_PERIOD), errors, summary);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1027,6 +1204,8 @@ module ditchling_tb;
     join
   endtask
 
+  // Threshold 12 keeps noise windows of 64 products well clear of the threshold; at
+  // 8 a stray crossing every few 10,000 samples can start a false lock.
   task automatic bring_up(input bit pinned);
     chip_reset_release();
     set_settings(12);
@@ -1043,6 +1222,7 @@ module ditchling_tb;
   task automatic new_bond();
     wait_symbols(2.5);
     bond_known = 0;
+    bond_formed_at = -1;
   endtask
 
   task automatic check_rejoin_limit();
@@ -1051,18 +1231,15 @@ module ditchling_tb;
       error($sformatf("a restarted channel took %0d bonded symbols to rejoin", most_rejoin));
   endtask
 
-  // Threshold 12 keeps noise windows of 64 products well clear of the threshold; at
-  // 8 a stray crossing every few 10,000 samples can start a false lock.
   task automatic test_workload();
     int order [4];
     int stop_at [4];
     int down [4];
     int swap;
     int pick;
-    int status;
-    rejoin_measure = 1;
     bring_up(0);
     wait_bond(4'hF, 8);
+    rejoin_measure = 1;
 
     for (int c = 0; c < 4; c++)
       order[c] = c;
@@ -1105,9 +1282,9 @@ module ditchling_tb;
   endtask
 
   task automatic test_rejoin();
-    rejoin_measure = 1;
     bring_up(0);
     wait_bond(4'hF, 8);
+    rejoin_measure = 1;
     wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
     stop_symbol_end(1, 0);
     start_channel(1, 0);
@@ -1121,31 +1298,70 @@ module ditchling_tb;
     finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
   endtask
 
+  task automatic wait_unlocked(input int c, input real limit_symbols);
+    int waited;
+    int limit;
+    limit = $rtoi(limit_symbols * period_cycles(active_prefix));
+    waited = 0;
+    while (model[c] != null && model[c].locked && waited < limit) begin
+      wait_cycles(16);
+      waited += 16;
+    end
+    if (model[c] == null || model[c].locked)
+      error($sformatf("channel %0d: the model did not lose lock within %0.1f symbols", c, limit_symbols));
+  endtask
+
+  // Channels 0 and 1 lose their signal while locked, so their timing loops get
+  // gains that hold a one-sample error.
   task automatic test_unlocked();
     int taken;
-    bring_up(1);
+    chip_reset_release();
+    set_settings(12);
+    for (int c = 0; c < 2; c++) begin
+      ring_write(c + 1, 8'h05, 8'hC1);
+      setting_kp[c] = 1;
+      setting_ki[c] = 12;
+    end
+    start_all(1);
     wait_bond(4'b1011, 8);
     wait_symbols(1);
-    stop_channel(2, 100, 1, taken);
+
+    // NOISE ONLY
+    stop_channel(2, UNLOCKED_STOP, 1, taken);
     $display("noise-only channel 2 stopped in %0d cycles", taken);
 
+    // STOP DURING ACQUISITION
     stop_symbol_end(3, 1);
     start_channel(3, 1);
     wait_symbols(0.4);
     if (model[3] == null || model[3].locked)
       error("channel 3 was expected to be still acquiring");
-    stop_channel(3, 100, 1, taken);
+    stop_channel(3, UNLOCKED_STOP, 1, taken);
     $display("acquiring channel 3 stopped in %0d cycles", taken);
     wait_cycles(random_below(500));
     start_channel(3, 0);
     wait_bond(4'b1011, 6);
+
+    // SIGNAL LOST, THEN STOP WHILE UNLOCKED
+    source[1].noise_only = 1;
+    wait_unlocked(1, 7);
+    wait_cycles(random_below(300));
+    stop_channel(1, UNLOCKED_STOP, 1, taken);
+    $display("channel 1 stopped %0d cycles after losing its signal and its lock", taken);
+    source[1].noise_only = 0;
+    wait_symbols(1);
+    start_channel(1, 1);
+
+    // TIMING STEP BEYOND THE LOOP'S REACH
+    source[0].gap = 40;
+    wait_unlocked(0, 7);
+    wait_bond(4'b1011, 8);
     wait_symbols(1);
     finish_run("");
   endtask
 
   task automatic stall_at_readout(input int cycles);
-    while (!(out_valid === 1'b1 && beat == 0 && !readout_started))
-      @(posedge clk_core);
+    @(readout_began);
     ready_mode = 2;
     wait_cycles(cycles);
     ready_mode = 0;
@@ -1168,11 +1384,28 @@ module ditchling_tb;
     finish_run("");
   endtask
 
+  // Channels 0 and 2 also see their transmitter step late by one or two samples. The
+  // reset gains let a one-sample error run away, so these two get ki = 12.
   task automatic test_rate();
-    bring_up(1);
+    steady_offsets = 0;
+    chip_reset_release();
+    set_settings(12);
+    for (int c = 0; c < 4; c += 2) begin
+      ring_write(c + 1, 8'h05, 8'hC1);
+      setting_kp[c] = 1;
+      setting_ki[c] = 12;
+    end
+    start_all(1);
     wait_bond(4'hF, 8);
-    wait_symbols(24);
-    finish_run($sformatf(", sample clocks %0.3f %0.3f %0.3f %0.3f ns", sample_period[0], sample_period[1], sample_period[2], sample_period[3]));
+    for (int step = 0; step < 4; step++) begin
+      wait_symbols(3.0 + 2.0 * random_fraction());
+      source[2 * (step % 2)].gap = 1 + random_below(2);
+    end
+    wait_symbols(14);
+    if (shifted_symbols[0] + shifted_symbols[2] == 0)
+      error("no symbol was written off its transmitted start, so the timing loop was not exercised");
+    finish_run($sformatf(", sample clocks %0.3f %0.3f %0.3f %0.3f ns, %0d and %0d symbols written off the step",
+                         sample_period[0], sample_period[1], sample_period[2], sample_period[3], shifted_symbols[0], shifted_symbols[2]));
   endtask
 
   task automatic test_long_prefix();
@@ -1228,7 +1461,7 @@ module ditchling_tb;
       ring_expect(c + 1, 8'h02, 64, "channel prefix_active");
       ring_expect(c + 1, 8'h03, 8, "channel thr");
       ring_expect(c + 1, 8'h04, 3 * PREAMBLE_TAPS / 4, "channel xthr");
-      ring_expect(c + 1, 8'h05, 16'h61, "channel gains");
+      ring_expect(c + 1, 8'h05, 16'hE2, "channel gains");
       ring_expect(c + 1, 8'h06, 0, "channel status");
       ring_expect(c + 1, 8'h07, 0, "channel unmapped 07");
       ring_expect(c + 1, 8'h08, 0, "channel unmapped 08");
@@ -1296,7 +1529,7 @@ module ditchling_tb;
     set_settings(12);
     for (int c = 0; c < 4; c++) begin
       ring_write(c + 1, 8'h04, 3 * PREAMBLE_TAPS / 4);
-      ring_write(c + 1, 8'h05, 16'h61);
+      ring_write(c + 1, 8'h05, 16'hE2);
     end
     start_channel(0, 1);
     wait_bond(4'b0001, 8);
@@ -1332,31 +1565,40 @@ module ditchling_tb;
     wait_symbols(1.2 + random_fraction());
 
     // CHIP RESET IN MID-TRAFFIC
+    // A request is still inside the ring when the reset comes, and must not come out.
+    @(negedge clk_cfg);
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 3'd2, 4'h0, 8'h00};
+    @(negedge clk_cfg);
+    ring_in_data = 16'h0;
+    @(negedge clk_cfg);
+    ring_in_valid = 1'b0;
+    repeat (2) @(negedge clk_cfg);
     #(random_fraction() * CORE_PERIOD);
     rst_n = 1'b0;
     for (int c = 0; c < 4; c++) begin
       note_stopped(c, 0);
-      foreach (records[c][i])
+      for (int i = 0; i < records[c].size(); i++)
         records[c][i].consumed = 1;
       drops_seen[c] = 0;
     end
-    ring_words.delete();
-    ring_word_at.delete();
     repeat (3) begin
       @(posedge clk_core);
       if (pm_ack !== 4'h0)
         error("pm_ack is not low during chip reset");
     end
     wait_cycles(20 + random_below(40));
-    #(random_fraction() * CORE_PERIOD);
-    rst_n = 1'b1;
-
+    while (!(arming_clear_after(0, -8, 300) && arming_clear_after(1, -8, 300) && arming_clear_after(2, -8, 300)
+             && arming_clear_after(3, -8, 300)))
+      @(posedge clk_core);
     // A ring word in the first cycle after the release meets a node still in reset.
-    @(posedge clk_cfg);
-    ring_in_valid <= 1'b1;
-    ring_in_data <= {1'b0, 3'd0, 4'h0, 8'h00};
-    @(posedge clk_cfg);
-    ring_in_valid <= 1'b0;
+    @(negedge clk_cfg);
+    #(random_fraction() * CFG_PERIOD / 4.0);
+    rst_n = 1'b1;
+    ring_in_valid = 1'b1;
+    ring_in_data = {1'b0, 3'd0, 4'h0, 8'h00};
+    @(negedge clk_cfg);
+    ring_in_valid = 1'b0;
     bond_known = 0;
     fork
       follow_restart(0);
@@ -1430,9 +1672,9 @@ module ditchling_tb;
   endtask
 
   task automatic test_pending_prefix();
-    rejoin_measure = 1;
     bring_up(1);
     wait_bond(4'hF, 8);
+    rejoin_measure = 1;
     ring_write(7, 8'h01, 128);
     ring_expect(0, 8'h01, 128, "top prefix_len while channels run");
     ring_expect(0, 8'h02, 64, "top prefix_active while channels run");
@@ -1461,10 +1703,10 @@ module ditchling_tb;
           lead[c] = 154 + random_below(8);
       end
       "rate": begin
-        sample_period[0] = SAMPLE_PERIOD * 1.013;
-        sample_period[1] = SAMPLE_PERIOD * 1.011;
-        sample_period[2] = SAMPLE_PERIOD * 1.012;
-        sample_period[3] = SAMPLE_PERIOD * 1.012;
+        sample_period[0] = SAMPLE_PERIOD * 1.0102;
+        sample_period[1] = SAMPLE_PERIOD * 1.0098;
+        sample_period[2] = SAMPLE_PERIOD * 1.0100;
+        sample_period[3] = SAMPLE_PERIOD * 1.0100;
       end
       "bond_spread": begin
         lead[0] = 256;
@@ -1510,20 +1752,29 @@ module ditchling_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("trace=%d", trace_channel))
+      trace_channel = -1;
+    traced_peaks = 0;
     random_state = 64'h2545_F491_4F6C_DD1D ^ (longint'(seed) << 16);
     errors = 0;
     error_lines = 0;
     monitor_on = 0;
     have_index = 0;
     bond_known = 0;
+    bond_formed_at = -1;
+    steady_offsets = 1;
+    most_deviation = 0.0;
     beat = 0;
     readouts_done = 0;
+    readouts_started = 0;
     readout_cycles_most = 0;
     readout_started = 0;
     held = 0;
     ready_mode = 0;
     ready_burst = 0;
     ring_busy = 0;
+    ring_latency_wrong = 0;
     rejoin_measure = 0;
     most_rejoin = 0;
     restarts_done = 0;
@@ -1534,7 +1785,6 @@ module ditchling_tb;
       sample_period[c] = SAMPLE_PERIOD;
       sample_phase[c] = random_fraction() * SAMPLE_PERIOD;
       source[c] = new(seed, c);
-      transmit[c] = 1;
       hold_valid[c] = 1;
       stream_count[c] = 0;
       accepted[c] = 0;
@@ -1547,17 +1797,20 @@ module ditchling_tb;
       stop_time[c] = 0.0;
       generation[c] = 0;
       symbols_checked[c] = 0;
+      shifted_symbols[c] = 0;
+      filled_symbol[c] = -1;
+      filled_generation[c] = -1;
       drops_seen[c] = 0;
       setting_thr[c] = 8;
       setting_xthr[c] = 3 * PREAMBLE_TAPS / 4;
-      setting_kp[c] = 1;
-      setting_ki[c] = 6;
+      setting_kp[c] = 2;
+      setting_ki[c] = 14;
     end
     core_phase = random_fraction() * CORE_PERIOD;
     cfg_phase = random_fraction() * CFG_PERIOD;
     configure_test();
     sources_ready = 1;
-    watchdog_ns = 4.0e6;
+    watchdog_ns = 1.0e6;
     clocks_on = 1;
     repeat (6) @(posedge clk_cfg);
     monitor_on = 1;

@@ -3,7 +3,6 @@ class sample_source;
   localparam int POINTS = 4096;
   localparam int EDGE = 8;                // negated samples either side of each prefix match
   localparam int CAPACITY = 120000;
-  localparam int NOISE_CHUNK = 128;
 
   // SAMPLE TABLE
   // Every sample has the same energy bucket, so e(n) is constant and the moving
@@ -25,7 +24,7 @@ class sample_source;
 
   // SETTINGS FOR THE NEXT CHUNK
   int prefix;
-  bit noise_only;
+  bit noise_only;                         // symbols of noise, with no prefix
   int gap;                                // noise samples before the next symbol
   bit preamble_next;
   int next_symbol;
@@ -137,6 +136,14 @@ class sample_source;
 
     for (int i = 0; i < 1024; i++)
       body[i] = random_point();
+    if (noise_only) begin
+      symbol_start[next_symbol] = start;
+      symbol_prefix[next_symbol] = prefix;
+      for (int p = 0; p < prefix + 1024; p++)
+        push(random_point(), next_symbol, p);
+      next_symbol++;
+      return;
+    end
     if (preamble_next)
       for (int k = 0; k < taps; k++)
         body[k] = signed_point(reference_i[k], reference_q[k]);
@@ -164,10 +171,31 @@ class sample_source;
     if (gap > 0) begin
       add_noise(gap);
       gap = 0;
-    end else if (noise_only)
-      add_noise(NOISE_CHUNK);
-    else
+    end else
       add_symbol();
+  endfunction
+
+  // Symbols from j on are dropped, to be built again with other settings. Only
+  // symbols that have not been sent may be dropped.
+  function void rewind(int j);
+    length = symbol_start[j];
+    for (int k = j; k < next_symbol; k++) begin
+      symbol_start.delete(k);
+      symbol_prefix.delete(k);
+    end
+    next_symbol = j;
+  endfunction
+
+  // first symbol that starts after stream sample t
+  function int symbol_after(int t);
+    while (length <= t)
+      extend();
+    forever begin
+      for (int k = next_symbol - 1; k >= 0 && symbol_start.exists(k) && symbol_start[k] > t; k--)
+        if (k == 0 || !symbol_start.exists(k - 1) || symbol_start[k - 1] <= t)
+          return k;
+      extend();
+    end
   endfunction
 
   function int unsigned sample(int t);
