@@ -1,5 +1,8 @@
-proc read_libraries {extra_lefs extra_libs} {
-  global tech_lef cell_lef cell_lib_slow sram_dir sram_cells
+# Libraries of the given corners. A partition's timing view is named by a
+# pattern in which %s stands for the corner.
+proc read_libraries {extra_lefs extra_libs {corners slow}} {
+  global tech_lef cell_lef sram_dir sram_cells
+  define_corners {*}$corners
   read_lef $tech_lef
   read_lef $cell_lef
   foreach cell $sram_cells {
@@ -8,25 +11,47 @@ proc read_libraries {extra_lefs extra_libs} {
   foreach lef $extra_lefs {
     read_lef $lef
   }
-  read_liberty $cell_lib_slow
+  foreach corner $corners {
+    foreach lib [corner_libraries $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib $extra_libs {
+      read_liberty -corner $corner [format $lib $corner]
+    }
+  }
+}
+
+proc corner_libraries {corner} {
+  global platform_dir sram_dir sram_cells corner_cells corner_srams
+  set libraries [list $platform_dir/lib/sg13g2_stdcell_[dict get $corner_cells $corner].lib]
   foreach cell $sram_cells {
-    read_liberty $sram_dir/lib/${cell}_slow_1p08V_125C.lib
+    lappend libraries $sram_dir/lib/${cell}_[dict get $corner_srams $corner].lib
   }
-  foreach lib $extra_libs {
-    read_liberty $lib
-  }
+  return $libraries
 }
 
 # A constraint that matches nothing only warns in the timer, so the
 # warnings are caught here and turned into an error.
-proc read_checked_sdc {sdc} {
+proc read_checked_sdc {sdc {mode ""}} {
   utl::teeStringBegin
-  read_sdc $sdc
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   set messages [utl::teeStringEnd]
   set misses [regexp -all -inline -line {^.*(not found|does nothing|no objects|STA-036[0-9]).*$} $messages]
   if {[llength $misses] > 0} {
     utl::error FLW 1 "$sdc has constraints that match nothing:\n[join $misses \n]"
   }
+}
+
+# From the tree on, scan_en and test_mode are left free of their case
+# analysis, so that the shift paths and the reset bypass get hold and
+# delay repair in the same session as the functional paths.
+proc read_timing_constraints {sdc} {
+  read_checked_sdc $sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
 proc microns {value} {
@@ -93,12 +118,30 @@ proc standard_cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad]} {
+    if {[$master isBlock] || [$master isPad] || [$master getType] eq "CORE_SPACER"} {
       continue
     }
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   return $area
+}
+
+# Standard cells, fill left out, over the core outside the macros and their halos.
+proc core_utilization {} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set free [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {min([microns [$box xMax]] + $macro_halo, [microns [$core xMax]]) - max([microns [$box xMin]] - $macro_halo, [microns [$core xMin]])}]
+    set height [expr {min([microns [$box yMax]] + $macro_halo, [microns [$core yMax]]) - max([microns [$box yMin]] - $macro_halo, [microns [$core yMin]])}]
+    set free [expr {$free - $width * $height}]
+  }
+  return [expr {100.0 * [standard_cell_area] / $free}]
 }
 
 proc place_fixed_macro {inst x y orientation} {
@@ -207,8 +250,104 @@ proc check_endpoints {} {
   }
 }
 
+# Worst and total negative slack of each path group, setup and hold, at
+# each corner, into a table; returns the rows that miss. A bound to an
+# unclocked pin is judged against the shortest period, and setup may miss
+# by the given share of the period.
+proc write_timing_table {path corners {setup_share 0.0} {checks {setup max hold min}}} {
+  set clocks [lsort [lmap object [all_clocks] {get_name $object}]]
+  set groups [concat $clocks asynchronous {{path delay}}]
+  set shortest [tcl::mathfunc::min {*}[lmap object [all_clocks] {get_property $object period}]]
+  set table [open $path w]
+  puts $table [format "%-10s %-6s %-13s %9s %9s %9s %7s  %s" corner check group period_ns wns_ns tns_ns failing verdict]
+  set missed {}
+  foreach corner $corners {
+    foreach {check delay} $checks {
+      foreach group $groups {
+        set worst [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1]
+        if {[llength $worst] == 0} {
+          continue
+        }
+        set slack [get_property [lindex $worst 0] slack]
+        set clock [get_property [lindex $worst 0] endpoint_clock]
+        set period [expr {$clock eq "" ? $shortest : [get_property $clock period]}]
+        set failing [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $corner \
+                       -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        set tns [tcl::mathop::+ 0.0 {*}[lmap end $failing {get_property $end slack}]]
+        set allowed [expr {$check eq "setup" ? -$setup_share * $period : 0.0}]
+        set verdict [expr {$slack >= $allowed ? "met" : "missed"}]
+        set row [format "%-10s %-6s %-13s %9.3f %9.3f %9.3f %7d  %s" $corner $check [string map {" " _} $group] \
+                   $period $slack $tns [llength $failing] $verdict]
+        puts $table $row
+        if {$verdict eq "missed"} {
+          lappend missed $row
+        }
+      }
+    }
+  }
+  close $table
+  return $missed
+}
+
+# Earliest and latest clock arrival at the register and macro clock pins
+# of each clock, the macros' own trees included, at each corner, against the level's insertion budget;
+# returns the rows over budget.
+proc write_clock_table {path corners budgets} {
+  set table [open $path w]
+  puts $table [format "%-6s %-9s %9s %9s %9s %10s  %s" corner clock min_ns max_ns skew_ns budget_ns verdict]
+  set missed {}
+  foreach corner $corners {
+    foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+      with_output_to_variable text [list report_clock_latency -clocks $clock -scenes $corner -include_internal_latency -digits 3]
+      if {![regexp -line {^\s*(-?[\d.]+)\s+(-?[\d.]+) latency$} $text -> early late]} {
+        lappend missed "$clock has no tree at $corner"
+        continue
+      }
+      set budget [expr {[dict exists $budgets $clock] ? [dict get $budgets $clock] : "-"}]
+      set verdict [expr {$budget eq "-" || $late <= $budget ? "met" : "over"}]
+      set row [format "%-6s %-9s %9.3f %9.3f %9.3f %10s  %s" $corner $clock $early $late [expr {$late - $early}] $budget $verdict]
+      puts $table $row
+      if {$verdict ne "met"} {
+        lappend missed $row
+      }
+    }
+  }
+  close $table
+  return $missed
+}
+
+# Clock nets whose loads are all clock tree cells, from the clock ports on.
+proc trunk_nets {} {
+  set trunks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set nets [list [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]]
+      while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+        if {[llength $loads] == 0 || [lsearch -exact [lmap inst $loads {cell_kind $inst}] other] >= 0} {
+          continue
+        }
+        lappend trunks $net
+        foreach inst $loads {
+          lappend nets [[$inst getFirstOutput] getNet]
+        }
+      }
+    }
+  }
+  return $trunks
+}
+
+proc count_drc_markers {report} {
+  set file [open $report]
+  set count [llength [regexp -all -inline -line {^violation type:} [read $file]]]
+  close $file
+  return $count
+}
+
 proc save_stage {stage_dir design} {
   file mkdir $stage_dir
   write_db $stage_dir/$design.odb
   write_def $stage_dir/$design.def
+  write_verilog $stage_dir/$design.v
 }

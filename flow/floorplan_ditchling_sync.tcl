@@ -42,7 +42,8 @@ set core_left $core_margin
 set core_bottom $row_height
 set partition_left [expr {$core_left + [snap_up $top_west_column $site_width]}]
 set partition_pitch [expr {[snap_up $partition_width $site_width] + [snap_down $top_channel_gap $site_width]}]
-set core_right [expr {$partition_left + 3 * $partition_pitch + [snap_up $partition_width $site_width]}]
+# A channel east of the last partition takes the ring back from its east edge.
+set core_right [expr {$partition_left + 4 * $partition_pitch}]
 set partition_bottom [expr {$core_bottom + [snap_up $top_south_strip $row_height]}]
 set bank_bottom [expr {$partition_bottom + [snap_up $partition_height $row_height]}]
 set north_strip_bottom [snap_up [expr {$bank_bottom + $bank_height + $macro_halo}] $row_height]
@@ -84,6 +85,16 @@ foreach bank [concat $even_banks $odd_banks] {
   create_blockage -region [list \
     [expr {max([microns [$box xMin]] - $macro_halo, $core_left)}] [expr {[microns [$box yMin]] - $macro_halo}] \
     [expr {min([microns [$box xMax]] + $macro_halo, $core_right)}] [expr {min([microns [$box yMax]] + $macro_halo, $core_top)}]]
+}
+
+# The channels beside the partitions are kept for wires and repeaters: a
+# soft blockage keeps global placement from filling them with the north
+# strip's logic, and leaves them open to repair buffers.
+foreach n {0 1 2 3} {
+  set box [[lindex $partitions $n] getBBox]
+  set next [expr {$n < 3 ? [microns [[[lindex $partitions $n+1] getBBox] xMin]] : $core_right}]
+  set channel [odb::dbBlockage_create $block [$box xMax] [$box yMin] [dbu $next] [$box yMax]]
+  $channel setSoft
 }
 check_macros
 

@@ -1,70 +1,123 @@
-# LAYOUT THROUGH GLOBAL PLACEMENT
+# LAYOUT
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl constraints/scan_chains.tcl
-PARTITION_VIEWS := build/sync_channel/place/sync_channel.lef build/sync_channel/place/sync_channel_slow.lib
+PARTITION_VIEWS := build/sync_channel/views/sync_channel.lef \
+                   $(foreach corner,slow typ fast,build/sync_channel/views/sync_channel_$(corner).lib)
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # Runs a layout script with its log; on a failure the end of the log is shown.
 run_layout = $(or $(LAYOUT),$(error tools/tools.mk gives no LAYOUT command)) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
-.PHONY: floorplan place pictures floorplan-sync_channel place-sync_channel floorplan-ditchling_sync \
-        place-ditchling_sync check-floorplan check-floorplan-sync_channel check-floorplan-ditchling_sync \
-        check-floorplan-cases
+# The top reads the routed partition by its abstract and timing views.
+TOP_VIEWS := PARTITION_LEF=build/sync_channel/views/sync_channel.lef \
+             PARTITION_LIB=build/sync_channel/views/sync_channel_%s.lib
 
-floorplan: floorplan-sync_channel floorplan-ditchling_sync
+level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
+            $(if $(filter ditchling_sync,$(1)),$(TOP_VIEWS))
+level_views = $(if $(filter ditchling_sync,$(1)),$(PARTITION_VIEWS))
 
-place: place-sync_channel place-ditchling_sync
+LEVELS := sync_channel ditchling_sync
+STAGES := floorplan place cts route final gds
 
+.PHONY: $(STAGES) $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-sync_channel pictures \
+        check-floorplan check-floorplan-sync_channel check-floorplan-ditchling_sync check-floorplan-cases
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+
+# FLOORPLAN
 floorplan-sync_channel: build/sync_channel/floorplan/sync_channel.odb
-
-place-sync_channel: build/sync_channel/place/sync_channel.odb $(PARTITION_VIEWS)
 
 floorplan-ditchling_sync: build/ditchling_sync/floorplan/ditchling_sync.odb
 
-place-ditchling_sync: build/ditchling_sync/place/ditchling_sync.odb
-
-# PARTITION
 build/sync_channel/floorplan/sync_channel.odb: build/sync_channel/synth/synth.v constraints/sync_channel.sdc \
                                                constraints/sync_channel.func.sdc flow/floorplan_sync_channel.tcl \
                                                flow/scan_swap.tcl $(LAYOUT_COMMON)
 	mkdir -p $(@D)
-	DESIGN=sync_channel BUILD_DIR=build/sync_channel NETLIST=$< SDC=constraints/sync_channel.func.sdc \
-	  $(call run_layout,flow/floorplan_sync_channel.tcl,$(@D)/floorplan.log)
-
-build/sync_channel/place/sync_channel.odb: build/sync_channel/floorplan/sync_channel.odb flow/place.tcl \
-                                           flow/scan_stitch.tcl $(LAYOUT_COMMON)
-	mkdir -p $(@D)
-	DESIGN=sync_channel BUILD_DIR=build/sync_channel SDC=constraints/sync_channel.func.sdc \
-	  $(call run_layout,flow/place.tcl,$(@D)/place.log)
-
-$(PARTITION_VIEWS) &: build/sync_channel/place/sync_channel.odb flow/partition_views.tcl
-	DESIGN=sync_channel BUILD_DIR=build/sync_channel SDC=constraints/sync_channel.func.sdc \
-	  $(call run_layout,flow/partition_views.tcl,build/sync_channel/place/views.log)
-
-# TOP
-TOP_VIEWS := PARTITION_LEF=build/sync_channel/place/sync_channel.lef \
-             PARTITION_LIB=build/sync_channel/place/sync_channel_slow.lib
+	$(call level_env,sync_channel) NETLIST=$< $(call run_layout,flow/floorplan_sync_channel.tcl,$(@D)/floorplan.log)
 
 build/ditchling_sync/floorplan/ditchling_sync.odb: build/ditchling_sync/synth/synth.v $(PARTITION_VIEWS) \
                                                    constraints/ditchling_sync.sdc constraints/ditchling_sync.func.sdc \
                                                    flow/floorplan_ditchling_sync.tcl flow/scan_swap.tcl $(LAYOUT_COMMON)
 	mkdir -p $(@D)
-	DESIGN=ditchling_sync BUILD_DIR=build/ditchling_sync NETLIST=$< SDC=constraints/ditchling_sync.func.sdc $(TOP_VIEWS) \
-	  $(call run_layout,flow/floorplan_ditchling_sync.tcl,$(@D)/floorplan.log)
+	$(call level_env,ditchling_sync) NETLIST=$< $(call run_layout,flow/floorplan_ditchling_sync.tcl,$(@D)/floorplan.log)
 
-build/ditchling_sync/place/ditchling_sync.odb: build/ditchling_sync/floorplan/ditchling_sync.odb flow/place.tcl \
-                                               flow/scan_stitch.tcl $(LAYOUT_COMMON)
+# PLACEMENT TO ROUTING
+# Each stage starts from the database of the stage before it.
+define layout_stages
+place-$(1): build/$(1)/place/$(1).odb
+
+cts-$(1): build/$(1)/cts/$(1).odb
+
+route-$(1): build/$(1)/route/$(1).odb
+
+final-$(1): build/$(1)/final/final.odb
+
+build/$(1)/place/$(1).odb: build/$(1)/floorplan/$(1).odb flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(@D)
+	$(call level_env,$(1)) $$(call run_layout,flow/place.tcl,$$(@D)/place.log)
+
+build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb flow/cts.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(@D)
+	$(call level_env,$(1)) $$(call run_layout,flow/cts.tcl,$$(@D)/cts.log)
+
+build/$(1)/route/$(1).odb: build/$(1)/cts/$(1).odb flow/route.tcl $(LAYOUT_COMMON)
+	mkdir -p $$(@D)
+	$(call level_env,$(1)) $$(call run_layout,flow/route.tcl,$$(@D)/route.log)
+
+build/$(1)/final/final.odb: build/$(1)/route/$(1).odb flow/final.tcl constraints/$(1).shift.sdc $(LAYOUT_COMMON)
+	mkdir -p $$(@D)
+	$(call level_env,$(1)) $$(call run_layout,flow/final.tcl,$$(@D)/final.log)
+endef
+$(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
+
+# GDS
+gds-sync_channel: build/sync_channel/final/final.gds
+
+gds-ditchling_sync: build/ditchling_sync/final/final.gds
+
+# A merge with the KLayout library; LEF paths are passed whole.
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --top $(1) \
+              --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+              $(foreach sram,$(SRAMS),--lef $(SRAM_DIR)/lef/$(sram).lef --gds $(SRAM_DIR)/gds/$(sram).gds) \
+              --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAMS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+build/sync_channel/final/final.gds: build/sync_channel/final/final.odb flow/merge_gds.py
+	$(call merge_gds,sync_channel) --def build/sync_channel/final/final.def --output $@ > $(@D)/gds.log 2>&1 \
+	  || (tail -20 $(@D)/gds.log; false)
+
+build/ditchling_sync/final/final.gds: build/ditchling_sync/final/final.odb build/sync_channel/final/final.gds \
+                                      $(PARTITION_VIEWS) flow/merge_gds.py
+	$(call merge_gds,ditchling_sync) --lef build/sync_channel/views/sync_channel.lef \
+	  --block build/sync_channel/final/final.gds --def build/ditchling_sync/final/final.def --output $@ > $(@D)/gds.log 2>&1 \
+	  || (tail -20 $(@D)/gds.log; false)
+
+# PARTITION VIEWS
+# One session for each corner; the abstract is written with the slow view.
+views-sync_channel: $(PARTITION_VIEWS)
+
+build/sync_channel/views/sync_channel_%.lib: build/sync_channel/final/final.odb flow/views.tcl $(LAYOUT_COMMON)
 	mkdir -p $(@D)
-	DESIGN=ditchling_sync BUILD_DIR=build/ditchling_sync SDC=constraints/ditchling_sync.func.sdc $(TOP_VIEWS) \
-	  $(call run_layout,flow/place.tcl,$(@D)/place.log)
+	$(call level_env,sync_channel) CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+
+build/sync_channel/views/sync_channel.lef: build/sync_channel/views/sync_channel_slow.lib
 
 # PICTURES
-pictures: build/sync_channel/place/sync_channel.png build/ditchling_sync/place/ditchling_sync.png
+pictures: $(foreach level,$(LEVELS),build/$(level)/place/$(level).png build/$(level)/final/$(level).png)
 
-build/sync_channel/place/sync_channel.png: build/sync_channel/place/sync_channel.odb flow/picture.tcl
-	DEF=build/sync_channel/place/sync_channel.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+build/sync_channel/%/sync_channel.png: build/sync_channel/%/sync_channel.odb flow/picture.tcl
+	DEF=$(<:.odb=.def) IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 
-build/ditchling_sync/place/ditchling_sync.png: build/ditchling_sync/place/ditchling_sync.odb flow/picture.tcl
-	DEF=build/ditchling_sync/place/ditchling_sync.def IMAGE=$@ $(TOP_VIEWS) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+build/sync_channel/final/sync_channel.png: build/sync_channel/final/final.odb flow/picture.tcl
+	DEF=build/sync_channel/final/final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+build/ditchling_sync/%/ditchling_sync.png: build/ditchling_sync/%/ditchling_sync.odb flow/picture.tcl
+	DEF=$(<:.odb=.def) IMAGE=$@ $(TOP_VIEWS) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+build/ditchling_sync/final/ditchling_sync.png: build/ditchling_sync/final/final.odb flow/picture.tcl
+	DEF=build/ditchling_sync/final/final.def IMAGE=$@ $(TOP_VIEWS) $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # FLOORPLAN AND SCAN CHECKS
 check-floorplan: check-floorplan-sync_channel check-floorplan-cases check-floorplan-ditchling_sync
@@ -73,7 +126,7 @@ check-floorplan-sync_channel: place-sync_channel
 	tests/check_floorplan sync_channel build/sync_channel/place/sync_channel.def
 
 check-floorplan-ditchling_sync: place-ditchling_sync
-	tests/check_floorplan ditchling_sync build/ditchling_sync/place/ditchling_sync.def build/sync_channel/place/sync_channel.lef
+	tests/check_floorplan ditchling_sync build/ditchling_sync/place/ditchling_sync.def build/sync_channel/views/sync_channel.lef
 
 # Each damaged copy of the placed partition must fail the check, on the fault that it carries.
 check-floorplan-cases: place-sync_channel

@@ -30,35 +30,39 @@ global_placement -timing_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# REGIONS
+# The regions of the floorplan hold their cells during global placement
+# only. The legalizer keeps every other cell out of a region's rows, so
+# they are removed before repair buffers must find room there.
+foreach group [[ord::get_db_block] getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# PORT BUFFERS
+# buffer_ports leaves out the ports under case analysis, so the test
+# controls get their buffers one by one.
+buffer_ports
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell $port_buffer -net [get_full_name [get_nets -of_objects [get_ports $port]]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 global_connect
 
 # TIMING
 estimate_parasitics -placement
-set report [open $stage_dir/timing.rpt w]
-puts $report [format "%-13s %10s %10s %10s  %s" group period_ns slack_ns slack_pct verdict]
-set groups [concat [lsort [lmap object [all_clocks] {get_name $object}]] asynchronous {{path delay}}]
-set shortest [tcl::mathfunc::min {*}[lmap object [all_clocks] {get_property $object period}]]
-foreach group $groups {
-  set paths [find_timing_paths -path_group [list $group] -sort_by_slack -group_path_count 1]
-  if {[llength $paths] == 0} {
-    continue
-  }
-  set path [lindex $paths 0]
-  set slack [get_property $path slack]
-  # A bound to an unclocked pin is judged against the shortest period.
-  set clock [get_property $path endpoint_clock]
-  set period [expr {$clock eq "" ? $shortest : [get_property $clock period]}]
-  set percent [expr {100.0 * $slack / $period}]
-  set verdict [expr {$percent >= -100.0 * $placed_slack_share ? "met" : "missed"}]
-  puts $report [format "%-13s %10.3f %10.3f %10.1f  %s" [string map {" " _} $group] $period $slack $percent $verdict]
-  utl::info FLW 50 [format "%s: worst placed slack %.3f ns of %.3f ns, %s" $group $slack $period $verdict]
+foreach row [write_timing_table $stage_dir/timing.rpt slow $placed_slack_share {setup max}] {
+  utl::warn FLW 50 "placed timing misses: $row"
 }
-close $report
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -format full_clock_expanded > $stage_dir/worst_paths.rpt
 report_checks -path_delay min -group_path_count 2 > $stage_dir/worst_hold.rpt
 report_design_area

@@ -3,11 +3,21 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set cell_lib_slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set rc_settings $platform_dir/setRC.tcl
 set sram_cells {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# CORNERS
+# Library suffixes of each corner, standard cells and memories. The
+# extraction rules are nominal, and the slow and fast corners scale their
+# capacitance as sign-off does.
+set corner_cells {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set corner_srams {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set corner_capacitance {slow 1.12 typ 1.0 fast 0.88}
+set repair_corners {slow fast}
+set report_corners {slow typ fast}
 
 # THREADS
 set thread_count 4
@@ -119,3 +129,44 @@ set top_chains [lrange $top_chain_clocks 0 11]
 set place_density 0.62
 set max_wire_length 600.0        ;# longest unbuffered wire, um
 set placed_slack_share 0.05      ;# worst placed slack may miss by this share of the period
+set port_buffer sg13g2_buf_4
+set place_setup_margin 0.5       ;# ns kept in hand for the tree and the routes
+
+# CLOCK TREE
+set cts_cluster_size 8           ;# the cells' fanout limit binds the leaves too
+set cts_buffer_distance {sync_channel 300.0 ditchling_sync 800.0}
+set cts_root_buffer {sync_channel {} ditchling_sync sg13g2_buf_16}   ;# the top's roots drive millimetres
+set cts_max_skew {sync_channel 0.15 ditchling_sync 0.2}   ;# the domains may spread 0.6 ns over both levels
+set cts_setup_margin 0.2
+
+# At the top, the clock nets that reach no register or macro form the
+# trunks: east-west on Metal5 and north-south on TopMetal1, at double
+# width and spacing.
+set top_clock_layers Metal5-TopMetal1
+set trunk_rule {-width *2 -spacing *2}
+
+# The memories' hold times spread widely over the corners. At the top the
+# routed clock trunks lose about 0.1 ns of hold against the estimates.
+set hold_margin {sync_channel 0.1 ditchling_sync 0.2}
+
+# Insertion delay of each level, ns. The top's count through the hierarchy,
+# the partition's own tree included.
+set insertion_budgets {
+  sync_channel   {clk_smp 3.0 clk_core 0.7 clk_cfg 1.0}
+  ditchling_sync {clk_smp0 4.6 clk_smp1 4.6 clk_smp2 4.6 clk_smp3 4.6 clk_core 2.7 clk_cfg 4.6}
+}
+
+# ROUTE
+set route_setup_margin 0.1
+set route_congestion_iterations 100
+
+# Tracks are taken off the lower layers, so that detailed routing finds
+# room and Metal2 stays clear for pin access. The top's north strip needs
+# a little more of Metal3, and Metal5 carries its clock trunks.
+set route_adjustments {
+  sync_channel   {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  ditchling_sync {Metal2 0.65 Metal3 0.4 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
+}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -27,9 +27,15 @@ set moved [string map [list "$head$x$tail" "$head[expr {$die_right - $x}]$tail"]
 write_case $folder misplaced_pin $moved
 
 # BROKEN CHAIN
-# The first flop of chain 0 loses its scan input.
-set count [regsub {(\n\s*- scan_in\[0\] \( PIN scan_in\[0\] \)[^;]*?)\( \S+ SCD \)} $text {\1} broken]
-if {$count != 1} {
+# The first flop of chain 0, as the stitching wrote it beside the DEF, loses
+# its scan input, wherever the input buffer of scan_in[0] leaves it.
+set file [open [file join [file dirname $good] scan_chains.txt]]
+regexp -line {^0 0 \S+ (\S+)$} [read $file] -> first
+close $file
+set token "( [string map {[ \\[ ] \\]} $first] SCD )"
+set at [string first $token $text]
+if {$at < 0} {
   error "chain 0 has no first flop in $good"
 }
+set broken [string replace $text $at [expr {$at + [string length $token]}]]
 write_case $folder broken_chain $broken

@@ -1,0 +1,26 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/settings.tcl
+source $flow_dir/common.tcl
+set design sync_channel
+set corner $::env(CORNER)
+set stage_dir $::env(BUILD_DIR)/views
+file mkdir $stage_dir
+set_thread_count $thread_count
+
+# Each corner's view is written in a session of its own: with several
+# corners loaded, every view would take the slow clock-to-output.
+read_libraries {} {} $corner
+read_db $::env(BUILD_DIR)/final/final.odb
+read_spef -corner $corner $::env(BUILD_DIR)/final/$corner.spef
+
+# The views are written without the input drivers, which would else be
+# counted into every arc of the model.
+set ::timing_views 1
+set ::clock_tree_built 1
+read_checked_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
+}
