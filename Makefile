@@ -41,3 +41,13 @@ ci-layout: place-sync_channel equiv-place-sync_channel check-floorplan-sync_chan
 ci-early: place-sync_channel synth-ditchling_sync
 	signoff run signoff/sync_channel.toml --early build/sync_channel/place/sync_channel.def
 	signoff run signoff/ditchling_sync.toml --early build/ditchling_sync/synth/synth.v
+
+# SIGN-OFF
+# Every level from its sources to GDS, then the whole sign-off of the partition and of the top, one at a time, and
+# the project's own checks.
+.PHONY: signoff
+
+signoff: gds views-sync_channel pictures
+	signoff run signoff/sync_channel.toml --out build/signoff/sync_channel
+	signoff run signoff/ditchling_sync.toml --out build/signoff/ditchling_sync
+	$(MAKE) checks

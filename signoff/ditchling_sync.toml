@@ -18,6 +18,11 @@ name = "shift"
 sdc = ["constraints/ditchling_sync.shift.sdc"]
 
 # Scan ports carry no functional data; in func they are held to a quarter of their chain clock
+# The top is over 10,000 cells, so its DRC runs the main rules, as at a release; the extra rules take over an hour
+# on one core at this size.
+[decks]
+extra_rules = false
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
