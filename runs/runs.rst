@@ -1,0 +1,26 @@
+Runs
+====
+
+One row a run that decided something. Slack is the worst setup and hold
+slack over all clocks at the slow corner, by the flow's own timer with its
+parasitics (placement estimate, then extraction after routing), unless the
+row names the sign-off command. Cells count standard cells without fill.
+
+===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
+run  commit      level           stage reached   WNS ns   TNS ns   hold ns  overflow  DRC    cells / area  record
+===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
+1    ec6fd26     sync_channel    synthesis       -1.14    -34.5    n/a      n/a       n/a    16,018        `first synthesis`_
+1    ec6fd26     ditchling_sync  synthesis       -1.79    -19.3    n/a      n/a       n/a    12,289        `first synthesis`_
+2    ec6fd26     sync_channel    placement       +1.21    0        n/a      n/a       n/a    51.1 %        `first placement`_
+2    ec6fd26     ditchling_sync  placement       -8.92    n/a      n/a      n/a       n/a    5.85:1        `first placement`_
+3    5defa23     sync_channel    GDS             +1.22    0        +0.09    0         0      53.5 %        `first routing`_
+3    5defa23     ditchling_sync  GDS             +1.11    0        +0.16    0         0      31.1 %        `first routing`_
+===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
+
+Synthesis slack is by ideal clocks and fan-out wires, before any repair.
+Hold in run 3 is the worst over the slow, typical and fast corners (the fast
+corner binds). Utilization of the top is cells and macros over the core.
+
+.. _first synthesis: 001_first_synthesis.rst
+.. _first placement: 002_first_placement.rst
+.. _first routing: 003_first_routing.rst

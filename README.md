@@ -1,0 +1,79 @@
+# Ditchling-SYNC
+
+Ditchling-SYNC is the symbol synchronizer of a four-channel bonded OFDM
+receiver for coax and powerline, in IHP SG13G2. Each channel finds its symbol
+timing from the cyclic prefix (or a known preamble) at 102.4 MS/s, strips the
+prefix, and the top reads the four channels out in lock-step as bonded symbols
+of 1,024 samples on a 256-bit valid/ready bus at 100 MHz. The top,
+`ditchling_sync`, holds four copies of the hardened partition `sync_channel`
+and eight SRAM banks; each partition holds two more SRAMs.
+
+![Routed top level](doc/images/ditchling_sync.png)
+
+The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
+in [doc/interface.rst](doc/interface.rst), and the review findings in
+[doc/design_review.rst](doc/design_review.rst). Runs and their records are in
+[runs/](runs/runs.rst).
+
+## Targets and results
+
+Figures come from the build and sign-off runs made at commit 9817e31, whose
+RTL, constraints and flow are unchanged since; the runs table names each run.
+Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup
+uncertainty, and hold at the fast corner as well.
+
+| target | limit | measured | from |
+|---|---|---|---|
+| setup slack, every mode and corner | >= 0 | +1.34 ns partition, +1.14 ns top | sign-off slack |
+| hold slack, every mode and corner | >= 0 | +0.080 ns partition, +0.103 ns top | sign-off slack |
+| flat setup and hold across the hierarchy | >= 0 | +1.11 / +0.086 ns (func), +0.78 / +0.086 ns (shift) | `make checks` |
+| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.48 ns, removal +0.23 ns worst | `make checks` |
+| recovery and removal, 14 reset networks, shift | >= 0 | recovery +0.78 ns; removal not timed (open) | `make checks` |
+| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.46 to 1.70 ns, 2.60 ns | `make checks` |
+| insertion, `clk_core` | <= 2.7 ns | 2.30 ns | `make checks` |
+| skew in every domain, both levels | <= 0.6 ns | 0.47 ns worst (`clk_core`) | `make checks` |
+| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc |
+| partition utilization | 54% | 53.5% | `make checks` |
+| plain channels between partitions | <= 40 um | 39.84 um | `make checks` |
+| static IR drop, partition | <= 2.0% | met | sign-off ir (partition) |
+| static IR drop, top | <= 1.0% | not yet run | open |
+| readout of one bonded symbol | <= 512 cycles | 512 | bench, workload run |
+| restart to rejoin | <= 4 symbols | 4 | bench, workload run |
+| DRC and LVS | clean | clean, both levels | sign-off drc, lvs |
+| cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,016 and 12,289 | synthesis |
+
+## Status
+
+Neither level is signed off yet.
+
+- The partition's whole sign-off passes every check but two: mutants (18 of
+  30 caught, bar 85%) and record, which the recorded run settles.
+- The top has passed every layout, timing and deck group run on its own
+  (slack, clocks, electrical, placement, macros, grid, routing, antenna,
+  parasitics, corners, sdc, constrained, exceptions, DRC and LVS); its whole
+  run is still to be made.
+- Open items stand in [signoff/pending](signoff/pending): mutants at both
+  levels, removal in shift, and the IR split until the top's power run exists.
+- The second review's cases B1 to B3 are fixed in the RTL and covered by the
+  bench; B4 (the `clk_cfg` pin at the north centre) is in the floorplan and
+  its insertion figure is met.
+- RTL freeze has not been declared.
+
+## Building
+
+The tools are the machine's synthesis, place-and-route, simulation and
+equivalence tools, named in [tools/](tools/README.rst) with their versions,
+the OpenROAD and KLayout open tools for pictures and the GDS merge, Verilator,
+and the installed `signoff` command, which is the project's sign-off.
+
+| command | does |
+|---|---|
+| `make ci` | the test command: sign-off of lock, design and bench, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
+| `make synth` | synthesis of both levels |
+| `make place` | both levels through global placement |
+| `make gds` | both levels to GDS, with the partition's views |
+| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, IR split |
+| `make signoff` | every level from a clean build to GDS, then the whole sign-off of each level and the checks |
+
+`build/` holds every result and is never committed. Continuous integration
+runs `.ci/run`, which calls `make ci`.
