@@ -29,6 +29,7 @@ class channel_model;
   longint best;
   int candidate;
   int count;
+  bit hold;                               // no candidate until a group of zeros ends
 
   // PREAMBLE CROSS-CORRELATOR
   logic [TAPS-1:0] ref_i;
@@ -41,7 +42,7 @@ class channel_model;
   int search_at;
   int quiet_until;
 
-  // EVENTS, NSYM AFTER THE MARK
+  // EVENTS, APPLIED 80 SAMPLES AFTER THEIR MARK
   int event_at[$];
   int event_kind[$];
 
@@ -54,9 +55,12 @@ class channel_model;
   bit start_next;
 
   // STRIP
-  bit in_symbol;
+  bit in_prefix;
+  int prefix_position;
+  bit in_body;
   int position;
   int written[$];                         // first prefix sample of every symbol written
+  int lost[$];                            // first prefix sample of every symbol lost
 
   // LOG
   int peaks[$];
@@ -83,6 +87,7 @@ class channel_model;
     best = 0;
     candidate = 0;
     count = 0;
+    hold = 0;
     lfsr = '1;
     for (int k = 0; k < TAPS; k++) begin
       ref_i[k] = lfsr[0];
@@ -103,7 +108,9 @@ class channel_model;
     misses = 0;
     seen = 0;
     start_next = 0;
-    in_symbol = 0;
+    in_prefix = 0;
+    prefix_position = 0;
+    in_body = 0;
     position = 0;
     lock_at = -1;
     applied = 0;
@@ -197,7 +204,10 @@ class channel_model;
       end
     end
     if (place == 5) begin
-      if (group_sum > best) begin
+      if (hold) begin
+        if (group_sum == 0)
+          hold = 0;
+      end else if (group_sum > best) begin
         best = group_sum;
         candidate = group_max_at;
         count = 0;
@@ -208,6 +218,7 @@ class channel_model;
           schedule(candidate + DELAY, PEAK);
           best = 0;
           count = 0;
+          hold = 1;
         end
       end
     end
@@ -267,8 +278,12 @@ class channel_model;
     end
     if (event_at.size() > 0 && event_at[0] == n) begin
       int kind;
-      void'(event_at.pop_front());
-      kind = event_kind.pop_front();
+      kind = PEAK;
+      while (event_at.size() > 0 && event_at[0] == n) begin
+        void'(event_at.pop_front());
+        if (event_kind.pop_front() == PREAMBLE)
+          kind = PREAMBLE;
+      end
       if (!locked) begin
         next = (kind == PEAK) ? longint'(DELAY) << 16 : longint'(prefix + TAPS + DELAY) << 16;
         drift = 0;
@@ -319,24 +334,35 @@ class channel_model;
   endfunction
 
   // STRIP
-  // A start on the last sample of a symbol begins the next one there: that sample
-  // is the new symbol's first prefix sample, which is dropped, so both stay whole.
-  function void strip(bit stop_pending);
-    if (in_symbol) begin
+  // A start mark begins a prefix count, which may run beside the end of the
+  // previous body. The new body begins only if that body has ended by then.
+  function void strip();
+    if (in_body) begin
       position++;
-      if (position == nsym)
-        in_symbol = 0;
+      if (position == 1024)
+        in_body = 0;
     end
-    if (start_next && locked && (!in_symbol || position == nsym - 1) && !stop_pending) begin
-      in_symbol = 1;
-      position = 0;
-      written.push_back(n);
+    if (in_prefix) begin
+      prefix_position++;
+      if (prefix_position == prefix) begin
+        in_prefix = 0;
+        if (!in_body) begin
+          in_body = 1;
+          position = 0;
+          written.push_back(n - prefix);
+        end else
+          lost.push_back(n - prefix);
+      end
+    end
+    if (start_next && locked) begin
+      in_prefix = 1;
+      prefix_position = 0;
     end
   endfunction
 
-  // one accepted sample; stop_pending stands for a stop already seen by the channel
-  function void step(int unsigned word, bit stop_pending = 0);
-    strip(stop_pending);
+  // Stops are left to the bench, which knows when each request was made.
+  function void step(int unsigned word);
+    strip();
     autocorr(word);
     xcorr(word);
     flywheel();

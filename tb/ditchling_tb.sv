@@ -19,6 +19,7 @@ module ditchling_tb;
   localparam int WORKLOAD_CYCLES = 50000;
   localparam int UNLOCKED_STOP = 60;       // cycles from pm_req low to pm_ack low without a symbol to finish
   localparam real CHAIN_CYCLES = 8.0;      // a readout held up by the one before starts within this
+  localparam real PLACED_SLACK = 25.0;
 
   // CLOCKS AND RESET
   logic clk_smp [4];
@@ -72,7 +73,7 @@ module ditchling_tb;
   logic [15:0] ring_out_data;
   logic [3:0] pm_req;
   logic [3:0] pm_ack;
-  logic [39:0] scan_out;
+  logic [43:0] scan_out;
 
   ditchling_sync dut (
     .clk_smp0       (clk_smp[0]),
@@ -107,7 +108,7 @@ module ditchling_tb;
     .pm_ack         (pm_ack),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (40'h0),
+    .scan_in        (44'h0),
     .scan_out       (scan_out)
   );
 
@@ -179,6 +180,7 @@ module ditchling_tb;
   int accepted_stream [4][CAPACITY];
   int lead [4];                           // noise samples ahead of each transmitter's first symbol
   bit preamble_on_start [4];
+  bit arm_on_slope [4];
 
   // MODELS
   channel_model model [4];
@@ -274,6 +276,7 @@ module ditchling_tb;
     model[c] = first;
     model_base[c] = candidate_base[c][0];
     harvested[c] = 0;
+    traced_peaks = 0;
     candidates[c].delete();
     candidate_base[c].delete();
     harvest(c);
@@ -292,7 +295,7 @@ module ditchling_tb;
       $display("trace %0d: peak declared at %s", c, stream_place(c, model_base[c] + model[c].peaks[$]));
     end
     if (model[c].start_next)
-      $display("trace %0d: start marked for the sample after %s, locked %0d, in symbol %0d", c, stream_place(c, a), model[c].locked, model[c].in_symbol);
+      $display("trace %0d: start marked for the sample after %s, locked %0d, in body %0d", c, stream_place(c, a), model[c].locked, model[c].in_body);
   endfunction
 
   function automatic void feed_models(int c, int a, int unsigned word);
@@ -301,6 +304,7 @@ module ditchling_tb;
       model_base[c] = a;
       harvested[c] = 0;
       pin_start[c] = 0;
+      traced_peaks = 0;
     end
     if (model[c] != null) begin
       model[c].step(word);
@@ -602,7 +606,9 @@ module ditchling_tb;
 
   // The first symbol of an empty bond places the boundary at its arrival, back-dated
   // to the sample port. With the channels' offsets steady the loop stays still, so
-  // every later boundary is a whole number of periods on.
+  // every later boundary is a whole number of periods on. The first readout may be
+  // held up by the empty readout of a free-running boundary that fell inside the
+  // back-dating, so it may start up to PLACED_SLACK cycles late.
   function automatic void place_boundary(int k);
     bond_boundary = 1.0e30;
     for (int c = 0; c < 4; c++)
@@ -618,9 +624,9 @@ module ditchling_tb;
       return;
     expected = bond_boundary + (k - bond_formed_at) * period_cycles(active_prefix) * CORE_PERIOD + delay_cycles(active_prefix) * CORE_PERIOD;
     deviation = readout_valid_at - expected;
-    if (deviation < 0.0 ? -deviation > most_deviation : deviation > most_deviation)
+    if (k != bond_formed_at && (deviation < 0.0 ? -deviation > most_deviation : deviation > most_deviation))
       most_deviation = deviation < 0.0 ? -deviation : deviation;
-    if (deviation > 6.0 * CORE_PERIOD || deviation < -6.0 * CORE_PERIOD)
+    if (deviation > (k == bond_formed_at ? PLACED_SLACK : 6.0) * CORE_PERIOD || deviation < -6.0 * CORE_PERIOD)
       error($sformatf("readout %0d started %0.1f ns off its boundary plus the fixed delay", k, deviation));
   endfunction
 
@@ -1003,7 +1009,8 @@ module ditchling_tb;
 
   // ARMING
   // A channel that arms just after a prefix peak meets the falling side of that peak
-  // first and locks late. Starts are timed so that arming falls clear of it.
+  // first and locks a sample or two late. Where the first counted sample is not
+  // known, restarts are timed so that every candidate arms clear of that slope.
   function automatic bit arming_clear(int c, int first, int last);
     int zone;
     zone = active_prefix / 4 + 8;
@@ -1023,25 +1030,46 @@ module ditchling_tb;
       @(posedge clk_core);
   endtask
 
+  // arm two to four samples after a peak, on its falling side
+  task automatic wait_arming_on_slope(input int c);
+    int at;
+    for (int guard = 0; guard < 4000; guard++) begin
+      at = stream_count[c] + 1 + 1024 + active_prefix;
+      void'(source[c].sample(at));
+      if (source[c].symbol_of[at] >= 0 && source[c].phase_of[at] >= 2 && source[c].phase_of[at] <= 4)
+        return;
+      @(posedge clk_core);
+    end
+    error($sformatf("channel %0d: no start on a falling slope found", c));
+  endtask
+
   // Pinned: sample valid stays low until the channel reports its settings loaded,
   // so the model counts from the exact first sample. Otherwise samples run on.
   task automatic start_channel(input int c, input bit pinned);
-    int waited;
-    logic [15:0] status;
-    restart_t entry;
-    int first;
     if (!pinned)
       wait_arming_clear(c, -8, 200);
     @(negedge clk_core);
     pm_req[c] = 1'b1;
+    note_restart(c, rejoin_measure);
+    await_restart(c, pinned);
+  endtask
+
+  function automatic void note_restart(int c, bit measure);
+    restart_t entry;
     stopping[c] = 0;
     generation[c]++;
     entry.channel = c;
     entry.generation = generation[c];
     entry.request_at = $realtime;
     entry.first_index = -1;
-    entry.measure = rejoin_measure;
+    entry.measure = measure;
     restart_log.push_back(entry);
+  endfunction
+
+  task automatic await_restart(input int c, input bit pinned);
+    int waited;
+    logic [15:0] status;
+    int first;
     waited = 0;
     while (pm_ack[c] !== 1'b1 && waited < 300) begin
       @(posedge clk_core);
@@ -1055,7 +1083,9 @@ module ditchling_tb;
         ring_read(c + 1, 8'h06, status);
       if (status[1] !== 1'b1)
         error($sformatf("channel %0d: status never showed its settings loaded", c));
-      wait_arming_clear(c, -2, 2);
+      if (arm_on_slope[c])
+        wait_arming_on_slope(c);
+      arm_on_slope[c] = 0;
       if (preamble_on_start[c]) begin
         first = source[c].symbol_after(stream_count[c] + 2);
         source[c].rewind(first);
@@ -1070,6 +1100,28 @@ module ditchling_tb;
       hold_valid[c] = 0;
     end
     restarts_done++;
+  endtask
+
+  // A stop withdrawn a cycle later still completes, and the restart follows it.
+  task automatic stop_withdrawn(input int c);
+    int waited;
+    int limit;
+    limit = $rtoi((1024 + active_prefix) * sample_period[c] / CORE_PERIOD) + 40;
+    @(negedge clk_core);
+    pm_req[c] = 1'b0;
+    note_stop(c);
+    @(negedge clk_core);
+    pm_req[c] = 1'b1;
+    waited = 0;
+    while (pm_ack[c] !== 1'b0 && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pm_ack[c] !== 1'b0)
+      error($sformatf("channel %0d: pm_ack did not fall for a stop withdrawn at once", c));
+    note_stopped(c, 1);
+    note_restart(c, 0);
+    await_restart(c, 1);
   endtask
 
   // the last readout carries a symbol of every channel named, written since its last restart
@@ -1175,9 +1227,11 @@ module ditchling_tb;
       if (candidates[c].size() > 0 || window_last[c] >= 0)
         error($sformatf("channel %0d: the start-sample candidates were still open at the end", c));
     check_drop_counters();
-    $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, starts within %0.1f ns of boundary and delay, %0d core cycles, %0d errors%s",
+    $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, %s, %0d core cycles, %0d errors%s",
              test_name, readouts_done, symbols_checked[0], symbols_checked[1], symbols_checked[2], symbols_checked[3], restarts_done,
-             drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3], most_deviation, $rtoi($realtime / CORE_PERIOD), errors, summary);
+             drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3],
+             steady_offsets ? $sformatf("starts within %0.1f ns of boundary and delay", most_deviation) : "boundaries steered",
+             $rtoi($realtime / CORE_PERIOD), errors, summary);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1291,10 +1345,14 @@ module ditchling_tb;
     wait_bond(4'hF, 6);
     wait_symbols(1.5);
     stop_symbol_end(2, 1);
+    arm_on_slope[2] = 1;
     start_channel(2, 1);
     wait_bond(4'hF, 6);
     wait_symbols(1);
     check_rejoin_limit();
+    stop_withdrawn(3);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
     finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
   endtask
 
@@ -1311,18 +1369,9 @@ module ditchling_tb;
       error($sformatf("channel %0d: the model did not lose lock within %0.1f symbols", c, limit_symbols));
   endtask
 
-  // Channels 0 and 1 lose their signal while locked, so their timing loops get
-  // gains that hold a one-sample error.
   task automatic test_unlocked();
     int taken;
-    chip_reset_release();
-    set_settings(12);
-    for (int c = 0; c < 2; c++) begin
-      ring_write(c + 1, 8'h05, 8'hC1);
-      setting_kp[c] = 1;
-      setting_ki[c] = 12;
-    end
-    start_all(1);
+    bring_up(1);
     wait_bond(4'b1011, 8);
     wait_symbols(1);
 
@@ -1384,8 +1433,8 @@ module ditchling_tb;
     finish_run("");
   endtask
 
-  // Channels 0 and 2 also see their transmitter step late by one or two samples. The
-  // reset gains let a one-sample error run away, so these two get ki = 12.
+  // Channels 0 and 2 also see their transmitter step late by one or two samples,
+  // and run with gains written over the ring.
   task automatic test_rate();
     steady_offsets = 0;
     chip_reset_release();
@@ -1695,6 +1744,7 @@ module ditchling_tb;
     for (int c = 0; c < 4; c++) begin
       lead[c] = random_below(40);
       preamble_on_start[c] = 0;
+      arm_on_slope[c] = 0;
     end
     case (test_name)
       "stall": begin

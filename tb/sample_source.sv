@@ -133,17 +133,17 @@ class sample_source;
     int taps;
     start = length;
     taps = ditchling_pkg::PREAMBLE_TAPS;
+    symbol_start[next_symbol] = start;
+    symbol_prefix[next_symbol] = prefix;
 
-    for (int i = 0; i < 1024; i++)
-      body[i] = random_point();
     if (noise_only) begin
-      symbol_start[next_symbol] = start;
-      symbol_prefix[next_symbol] = prefix;
       for (int p = 0; p < prefix + 1024; p++)
         push(random_point(), next_symbol, p);
       next_symbol++;
       return;
     end
+    for (int i = 0; i < 1024; i++)
+      body[i] = random_point();
     if (preamble_next)
       for (int k = 0; k < taps; k++)
         body[k] = signed_point(reference_i[k], reference_q[k]);
@@ -152,8 +152,6 @@ class sample_source;
     for (int i = 0; i < EDGE; i++)
       body[1024 - prefix + i] = earlier(start + i - 1024);
 
-    symbol_start[next_symbol] = start;
-    symbol_prefix[next_symbol] = prefix;
     for (int p = 0; p < prefix; p++)
       push(body[1024 - prefix + p], next_symbol, p);
     for (int i = 0; i < 1024; i++)
