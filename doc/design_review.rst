@@ -4,71 +4,94 @@ Design review
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added cases B1 to B4. Each finding below changed the plan or the
-specification. The last column names the test or run that shows the case;
-where that test has not yet run on the current design, the runs table says
-so.
+specification. The last column names the test or run that shows the case:
+bench runs by their ``+test`` argument, and the project's own checks by their
+``make`` target. The state of each is in the notes below the tables.
 
 First review
 ------------
 
-====  =========================  ========  ==============================================  ============================================
+====  =========================  ========  ==============================================  ==========================
 id    failing case               severity  fix                                             covered by
-====  =========================  ========  ==============================================  ============================================
-R1    ``out_ready`` 1, 0, 1 on   high      The live ``out_ready`` holds the output         Bench run with random back-pressure and
-      three edges loses one                registers and clears ``out_valid``; a            single-cycle drops, each beat checked once
-      beat and repeats another             registered copy stalls the bank reads behind     and in order
+====  =========================  ========  ==============================================  ==========================
+R1    ``out_ready`` 1, 0, 1 on   high      The live ``out_ready`` holds the output         ``backpressure``: random
+      three edges loses one                registers and clears ``out_valid``; a           drops, every beat checked
+      beat and repeats another             registered copy stalls the bank reads behind    once and in order
       when ready is registered             a four-beat skid buffer
-R2    A restart just after a     high      Fill counter restarted by every sample-domain   Bench run restarting a channel right after
-      prefix leaves stale                  reset; product and subtracted term forced to    a prefix; four-state simulation after reset
+R2    A restart just after a     high      Fill counter restarted by every sample-domain   ``rejoin``;
+      prefix leaves stale                  reset; product and subtracted term forced to    ``check-reset-xcheck``
       products in the history,             zero until the delay line and history hold
       so the sum keeps an                  new data; SRAM data muxed to zero
       offset and never locks
-R3    In ``shift`` the channel   high      ``channel_power`` passes each channel reset     Scan shift simulation through every chain
-      resets come from scan                through a ``test_mode`` multiplexer to          of both levels; recovery and removal report
-      flops and clear the                  ``rst_n``; every ``reset_sync`` selects its     in ``shift``
+R3    In ``shift`` the channel   high      ``channel_power`` passes each channel reset     ``check-scan-shift``;
+      resets come from scan                through a ``test_mode`` multiplexer to          ``check-reset-report``
+      flops and clear the                  ``rst_n``; every ``reset_sync`` selects its     in shift
       partition mid-shift                  input in test mode
-R4    A stop never completes     medium    ``chan_control`` stops at once when the         Bench runs stopping during acquisition and
-      on a channel that has                channel is not locked; the aligner discards     stopping a noise-only channel
+R4    A stop never completes     medium    ``chan_control`` stops at once when the         ``unlocked``
+      on a channel that has                channel is not locked; the aligner discards
       no timing                            the partial symbol
-R5    A long ``out_ready`` low   medium    A pending flag per slot; a symbol for a         Bench run holding ``out_ready`` low past
-      lets the earliest                    pending slot is dropped, masked and counted;    the slack, checking drop, mask, counter and
-      channel overwrite the                the slack is derived in the specification       data
+R5    A long ``out_ready`` low   medium    A pending flag per slot; a symbol for a         ``stall``: 420 and 700
+      lets the earliest                    pending slot is dropped, masked and counted;    cycles low
+      channel overwrite the                the slack is derived in the specification
       slot being read
-R6    The shared symbol          medium    Fractional accumulator steered by a slow        Bench run with a large sample-rate offset
-      counter drifts away                  first-order loop on the in-bond channels
+R6    The shared symbol          medium    Fractional accumulator steered by a slow        ``rate``: sample clocks
+      counter drifts away                  first-order loop on the in-bond channels        1% slow
       from the channels' rate
-R7    A stop moves the other     low       Each readout starts a fixed delay after its     Assertion in ``readout`` in every run
-      channels' readout                    boundary and never before the previous one
-                                           ends
-R8    ``clk_core`` trunk on a    medium    East-west trunks on Metal5 with a               Insertion and skew script on the routed
-      vertical layer                       double-width, double-spacing rule               design
-R9    Synchronizer placement     low       Floorplan text follows the reset table          Floorplan check and the reset report
-      differs between the
+R7    A stop moves the other     low       Each readout starts a fixed delay after its     assertion in ``readout``;
+      channels' readout                    boundary and never before the previous one      readout timing in every
+                                           ends                                            run
+R8    ``clk_core`` trunk on a    medium    East-west trunks on Metal5 with a               ``check-clock-report``
+      vertical layer                       double-width, double-spacing rule
+R9    Synchronizer placement     low       Floorplan text follows the reset table          ``check-floorplan``;
+      differs between the                                                                  ``check-reset-report``
       floorplan and the table
-R10   Latency budget had one     low       Budget recounted with one spare cycle           Assertions on every first pair
-      spare cycle, not two
-====  =========================  ========  ==============================================  ============================================
+R10   Latency budget had one     low       Budget recounted with one spare cycle           assertions in
+      spare cycle, not two                                                                 ``cp_strip``,
+                                                                                           ``pair_fifo`` and
+                                                                                           ``aligner``
+====  =========================  ========  ==============================================  ==========================
 
 Second review
 -------------
 
-====  =========================  ========  ==============================================  ============================================
+====  =========================  ========  ==============================================  ==========================
 id    failing case               severity  fix                                             covered by
-====  =========================  ========  ==============================================  ============================================
-B1    Channels at +2.4 us and    high      The loop steers on the mean change of each      Bench bond run: stop channel 3 with the
-      -2.4 us; stopping one                in-bond channel's offset since it joined, so    others at +-2.4 us
-      moves the mean and                   joining or leaving does not step the error
-      steers another out of
+====  =========================  ========  ==============================================  ==========================
+B1    Channels at +2.4 us and    high      The loop steers on the mean change of each      ``bond_spread``
+      -2.4 us; stopping one                in-bond channel's offset since it joined, so
+      moves the mean and                   joining or leaving does not step any
+      steers another out of                channel's error
       the window
-B2    With the bond empty, the   high      While the bond is empty, the first locked       Bench bond run: aligned channels locking
-      boundary may sit 5 us                channel's back-dated arrival places the         4 us from an arbitrary counter phase
+B2    With the bond empty, the   high      While the bond is empty, the first locked       ``bond_phase``: three
+      boundary may sit 5 us                channel's back-dated arrival places the         arbitrary phases
       from every channel, so               boundary
       no channel ever joins
-B3    A channel restarted while  high      Each node keeps a written and an active L;      Bench bond run: L = 128 written while all
-      a new L is pending loads             the active value follows only while every       run, one channel restarted alone
+B3    A channel restarted while  high      Each node keeps a written and an active L;      ``pending_prefix``
+      a new L is pending loads             the active value follows only while every
       it and never rejoins                 channel is stopped
-B4    ``clk_cfg`` from the west  medium    The ``clk_cfg`` pin moves to the north centre   Insertion and skew script through the
-      edge needs 3.7 to 4.2 ns             beside ``clk_core``, and its tree is an         hierarchy, after the clock tree is built
-      to the far corridor,                 east-west spine from there
+B4    ``clk_cfg`` from the west  medium    The ``clk_cfg`` pin moves to the north centre   ``check-clock-report``
+      edge needs 3.7 to 4.2 ns             beside ``clk_core``
+      to the far corridor,
       over the top's 3.6 ns
-====  =========================  ========  ==============================================  ============================================
+====  =========================  ========  ==============================================  ==========================
+
+Notes
+-----
+
+- Every bench run named above passes on the current RTL. B1 holds in a
+  narrower form than the case describes: after the bond has been placed by
+  one channel, channels 4.8 us apart cannot all join around an edge channel,
+  so the run forms the bond around channel 0 in the middle of the spread and
+  then restarts channel 0 elsewhere, before it stops channel 3.
+- R3: the scan shift simulation passes on both levels with no reset during
+  shift. The reset report meets recovery in shift, but removal is not timed
+  there, because ``rst_n`` is asynchronous in that mode; this stays open.
+- R8: the trunks are on Metal5 with the double rule, but the tree builder
+  routed the vertical drops on Metal4, not TopMetal1. ``clk_core`` insertion
+  is 2.30 ns against 2.7 ns.
+- R10: the bound is asserted in parts (sample port to FIFO write, FIFO
+  write to ``pair_valid``, corridor register to bank write), because the
+  bench sees ports only. The bench's readout timing check bounds the total to
+  about six cycles around the 11-cycle back-dating.
+- B4: with the pin at the north centre, ``clk_cfg`` insertion through the
+  hierarchy is 2.60 ns against 4.6 ns.
