@@ -35,7 +35,7 @@ uncertainty, and hold at the fast corner as well.
 | sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc |
 | partition utilization | 54% | 53.5% | `make checks` |
 | plain channels between partitions | <= 40 um | 39.84 um | `make checks` |
-| static IR drop, partition | <= 2.0% | met | sign-off ir (partition) |
+| static IR drop, partition | <= 2.0% | 0.09% | sign-off ir (partition) |
 | static IR drop, top | <= 1.0% | not yet run | open |
 | readout of one bonded symbol | <= 512 cycles | 512 | bench, workload run |
 | restart to rejoin | <= 4 symbols | 4 | bench, workload run |
@@ -46,8 +46,9 @@ uncertainty, and hold at the fast corner as well.
 
 Neither level is signed off yet.
 
-- The partition's whole sign-off passes every check but two: mutants (18 of
-  30 caught, bar 85%) and record, which the recorded run settles.
+- The partition's whole sign-off is open on mutants alone (18 of 30 caught,
+  bar 85%); its other 27 checks pass, DRC with the extra rules and LVS
+  included, and its figures are recorded in runs/signoff.csv.
 - The top has passed every layout, timing and deck group run on its own
   (slack, clocks, electrical, placement, macros, grid, routing, antenna,
   parasitics, corners, sdc, constrained, exceptions, DRC and LVS); its whole
