@@ -46,3 +46,48 @@ name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_cfg_reset.meta", "u_cfg_reset.released", "u_core_reset.meta", "u_core_reset.released", "u_gate_reset*.meta", "u_gate_reset*.released"]
+reason = "chip reset; asserts at once and releases through one reset_sync per domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_power*.stop_req", "all_stopped"]
+to = ["u_channel*.stop_req", "u_channel*.all_stopped"]
+reason = "clk_core levels into the partition, where u_control.u_stop_sync and u_ring_node.u_all_stopped_sync take them; the partition's own sign-off checks those synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["u_power*.smp_release"]
+to = ["u_channel*.rst_smp_n"]
+reason = "the channel's sample reset, asserted at once and released through the partition's reset_sync, which the partition's own sign-off checks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power*.run_request", "u_gate*.u_run_sync.q"]
+reason = "root clock gate run request into the raw sample clock, and the gate's state back to clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_power*.pm_ack", "u_offset*.in_bond", "u_channel*.locked", "all_stopped"]
+reason = "status levels of clk_core read by the ring node on clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aligner*.drop_toggle"]
+reason = "one toggle for each dropped symbol, a symbol period apart, edge-detected on clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.bundle_request", "u_ring_node.bundle_ack"]
+reason = "four-phase request and acknowledge of the prefix length and loop gain bundle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.bundle_prefix", "u_ring_node.bundle_steer"]
+reason = "bundle held while the request is high and loaded on the synchronized request"

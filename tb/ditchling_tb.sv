@@ -214,6 +214,7 @@ module ditchling_tb;
   int filled_symbol [4];
   int filled_generation [4];
   int drops_seen [4];
+  int held_stops [4];                     // stops that had to wait for a begun symbol
   int restarts_done;
 
   function automatic channel_model new_model(int c);
@@ -431,6 +432,14 @@ module ditchling_tb;
     if (body_at < stop_at - 14.0 * CORE_PERIOD && !records[c][i].unlocked_at_stop)
       return REQUIRED;
     return OPTIONAL;
+  endfunction
+
+  // A locked channel finishes every symbol whose start mark it saw before the stop,
+  // even one that the bond will not take. The margin covers the synchronizer.
+  function automatic bit must_finish(int c, int i);
+    if (!records[c][i].stopped || records[c][i].unlocked_at_stop || records[c][i].start >= accepted[c])
+      return 0;
+    return accepted_time[c][records[c][i].start] < records[c][i].stop_time - 8.0 * sample_period[c];
   endfunction
 
   function automatic int find_symbol(int c, int j);
@@ -974,10 +983,12 @@ module ditchling_tb;
   function automatic void note_stopped(int c, bit pinned);
     for (int i = 0; i < records[c].size(); i++)
       if (!records[c][i].consumed && records[c][i].body + 2 * BEATS > accepted[c]) begin
-        if (fate(c, i) == REQUIRED && rst_n === 1'b1)
+        if ((fate(c, i) == REQUIRED || must_finish(c, i)) && rst_n === 1'b1)
           error($sformatf("channel %0d: pm_ack fell before the symbol in progress was finished", c));
         records[c][i].consumed = 1;
-      end
+      end else if (!records[c][i].consumed && must_finish(c, i)
+                   && accepted_time[c][records[c][i].body + 2 * BEATS - 1] > records[c][i].stop_time)
+        held_stops[c]++;
     model[c] = null;
     candidates[c].delete();
     candidate_base[c].delete();
@@ -1327,11 +1338,16 @@ module ditchling_tb;
     finish_run($sformatf(", readout %0d cycles, rejoin %0d symbols", readout_cycles_most, most_rejoin));
   endtask
 
+  // channels 2 and 3 acquire from a preamble at L = 64
   task automatic test_backpressure();
     ready_mode = 1;
+    preamble_on_start[2] = 1;
+    preamble_on_start[3] = 1;
     bring_up(1);
     wait_bond(4'hF, 8);
     wait_symbols(8);
+    for (int c = 2; c < 4; c++)
+      check_preamble_lock(c);
     finish_run("");
   endtask
 
@@ -1353,7 +1369,31 @@ module ditchling_tb;
     stop_withdrawn(3);
     wait_bond(4'hF, 6);
     wait_symbols(1);
+
+    // STOP INSIDE A PREFIX
+    stop_in_prefix(0);
+    start_channel(0, 0);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
     finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
+  endtask
+
+  // The request lands 16 to 24 samples after the transmitted start, so the locked
+  // channel has begun the symbol and must finish it before pm_ack falls.
+  task automatic stop_in_prefix(input int c);
+    int t;
+    int held;
+    held = held_stops[c];
+    forever begin
+      @(posedge clk_core);
+      t = stream_count[c] - 1;
+      void'(source[c].sample(t));
+      if (source[c].symbol_of[t] >= 0 && source[c].phase_of[t] >= 16 && source[c].phase_of[t] <= 24)
+        break;
+    end
+    stop_symbol_end(c, 0);
+    if (held_stops[c] == held)
+      error($sformatf("channel %0d: the stop inside a prefix found no begun symbol", c));
   endtask
 
   task automatic wait_unlocked(input int c, input real limit_symbols);
@@ -1433,8 +1473,8 @@ module ditchling_tb;
     finish_run("");
   endtask
 
-  // Channels 0 and 2 also see their transmitter step late by one or two samples,
-  // and run with gains written over the ring.
+  // Every transmitter steps late by one or two samples, and channels 0 and 2 run
+  // with gains written over the ring.
   task automatic test_rate();
     steady_offsets = 0;
     chip_reset_release();
@@ -1450,11 +1490,24 @@ module ditchling_tb;
       wait_symbols(3.0 + 2.0 * random_fraction());
       source[2 * (step % 2)].gap = 1 + random_below(2);
     end
-    wait_symbols(14);
+
+    // steps under the reset gains
+    wait_symbols(2.0 + random_fraction());
+    source[3].gap = 1 + random_below(2);
+    wait_symbols(2.0 + random_fraction());
+    source[1].gap = 1 + random_below(2);
+    wait_symbols(10);
     if (shifted_symbols[0] + shifted_symbols[2] == 0)
       error("no symbol was written off its transmitted start, so the timing loop was not exercised");
+    if (shifted_symbols[1] == 0 || shifted_symbols[3] == 0)
+      error("channel 1 or 3 wrote no symbol off its transmitted start after its step");
     finish_run($sformatf(", sample clocks %0.3f %0.3f %0.3f %0.3f ns, %0d and %0d symbols written off the step",
                          sample_period[0], sample_period[1], sample_period[2], sample_period[3], shifted_symbols[0], shifted_symbols[2]));
+  endtask
+
+  task automatic check_preamble_lock(input int c);
+    if (model[c] == null || model[c].preambles.size() == 0 || model[c].lock_at != model[c].preambles[0] + EVENT_DELAY)
+      error($sformatf("channel %0d did not acquire from its preamble", c));
   endtask
 
   task automatic test_long_prefix();
@@ -1474,15 +1527,16 @@ module ditchling_tb;
     new_bond();
     active_prefix = 256;
     preamble_on_start[1] = 1;
+    preamble_on_start[3] = 1;
     start_all(1);
     wait_bond(4'hF, 8);
     wait_symbols(2);
     for (int c = 0; c < 4; c++) begin
       if (model[c] == null || model[c].lock_at < 0)
         error($sformatf("channel %0d: no model lock at L = 256", c));
-      else if (c == 1 && (model[c].preambles.size() == 0 || model[c].lock_at != model[c].preambles[0] + EVENT_DELAY))
-        error("channel 1 did not acquire from its preamble");
-      else if (c != 1 && (model[c].peaks.size() == 0 || model[c].lock_at != model[c].peaks[0] + EVENT_DELAY))
+      else if (c % 2 == 1)
+        check_preamble_lock(c);
+      else if (model[c].peaks.size() == 0 || model[c].lock_at != model[c].peaks[0] + EVENT_DELAY)
         error($sformatf("channel %0d did not acquire from a prefix peak", c));
     end
     finish_run("");
@@ -1737,6 +1791,24 @@ module ditchling_tb;
     wait_symbols(1);
     ring_expect(2, 8'h06, 3, "channel 1 status after its restart");
     check_rejoin_limit();
+
+    // THREE OF FOUR STOPPED
+    fork
+      stop_symbol_end(0, 1);
+      stop_symbol_end(2, 1);
+      stop_symbol_end(3, 1);
+    join
+    wait_cycles(20);
+    ring_expect(0, 8'h02, 64, "top prefix_active while channel 1 runs alone");
+    for (int c = 0; c < 4; c++)
+      ring_expect(c + 1, 8'h02, 64, $sformatf("channel %0d prefix_active while channel 1 runs alone", c));
+    fork
+      start_channel(0, 1);
+      start_channel(2, 1);
+      start_channel(3, 1);
+    join
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
     finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
   endtask
 
@@ -1751,6 +1823,8 @@ module ditchling_tb;
         lead[0] = 0;
         for (int c = 1; c < 4; c++)
           lead[c] = 154 + random_below(8);
+        source[1].rotation = 0.3 / 1024.0;
+        source[3].rotation = 0.5 / 1024.0;
       end
       "rate": begin
         sample_period[0] = SAMPLE_PERIOD * 1.0102;
@@ -1769,6 +1843,10 @@ module ditchling_tb;
           lead[c] = random_below(4);
       "unlocked":
         source[2].noise_only = 1;
+      "pending_prefix": begin
+        source[2].rotation = -0.4 / 1024.0;
+        source[3].rotation = 0.5 / 1024.0;
+      end
       default: ;
     endcase
     for (int c = 0; c < 4; c++)
@@ -1851,6 +1929,7 @@ module ditchling_tb;
       filled_symbol[c] = -1;
       filled_generation[c] = -1;
       drops_seen[c] = 0;
+      held_stops[c] = 0;
       setting_thr[c] = 8;
       setting_xthr[c] = 3 * PREAMBLE_TAPS / 4;
       setting_kp[c] = 2;

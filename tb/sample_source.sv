@@ -28,6 +28,7 @@ class sample_source;
   int gap;                                // noise samples before the next symbol
   bit preamble_next;
   int next_symbol;
+  real rotation;                          // carrier turn per stream sample, in radians
 
   longint unsigned state;
 
@@ -44,6 +45,7 @@ class sample_source;
     gap = 0;
     preamble_next = 0;
     next_symbol = 0;
+    rotation = 0.0;
     build_table();
   endfunction
 
@@ -199,7 +201,30 @@ class sample_source;
   function int unsigned sample(int t);
     while (t >= length)
       extend();
-    return value[t];
+    if (rotation == 0.0)
+      return value[t];
+    return rotate(value[t], t);
+  endfunction
+
+  // CARRIER OFFSET
+  // Rounding moves |x|^2 by at most sqrt(2) times the radius, well inside one energy
+  // bucket, so e(n) stays constant; the check below makes sure of it.
+  function int unsigned rotate(int unsigned word, int t);
+    real angle;
+    real in_i;
+    real in_q;
+    shortint out_i;
+    shortint out_q;
+    int energy;
+    angle = rotation * t;
+    in_i = real'(signed'(word[15:0]));
+    in_q = real'(signed'(word[31:16]));
+    out_i = shortint'($rtoi($floor(in_i * $cos(angle) - in_q * $sin(angle) + 0.5)));
+    out_q = shortint'($rtoi($floor(in_i * $sin(angle) + in_q * $cos(angle) + 0.5)));
+    energy = (int'(out_i) * int'(out_i) + int'(out_q) * int'(out_q)) >> 16;
+    if (energy != point_energy)
+      $fatal(1, "rotated sample %0d has energy %0d, not %0d", t, energy, point_energy);
+    return {16'(out_q), 16'(out_i)};
   endfunction
 
   // first body sample of symbol j, or -1 where it was not sent
