@@ -15,12 +15,19 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 2    ec6fd26     ditchling_sync  placement       -8.92    n/a      n/a      n/a       n/a    5.85:1        `first placement`_
 3    5defa23     sync_channel    GDS             +1.22    0        +0.09    0         0      53.5 %        `first routing`_
 3    5defa23     ditchling_sync  GDS             +1.11    0        +0.16    0         0      31.1 %        `first routing`_
+4    c6fe279     sync_channel    sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `whole sign-off`_
+4    c6fe279     ditchling_sync  sign-off FAIL   +1.14    0        +0.103   0         0      31.1 %        `whole sign-off`_
+5    c6fe279     ditchling_sync  crossings only  n/a      n/a      n/a      n/a       n/a    n/a           `whole sign-off`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
+Runs 4 and 5 are the sign-off command's, whose slack counts the worst mode and
+corner and whose DRC count is the kit's deck; run 5 is the top's crossings
+check alone, after its list was written, and it passes.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds). Utilization of the top is cells and macros over the core.
 
 .. _first synthesis: 001_first_synthesis.rst
 .. _first placement: 002_first_placement.rst
 .. _first routing: 003_first_routing.rst
+.. _whole sign-off: 004_whole_signoff.rst

@@ -1,4 +1,19 @@
 name,figure,value
+ditchling_sync,bench_readout_cycles,512
+ditchling_sync,bench_rejoin_symbols,4
+ditchling_sync,cell_area_um2,364814
+ditchling_sync,core_area_um2,7.50533e+06
+ditchling_sync,die_area_um2,7.56659e+06
+ditchling_sync,excepted_endpoints,6450
+ditchling_sync,exceptions,6
+ditchling_sync,hold_slack_ns,0.102587
+ditchling_sync,max_delays_ns,9.7
+ditchling_sync,period_ns,9.76562
+ditchling_sync,power_mw,178.871
+ditchling_sync,setup_slack_ns,1.13938
+ditchling_sync,synth_cells,12281
+ditchling_sync,timed_endpoints,20586
+ditchling_sync,wire_length_um,1.98194e+06
 sync_channel,bench_readout_cycles,512
 sync_channel,bench_rejoin_symbols,4
 sync_channel,cell_area_um2,304542

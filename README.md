@@ -17,15 +17,16 @@ in [doc/interface.rst](doc/interface.rst), and the review findings in
 
 ## Targets and results
 
-Figures come from the build and sign-off runs made at commit 9817e31, whose
-RTL, constraints and flow are unchanged since; the runs table names each run.
+Figures come from the build and sign-off runs of commit c6fe279 (runs 3 to 5
+in the runs table); the RTL, constraints and flow are unchanged since that
+build.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup
 uncertainty, and hold at the fast corner as well.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup slack, every mode and corner | >= 0 | +1.34 ns partition, +1.14 ns top | sign-off slack |
-| hold slack, every mode and corner | >= 0 | +0.080 ns partition, +0.103 ns top | sign-off slack |
+| setup slack, every mode and corner | >= 0 | +1.34 ns partition, +1.14 ns top | sign-off slack, run 4 |
+| hold slack, every mode and corner | >= 0 | +0.080 ns partition, +0.103 ns top | sign-off slack, run 4 |
 | flat setup and hold across the hierarchy | >= 0 | +1.11 / +0.086 ns (func), +0.78 / +0.086 ns (shift) | `make checks` |
 | recovery and removal, 14 reset networks, func | >= 0 | recovery +4.48 ns, removal +0.23 ns worst | `make checks` |
 | recovery and removal, 14 reset networks, shift | >= 0 | recovery +0.78 ns; removal not timed (open) | `make checks` |
@@ -35,30 +36,33 @@ uncertainty, and hold at the fast corner as well.
 | sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc |
 | partition utilization | 54% | 53.5% | `make checks` |
 | plain channels between partitions | <= 40 um | 39.84 um | `make checks` |
-| static IR drop, partition | <= 2.0% | 0.09% | sign-off ir (partition) |
-| static IR drop, top | <= 1.0% | not yet run | open |
+| static IR drop, partition | <= 2.0% | 0.09% | sign-off ir, run 4 |
+| static IR drop, top | <= 1.0% | 0.08% | sign-off ir, run 4 |
+| static IR drop, both levels | <= 3% | 0.17% | `make checks` |
 | readout of one bonded symbol | <= 512 cycles | 512 | bench, workload run |
 | restart to rejoin | <= 4 symbols | 4 | bench, workload run |
-| DRC and LVS | clean | clean, both levels | sign-off drc, lvs |
+| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 4 |
 | cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,016 and 12,289 | synthesis |
 
 ## Status
 
-Neither level is signed off yet.
+Neither level is signed off. Issue-level state, as of this commit:
 
-- The partition's whole sign-off is open on mutants alone (18 of 30 caught,
-  bar 85%); its other 27 checks pass, DRC with the extra rules and LVS
-  included, and its figures are recorded in runs/signoff.csv.
-- The top has passed every layout, timing and deck group run on its own
-  (slack, clocks, electrical, placement, macros, grid, routing, antenna,
-  parasitics, corners, sdc, constrained, exceptions, DRC and LVS); its whole
-  run is still to be made.
-- Open items stand in [signoff/pending](signoff/pending): mutants at both
-  levels, removal in shift, and the IR split until the top's power run exists.
-- The second review's cases B1 to B3 are fixed in the RTL and covered by the
-  bench; B4 (the `clk_cfg` pin at the north centre) is in the floorplan and
-  its insertion figure is met.
-- RTL freeze has not been declared.
+- Closed: the specification, interface and review table; the reference model,
+  the whole RTL and the self-checking bench; constraints by level and mode;
+  synthesis and the flow through placement, routing and GDS at both levels;
+  the CI checks; the project's own checks.
+- Open: the full pass's remaining items (a scan-test protocol for `rst_n`,
+  clock drops on TopMetal1, a clean `make signoff` from a fresh checkout, RTL
+  freeze), and the items below.
+
+The partition's whole sign-off is open on mutants alone (18 of 30 caught, bar
+85%). The top's whole sign-off failed on crossings, whose list has since been
+written and passes on its own, and on gate-level simulation from random
+starts, which stays open until the reset change described in
+[signoff/pending](signoff/pending); mutants (20 of 30) and levels are open.
+Every other check of both levels passes, DRC and LVS included. The open items
+and their figures stand in [signoff/pending](signoff/pending).
 
 ## Building
 
