@@ -46,7 +46,7 @@ uncertainty, and hold at the fast corner as well.
 
 ## Status
 
-Neither level is signed off. Issue-level state, as of this commit:
+Neither level is signed off. What is closed and open at this commit:
 
 - Closed: the specification, interface and review table; the reference model,
   the whole RTL and the self-checking bench; constraints by level and mode;
