@@ -64,6 +64,22 @@ starts, which stays open until the reset change described in
 Every other check of both levels passes, DRC and LVS included. The open items
 and their figures stand in [signoff/pending](signoff/pending).
 
+Known weaknesses, found in testing and review and not yet mended:
+
+- With random start states, RTL assertions in `cp_strip`, `pair_fifo` and
+  `timing_flywheel` fire before a gated sample domain has seen a reset edge
+  (the same cause as the top's gate-level item).
+- The first readout after the bond forms can start about 10 cycles late when
+  the free-running boundary fell just before the placing symbol; the bench
+  allows 25 cycles for that first readout only.
+- The 12-cycle bound from a sample port to the bank write is asserted in
+  three parts inside the RTL, not end to end, because the bench sees ports
+  only.
+- The bench's traffic runs use a threshold of 12/16: random data crossed the
+  reset value of 8/16 about once in 20,000 to 40,000 samples.
+- The restart-to-rejoin figure is 4 bonded symbols, at its limit; over twelve
+  seeds it is 3 or 4.
+
 ## Building
 
 The tools are the machine's synthesis, place-and-route, simulation and
