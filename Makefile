@@ -47,7 +47,25 @@ ci-early: place-sync_channel synth-ditchling_sync
 # the project's own checks.
 .PHONY: signoff
 
-signoff: gds views-sync_channel pictures
+signoff: gds views-sync_channel views-ditchling_sync pictures
 	signoff run signoff/sync_channel.toml --out build/signoff/sync_channel
 	signoff run signoff/ditchling_sync.toml --out build/signoff/ditchling_sync
 	$(MAKE) checks
+
+# HAND-OFF VIEWS
+# GDS, abstract, timing models, netlist, parasitics and constraints of each level, collected in build/handoff.
+.PHONY: handoff
+
+handoff: gds views-sync_channel views-ditchling_sync
+	for level in sync_channel ditchling_sync; do \
+	  mkdir -p build/handoff/$$level && \
+	  cp build/$$level/final/final.gds build/handoff/$$level/$$level.gds && \
+	  cp build/$$level/final/final.v build/handoff/$$level/$$level.v && \
+	  cp build/$$level/views/$$level.lef build/handoff/$$level/ && \
+	  for corner in slow typ fast; do \
+	    cp build/$$level/views/$${level}_$$corner.lib build/handoff/$$level/ && \
+	    cp build/$$level/final/$$corner.spef build/handoff/$$level/$${level}_$$corner.spef || exit 1; \
+	  done && \
+	  cp constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/scan_chains.tcl \
+	     build/handoff/$$level/ || exit 1; \
+	done

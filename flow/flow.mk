@@ -21,7 +21,7 @@ level_views = $(if $(filter ditchling_sync,$(1)),$(PARTITION_VIEWS))
 LEVELS := sync_channel ditchling_sync
 STAGES := floorplan place cts route final gds
 
-.PHONY: $(STAGES) $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-sync_channel pictures \
+.PHONY: $(STAGES) $(foreach stage,$(STAGES),$(addprefix $(stage)-,$(LEVELS))) views-sync_channel views-ditchling_sync pictures \
         check-floorplan check-floorplan-sync_channel check-floorplan-ditchling_sync check-floorplan-cases
 
 $(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
@@ -94,15 +94,27 @@ build/ditchling_sync/final/final.gds: build/ditchling_sync/final/final.odb build
 	  --block build/sync_channel/final/final.gds --def build/ditchling_sync/final/final.def --output $@ > $(@D)/gds.log 2>&1 \
 	  || (tail -20 $(@D)/gds.log; false)
 
-# PARTITION VIEWS
-# One session for each corner; the abstract is written with the slow view.
+# VIEWS
+# One session for each corner; the abstract is written with the slow view. The top's views read the partition's.
+TOP_HANDOFF_VIEWS := build/ditchling_sync/views/ditchling_sync.lef \
+                     $(foreach corner,slow typ fast,build/ditchling_sync/views/ditchling_sync_$(corner).lib)
+
 views-sync_channel: $(PARTITION_VIEWS)
+
+views-ditchling_sync: $(TOP_HANDOFF_VIEWS)
 
 build/sync_channel/views/sync_channel_%.lib: build/sync_channel/final/final.odb flow/views.tcl $(LAYOUT_COMMON)
 	mkdir -p $(@D)
 	$(call level_env,sync_channel) CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
 
 build/sync_channel/views/sync_channel.lef: build/sync_channel/views/sync_channel_slow.lib
+
+build/ditchling_sync/views/ditchling_sync_%.lib: build/ditchling_sync/final/final.odb $(PARTITION_VIEWS) flow/views.tcl \
+                                                 $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	$(call level_env,ditchling_sync) CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
+
+build/ditchling_sync/views/ditchling_sync.lef: build/ditchling_sync/views/ditchling_sync_slow.lib
 
 # PICTURES
 pictures: $(foreach level,$(LEVELS),build/$(level)/place/$(level).png build/$(level)/final/$(level).png)

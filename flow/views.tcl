@@ -1,7 +1,7 @@
 set flow_dir [file dirname [info script]]
 source $flow_dir/settings.tcl
 source $flow_dir/common.tcl
-set design sync_channel
+set design $::env(DESIGN)
 set corner $::env(CORNER)
 set stage_dir $::env(BUILD_DIR)/views
 file mkdir $stage_dir
@@ -9,7 +9,13 @@ set_thread_count $thread_count
 
 # Each corner's view is written in a session of its own: with several
 # corners loaded, every view would take the slow clock-to-output.
-read_libraries {} {} $corner
+set extra_lefs {}
+set extra_libs {}
+if {[info exists ::env(PARTITION_LEF)]} {
+  set extra_lefs [list $::env(PARTITION_LEF)]
+  set extra_libs [list $::env(PARTITION_LIB)]
+}
+read_libraries $extra_lefs $extra_libs $corner
 read_db $::env(BUILD_DIR)/final/final.odb
 read_spef -corner $corner $::env(BUILD_DIR)/final/$corner.spef
 

@@ -11,9 +11,10 @@ and eight SRAM banks; each partition holds two more SRAMs.
 ![Routed top level](doc/images/ditchling_sync.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
-in [doc/interface.rst](doc/interface.rst), and the review findings in
-[doc/design_review.rst](doc/design_review.rst). Runs and their records are in
-[runs/](runs/runs.rst).
+in [doc/interface.rst](doc/interface.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst). Runs and their
+records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
@@ -93,6 +94,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
+| `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints |
 | `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, IR split |
 | `make signoff` | every level from a clean build to GDS, then the whole sign-off of each level and the checks |
 
