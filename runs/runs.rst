@@ -18,10 +18,12 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 4    c6fe279     sync_channel    sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `whole sign-off`_
 4    c6fe279     ditchling_sync  sign-off FAIL   +1.14    0        +0.103   0         0      31.1 %        `whole sign-off`_
 5    c6fe279     ditchling_sync  crossings only  n/a      n/a      n/a      n/a       n/a    n/a           `whole sign-off`_
+6    4becbe0     sync_channel    sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `clean signoff`_
+6    4becbe0     ditchling_sync  sign-off OPEN   +1.14    0        +0.103   0         0      31.1 %        `clean signoff`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
-Runs 4 and 5 are the sign-off command's, whose slack counts the worst mode and
+Runs 4 to 6 are the sign-off command's, whose slack counts the worst mode and
 corner and whose DRC count is the kit's deck; run 5 is the top's crossings
 check alone, after its list was written, and it passes.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
@@ -31,3 +33,4 @@ corner binds). Utilization of the top is cells and macros over the core.
 .. _first placement: 002_first_placement.rst
 .. _first routing: 003_first_routing.rst
 .. _whole sign-off: 004_whole_signoff.rst
+.. _clean signoff: 005_clean_signoff.rst

@@ -18,9 +18,9 @@ records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the build and sign-off runs of commit c6fe279 (runs 3 to 5
-in the runs table); the RTL, constraints and flow are unchanged since that
-build.
+Figures come from the build and sign-off runs of commits c6fe279 and 4becbe0
+(runs 3 to 6 in the runs table); the RTL, constraints and flow are unchanged
+since, and the two builds are identical.
 Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup
 uncertainty, and hold at the fast corner as well.
 
@@ -54,16 +54,16 @@ Neither level is signed off. What is closed and open at this commit:
   synthesis and the flow through placement, routing and GDS at both levels;
   the CI checks; the project's own checks.
 - Open: the full pass's remaining items (a scan-test protocol for `rst_n`,
-  clock drops on TopMetal1, a clean `make signoff` from a fresh checkout, RTL
-  freeze), and the items below.
+  the gate-level reset change, clock drops on TopMetal1, more mutants caught,
+  RTL freeze), and the items below.
 
-The partition's whole sign-off is open on mutants alone (18 of 30 caught, bar
-85%). The top's whole sign-off failed on crossings, whose list has since been
-written and passes on its own, and on gate-level simulation from random
-starts, which stays open until the reset change described in
-[signoff/pending](signoff/pending); mutants (20 of 30) and levels are open.
-Every other check of both levels passes, DRC and LVS included. The open items
-and their figures stand in [signoff/pending](signoff/pending).
+The last `make signoff`, from a clean clone of commit 4becbe0 (run 6), gave
+`SIGNOFF OPEN` at both levels: the partition with 28 checks passed and
+mutants open (18 of 30 caught, bar 85%), the top with 28 passed and mutants
+(20 of 30), gate-level simulation from random starts and levels open. Every
+other check of both levels passes, DRC and LVS included. The project's checks
+pass but for removal in shift. The open items and their figures stand in
+[signoff/pending](signoff/pending).
 
 Known weaknesses, found in testing and review and not yet mended:
 
