@@ -25,3 +25,26 @@ project's reset report, whose lines read::
 
 The make target exits non-zero because that check fails, as it should until
 the item is mended.
+
+Gate-level runs from random starts
+----------------------------------
+
+A scratch trial on the RTL bench (Verilator, random start values, seeds 1 to
+4, runs ring, workload, resets and unlocked) looked for the change that the
+open gate-level item needs:
+
+==============================================  ==============================
+change                                          random-start runs passing
+==============================================  ==============================
+none                                            0 of 6 (seeds 1 to 3)
+root gates open during chip reset, and each     0 of 9: the two assertions
+``reset_sync`` output gated by its raw input    without ``disable iff`` fire
+                                                at the first edges
+the same, with ``disable iff`` on those two     12 of 16
+==============================================  ==============================
+
+The four runs left failed at 12 ns, before the first ``clk_core`` edge had
+reset ``channel_power``. Gating a synchronizer's output with its raw input
+also lets the raw reset reach every flop of the domain, which the crossings
+check does not accept. The change therefore stays to be designed, and
+nothing of the trial was committed.
