@@ -209,8 +209,9 @@ core            all ``clk_core`` logic of the top: channel state machines,
                 and ``pm_ack`` are low; channels are stopped
 cfg             every ring node and the settings they hold return to their
                 reset values; words in flight on the ring are lost
-gateN           the root gate of channel N closes until the core domain asks
-                for it again
+gateN           the root gate of channel N is open while the reset is held
+                and closes two edges after the release, until the core domain
+                asks for it again
 chanN core      partition N's FIFO read side; ``pair_valid`` is low
 chanN smp       partition N's acquisition, strip and FIFO write side; the
                 settings are loaded again after the release

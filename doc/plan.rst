@@ -272,7 +272,9 @@ Each channel has a state machine on ``clk_core`` that runs the
 ``pm_req``/``pm_ack`` handshake, drives ``stop_req``, the channel's two resets
 and the run request of its root clock gate, and owns the channel's running
 bit. After chip reset every channel is stopped, with its gate closed, its
-resets asserted and ``pm_ack`` low.
+resets asserted and ``pm_ack`` low. During chip reset every root gate is
+open (see ``gate_control``), so each partition's sample domain sees clock
+edges while its reset is held.
 
 Stop and restart
 ~~~~~~~~~~~~~~~~
@@ -313,9 +315,18 @@ Clock gate control (``gate_control``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 On the raw ``clk_smpN``, in the gateN reset domain, a two-stage synchronizer
-takes the run request and drives the enable of the channel's root
-``clock_gate``. The enable state returns to ``clk_core`` through a two-stage
-synchronizer as the gate's open or closed report.
+takes the run request. The enable of the channel's root ``clock_gate`` is
+that synchronized request, or the gateN reset while it is asserted, so the
+gate stays open through every chip reset and closes two ``clk_smpN`` edges
+after the release. Only the synchronized request returns to ``clk_core``,
+through a two-stage synchronizer, as the gate's open or closed report.
+
+The gate is opened in reset because simulators clear an asynchronous reset
+on its edge alone. A stopped channel whose reset was already low at the start
+of a simulation would otherwise keep an unknown state, where the silicon is
+cleared by the level. Assertions in the partition also start only once their
+domain has been seen in reset at a clock edge, since from an unknown start a
+sample domain can tick before the chip reset has reached it.
 
 Shared symbol counter (``symbol_counter``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -6,7 +6,7 @@ module channel_power (
   input  logic test_mode,
   input  logic pm_req,
   output logic pm_ack,
-  input  logic gate_enable,
+  input  logic gate_open,
   output logic run_request,
   output logic stop_req,
   input  logic stop_done,
@@ -29,7 +29,7 @@ module channel_power (
 
   state_t     state;
   logic [1:0] count;
-  logic       gate_open;
+  logic       gate_opened;
   logic       core_release;
   logic       smp_release;
 
@@ -37,8 +37,8 @@ module channel_power (
   sync_bit u_gate_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (gate_enable),
-    .q     (gate_open)
+    .d     (gate_open),
+    .q     (gate_opened)
   );
 
   // SEQUENCE
@@ -64,7 +64,7 @@ module channel_power (
           end
         end
         OPENING: begin
-          if (gate_open) begin
+          if (gate_opened) begin
             state <= RELEASING;
             core_release <= 1'b1;
             count <= '0;
@@ -100,7 +100,7 @@ module channel_power (
           end
         end
         CLOSING: begin
-          if (!gate_open) begin
+          if (!gate_opened) begin
             state <= STOPPED;
             stop_req <= 1'b0;
             pm_ack <= 1'b0;

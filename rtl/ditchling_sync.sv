@@ -86,6 +86,7 @@ module ditchling_sync (
   // CHANNEL SIGNALS
   logic [3:0]        gclk_smp;
   logic [3:0]        gate_enable;
+  logic [3:0]        gate_open;
   logic [3:0]        run_request;
   logic [3:0]        stop_req;
   logic [3:0]        stop_done;
@@ -150,7 +151,7 @@ module ditchling_sync (
     .test_mode       (test_mode),
     .pm_req          (pm_req[0]),
     .pm_ack          (pm_ack[0]),
-    .gate_enable     (gate_enable[0]),
+    .gate_open       (gate_open[0]),
     .run_request     (run_request[0]),
     .stop_req        (stop_req[0]),
     .stop_done       (stop_done[0]),
@@ -166,7 +167,8 @@ module ditchling_sync (
     .clk         (clk_smp0),
     .rst_n       (rst_gate_n[0]),
     .run_request (run_request[0]),
-    .gate_enable (gate_enable[0])
+    .gate_enable (gate_enable[0]),
+    .gate_open   (gate_open[0])
   );
 
   clock_gate u_clock_gate0 (
@@ -272,7 +274,7 @@ module ditchling_sync (
     .test_mode       (test_mode),
     .pm_req          (pm_req[1]),
     .pm_ack          (pm_ack[1]),
-    .gate_enable     (gate_enable[1]),
+    .gate_open       (gate_open[1]),
     .run_request     (run_request[1]),
     .stop_req        (stop_req[1]),
     .stop_done       (stop_done[1]),
@@ -288,7 +290,8 @@ module ditchling_sync (
     .clk         (clk_smp1),
     .rst_n       (rst_gate_n[1]),
     .run_request (run_request[1]),
-    .gate_enable (gate_enable[1])
+    .gate_enable (gate_enable[1]),
+    .gate_open   (gate_open[1])
   );
 
   clock_gate u_clock_gate1 (
@@ -394,7 +397,7 @@ module ditchling_sync (
     .test_mode       (test_mode),
     .pm_req          (pm_req[2]),
     .pm_ack          (pm_ack[2]),
-    .gate_enable     (gate_enable[2]),
+    .gate_open       (gate_open[2]),
     .run_request     (run_request[2]),
     .stop_req        (stop_req[2]),
     .stop_done       (stop_done[2]),
@@ -410,7 +413,8 @@ module ditchling_sync (
     .clk         (clk_smp2),
     .rst_n       (rst_gate_n[2]),
     .run_request (run_request[2]),
-    .gate_enable (gate_enable[2])
+    .gate_enable (gate_enable[2]),
+    .gate_open   (gate_open[2])
   );
 
   clock_gate u_clock_gate2 (
@@ -516,7 +520,7 @@ module ditchling_sync (
     .test_mode       (test_mode),
     .pm_req          (pm_req[3]),
     .pm_ack          (pm_ack[3]),
-    .gate_enable     (gate_enable[3]),
+    .gate_open       (gate_open[3]),
     .run_request     (run_request[3]),
     .stop_req        (stop_req[3]),
     .stop_done       (stop_done[3]),
@@ -532,7 +536,8 @@ module ditchling_sync (
     .clk         (clk_smp3),
     .rst_n       (rst_gate_n[3]),
     .run_request (run_request[3]),
-    .gate_enable (gate_enable[3])
+    .gate_enable (gate_enable[3]),
+    .gate_open   (gate_open[3])
   );
 
   clock_gate u_clock_gate3 (

@@ -46,8 +46,19 @@ module pair_fifo (
     end
   end
 
+  // The checks begin once this domain has been seen in reset at a clock edge. The simulator clears asynchronous
+  // resets on edges alone, so from an unknown start with the chip reset already low, a gated clock can tick before
+  // the reset has reached this domain. The watch below fails while the domain is in reset, and its action
+  // records that in place of an error. Synthesis leaves both out.
+  bit   reset_seen = 1'b0;
+  logic in_reset;
+
+  reset_watch: assert property (@(posedge clk_smp) rst_smp_n) else reset_seen = 1'b1;
+
+  assign in_reset = !rst_smp_n || !reset_seen;
+
   no_write_when_full : assert property (
-    @(posedge clk_smp)
+    @(posedge clk_smp) disable iff (in_reset)
     write_valid |-> !full
   );
 

@@ -182,9 +182,16 @@ module timing_flywheel #(
   end
 
   // EVENT TIMING CHECKS
+  // The checks begin once this domain has been seen in reset at a clock edge. The simulator clears asynchronous
+  // resets on edges alone, so from an unknown start with the chip reset already low, a gated clock can tick before
+  // the reset has reached this domain. The watch below fails while the domain is in reset, and its action
+  // records that in place of an error. Synthesis leaves both out.
+  bit   reset_seen = 1'b0;
   logic in_reset;
 
-  assign in_reset = !rst_n;
+  reset_watch: assert property (@(posedge clk) rst_n) else reset_seen = 1'b1;
+
+  assign in_reset = !rst_n || !reset_seen;
 
   phase_within_symbol: assert property (@(posedge clk) disable iff (in_reset)
     in_valid |-> phase[26:16] < 11'd1024 + 11'(prefix_len));
