@@ -4,6 +4,11 @@ set corners {slow fast}
 
 load_flat $mode $corners
 
+# In shift, rst_n is timed against the test protocol's timing, which sign-off leaves out.
+if {$mode eq "shift"} {
+  read_sdc $root/constraints/ditchling_sync.shift_reset.sdc
+}
+
 # NETWORKS
 # Each network is found from the register that releases it, and holds
 # every reset pin that this register reaches through combinational cells:
