@@ -16,8 +16,10 @@ SLOW_LIBRARIES := \
 TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
 # LAYOUT
-# Arguments: the stage script. The script sets its own thread count.
-LAYOUT = $(PLACE_ROUTE) -exit
+# Arguments: the stage script. The script sets its own thread count, and calls the hooks that layout_hooks.tcl gives
+# for commands of the router's own.
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+LAYOUT = LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PLACE_ROUTE) -exit
 
 # SYNTHESIS
 # Arguments: top module, constraints, output folder, then the RTL files in order.
