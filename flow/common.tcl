@@ -316,6 +316,18 @@ proc write_clock_table {path corners budgets} {
   return $missed
 }
 
+# Steps that need the router's own commands are kept with the tool's files, which the make include names.
+proc run_hook {name args} {
+  if {![info exists ::env(LAYOUT_HOOKS)] || ![file exists $::env(LAYOUT_HOOKS)]} {
+    utl::error FLW 80 "no hook file for $name: LAYOUT_HOOKS is unset or names no file"
+  }
+  source $::env(LAYOUT_HOOKS)
+  if {[llength [info procs ::hook_$name]] == 0} {
+    utl::error FLW 81 "$::env(LAYOUT_HOOKS) has no hook $name"
+  }
+  ::hook_$name {*}$args
+}
+
 # Clock nets whose loads are all clock tree cells, from the clock ports on.
 proc trunk_nets {} {
   set trunks {}

@@ -62,7 +62,7 @@ build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb flow/cts.tcl $(LAYOUT_COMMON)
 	mkdir -p $$(@D)
 	$(call level_env,$(1)) $$(call run_layout,flow/cts.tcl,$$(@D)/cts.log)
 
-build/$(1)/route/$(1).odb: build/$(1)/cts/$(1).odb flow/route.tcl $(LAYOUT_COMMON)
+build/$(1)/route/$(1).odb: build/$(1)/cts/$(1).odb flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
 	mkdir -p $$(@D)
 	$(call level_env,$(1)) $$(call run_layout,flow/route.tcl,$$(@D)/route.log)
 

@@ -26,6 +26,14 @@ source $rc_settings
 set_dont_use $dont_use_cells
 set_routing_layers {*}$layers
 
+# CLOCK TRUNKS
+# The trunks and their drops keep to Metal5 and TopMetal1 on the double rule.
+if {$design eq "ditchling_sync"} {
+  set trunks [lmap net [trunk_nets] {$net getName}]
+  run_hook clock_trunk_layers [get_nets $trunks] $top_clock_layers
+  utl::info FLW 73 "[llength $trunks] clock trunk nets held to $top_clock_layers"
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} [dict get $route_adjustments $design] {
   set_global_routing_layer_adjustment $layer $adjustment
