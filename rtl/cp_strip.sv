@@ -91,20 +91,23 @@ module cp_strip (
 
   assign busy = in_prefix || in_body || write_valid;
 
-  // LATENCY BOUND
-  // Every pair is written one cycle after its later sample left the input
-  // register, so the FIFO takes it on the second edge.
+  // CHECKS
   // The checks begin once this domain has been seen in reset at a clock edge. The simulator clears asynchronous
   // resets on edges alone, so from an unknown start with the chip reset already low, a gated clock can tick before
   // the reset has reached this domain. The watch below fails while the domain is in reset, and its action
-  // records that in place of an error. Synthesis leaves both out.
+  // records that in place of an error. Synthesis, which builds no assertion action, leaves the watch out.
   bit   reset_seen = 1'b0;
   logic in_reset;
 
+`ifndef SYNTHESIS
   reset_watch: assert property (@(posedge clk) rst_n) else reset_seen = 1'b1;
+`endif
 
   assign in_reset = !rst_n || !reset_seen;
 
+  // LATENCY BOUND
+  // Every pair is written one cycle after its later sample left the input
+  // register, so the FIFO takes it on the second edge.
   pair_follows_sample : assert property (
     @(posedge clk) disable iff (in_reset)
     write_valid |-> ($past(in_valid) && write_pair[63:32] == $past({in_q, in_i}))

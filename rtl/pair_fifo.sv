@@ -49,11 +49,13 @@ module pair_fifo (
   // The checks begin once this domain has been seen in reset at a clock edge. The simulator clears asynchronous
   // resets on edges alone, so from an unknown start with the chip reset already low, a gated clock can tick before
   // the reset has reached this domain. The watch below fails while the domain is in reset, and its action
-  // records that in place of an error. Synthesis leaves both out.
+  // records that in place of an error. Synthesis, which builds no assertion action, leaves the watch out.
   bit   reset_seen = 1'b0;
   logic in_reset;
 
+`ifndef SYNTHESIS
   reset_watch: assert property (@(posedge clk_smp) rst_smp_n) else reset_seen = 1'b1;
+`endif
 
   assign in_reset = !rst_smp_n || !reset_seen;
 
