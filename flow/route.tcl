@@ -66,6 +66,18 @@ global_connect
 set antennas [check_antennas -report_file $stage_dir/antennas.rpt]
 utl::info FLW 72 "$antennas antenna violations left after detailed routing"
 
+# Detailed routing can lengthen a net past the antenna limit again, so each net left over gets another round.
+set rounds 0
+while {$antennas > 0 && $rounds < $antenna_rounds} {
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  check_placement
+  detailed_route -output_drc $stage_dir/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  global_connect
+  set antennas [check_antennas -report_file $stage_dir/antennas.rpt]
+  incr rounds
+  utl::info FLW 75 "$antennas antenna violations left after repair round $rounds"
+}
+
 check_macros
 check_supplies
 save_stage $stage_dir $design

@@ -134,7 +134,9 @@ set place_setup_margin 0.5       ;# ns kept in hand for the tree and the routes
 
 # CLOCK TREE
 set cts_cluster_size 8           ;# the cells' fanout limit binds the leaves too
-set cts_buffer_distance {sync_channel 300.0 ditchling_sync 800.0}
+# At 800 um the top's trunk buffers stood unevenly and the builder padded the near branches with chains of delay
+# buffers (clk_core 2.5 to 2.9 ns at the tree); at 400 um the same placement gave 2.05 to 2.41 ns.
+set cts_buffer_distance {sync_channel 300.0 ditchling_sync 400.0}
 set cts_root_buffer {sync_channel {} ditchling_sync sg13g2_buf_16}   ;# the top's roots drive millimetres
 set cts_max_skew {sync_channel 0.15 ditchling_sync 0.2}   ;# the domains may spread 0.6 ns over both levels
 set cts_setup_margin 0.2
@@ -169,4 +171,5 @@ set route_adjustments {
 }
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+set antenna_rounds 3             ;# repair and detailed routing again after the first detailed route
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
