@@ -2,7 +2,7 @@
 # They judge what the flow has left and build nothing, so they run after
 # the stages that they read.
 CHECKS_DIR ?= build/checks
-CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck clock-report ir-split
+CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck clock-report ir-split antenna-strict
 
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-scripts-cases
@@ -108,6 +108,18 @@ check-ir-split:
 	@$(call run_check,python3 scripts/ir_split.py --signoff $(SIGNOFF_DIR) --level sync_channel:2.0 \
 	  --level ditchling_sync:1.0 --total 3.0,$(CHECKS_DIR)/ir_split.log)
 
+# STRICT ANTENNA RULES
+# The merged top GDS under a stricter copy of the kit's antenna deck, written into the check's folder at run time.
+# Sign-off's deck misses nets across a partition's edge. The run takes about 20 minutes on one core.
+ANTENNA_ACTION ?= run
+KIT_ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+
+check-antenna-strict:
+	@mkdir -p $(CHECKS_DIR)/antenna_strict
+	@$(call run_check,python3 scripts/antenna_strict.py $(ANTENNA_ACTION) --gds $(TOP_FINAL)/final.gds \
+	  --top ditchling_sync --kit-deck $(KIT_ANTENNA_DECK) --output $(CHECKS_DIR)/antenna_strict, \
+	  $(CHECKS_DIR)/antenna_strict.log)
+
 # BAD INPUTS
 # Each check runs on a copy of its input with one fault, and must fail on
 # that fault.
@@ -129,4 +141,7 @@ check-scripts-cases:
 	$(call case_run,check-reset-xcheck-rtl XCHECK_RTL="$(subst rtl/readout.sv,$(CASES_DIR)/rtl/readout.sv,$(XCHECK_RTL))", \
 	  reset_xcheck,"^FAIL  out_valid")
 	$(call case_run,check-ir-split SIGNOFF_DIR=tests/cases/ir_over_share,ir_split,"^FAIL  sync_channel    VDD")
+	@mkdir -p $(CASES_DIR)/antenna_strict/antenna_strict
+	@cp tests/cases/antenna_marker/antenna.lyrdb $(CASES_DIR)/antenna_strict/antenna_strict/
+	$(call case_run,check-antenna-strict ANTENNA_ACTION=judge,antenna_strict,"^FAIL  Ant.b_Metal3: 1 markers")
 	@echo "every check failed on its damaged input"
