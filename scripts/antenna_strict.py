@@ -66,8 +66,8 @@ def main():
             file.write(strict_deck(arguments.kit_deck, os.path.dirname(os.path.abspath(arguments.kit_deck))))
         if os.path.exists(report):
             os.remove(report)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={arguments.gds}", "-rd", f"topcell={arguments.top}",
-                   "-rd", f"report={report}"]
+        command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(arguments.gds)}",
+                   "-rd", f"topcell={arguments.top}", "-rd", f"report={os.path.abspath(report)}"]
         with open(os.path.join(arguments.output, "klayout.log"), "w") as log:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
         if status != 0:
