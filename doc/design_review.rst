@@ -84,14 +84,17 @@ Notes
   so the run forms the bond around channel 0 in the middle of the spread and
   then restarts channel 0 elsewhere, before it stops channel 3.
 - R3: the scan shift simulation passes on both levels with no reset during
-  shift. The reset report meets recovery in shift, but removal is not timed
-  there, because ``rst_n`` is asynchronous in that mode; this stays open.
-- R8: the trunks are on Metal5 with the double rule, but the tree builder
-  routed the vertical drops on Metal4, not TopMetal1. ``clk_core`` insertion
-  is 2.30 ns against 2.7 ns.
+  shift. Sign-off keeps ``rst_n`` asynchronous in shift, so the reset report
+  times it against the scan test protocol (``rst_n`` driven like a scan
+  input, against each chain clock), and meets recovery and removal on all 14
+  networks.
+- R8: the trunks are on Metal5 with the double rule, and the route stage holds
+  them to Metal5 and TopMetal1, so the drops run on TopMetal1 (18 mm of trunk
+  on TopMetal1, 0.3 mm left on Metal4 at pin access). ``clk_core`` insertion
+  through the hierarchy is 2.56 ns against 2.7 ns, with 0.52 ns of skew.
 - R10: the bound is asserted in parts (sample port to FIFO write, FIFO
   write to ``pair_valid``, corridor register to bank write), because the
   bench sees ports only. The bench's readout timing check bounds the total to
   about six cycles around the 11-cycle back-dating.
 - B4: with the pin at the north centre, ``clk_cfg`` insertion through the
-  hierarchy is 2.60 ns against 4.6 ns.
+  hierarchy is 3.04 ns against 4.6 ns.

@@ -58,9 +58,9 @@ Clocks and resets
 ======================  ==============  ==============
 clock                   insertion, slow  insertion, fast
 ======================  ==============  ==============
-``clk_smp0`` to ``3``   1.46 to 1.70 ns  0.61 to 0.71 ns
-``clk_core``            2.30 ns          0.91 ns
-``clk_cfg``             2.60 ns          1.05 ns
+``clk_smp0`` to ``3``   1.51 to 1.72 ns  0.63 to 0.71 ns
+``clk_core``            2.56 ns          1.01 ns
+``clk_cfg``             3.04 ns          1.23 ns
 ======================  ==============  ==============
 
 The chip's clock tree balances to these figures. All six clocks are
@@ -68,21 +68,22 @@ asynchronous to each other. In scan shift all six run at 25 MHz on the same
 ports and ``test_mode`` and ``scan_en`` are held high.
 
 ``rst_n`` asserts asynchronously and needs no relation to any clock in
-functional mode. In scan shift it reaches every flop through the reset
-bypass. Its removal against the shift clocks is not timed yet, so the tester
-should hold it high for the whole of a shift.
+functional mode. During a chip reset every root clock gate is open, and it
+closes two ``clk_smpN`` edges after the release. In scan shift ``rst_n``
+reaches every flop through the reset bypass, and the tester must drive it
+like a scan input: changed between 0 and 10 ns after the chain clocks' rising
+edge. Recovery and removal are met against that timing on all 14 reset
+networks.
 
 Power
 -----
 
-In the workload of the testbench, the top draws 178.9 mW and each partition
-36.5 mW of that, at the typical corner. The static drop is 0.08% at the top
+In the workload of the testbench, the top draws 179.3 mW and each partition
+36.6 mW of that, at the typical corner. The static drop is 0.08% at the top
 and 0.09% inside a partition, fed from the top's TopMetal2 straps.
 
 Open items for integration
 --------------------------
 
-The design is not signed off. The open items that concern the chip team are
-the removal check of ``rst_n`` in scan shift, which is not timed, and the
-gate-level simulation of the top from random start states. The README lists
-the rest.
+The design is not signed off. The open items are in the README; none of
+them changes the views or the timing that this note gives.
