@@ -66,6 +66,7 @@ class channel_model;
   int peaks[$];
   int preambles[$];
   int lock_at;
+  int unlock_at;
   bit applied;                            // an event was applied at the last sample
   int applied_error;
 
@@ -113,6 +114,7 @@ class channel_model;
     in_body = 0;
     position = 0;
     lock_at = -1;
+    unlock_at = -1;
     applied = 0;
     applied_error = 0;
   endfunction
@@ -327,6 +329,7 @@ class channel_model;
         locked = 0;
         drift = 0;
         misses = 0;
+        unlock_at = n;
       end
     end
     phase = next;

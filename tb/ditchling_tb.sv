@@ -180,6 +180,12 @@ module ditchling_tb;
   int accepted_stream [4][CAPACITY];
   int lead [4];                           // noise samples ahead of each transmitter's first symbol
   bit preamble_on_start [4];
+  bit marginal_on_start [4];              // that preamble scores exactly the threshold
+  bit near_miss_on_start [4];             // or the even score just below it
+  bit split_on_start [4];                 // or the threshold, tied on the next sample
+  int preamble_symbol [4];                // symbol that carries the start preamble
+  bit early_match_on_start [4];
+  int valid_from [4];                     // stream sample from which valid may rise
   bit arm_on_slope [4];
 
   // MODELS
@@ -347,13 +353,19 @@ module ditchling_tb;
 
     // Inputs change at the falling edge and outputs are taken at the rising edge, so
     // no result depends on the order of events behind a gated clock.
+    // A gap holds the stream for a cycle and drives junk beside the low valid.
     always @(negedge clk_smp[c]) begin
       if (sources_ready) begin
-        word = source[c].sample(stream_count[c]);
-        valid = !hold_valid[c];
-        if (valid)
-          take_sample(c, word);
-        stream_count[c]++;
+        valid = !hold_valid[c] && stream_count[c] >= valid_from[c];
+        if (valid && source[c].pause(stream_count[c])) begin
+          word = int'(source[c].draw() >> 32);
+          valid = 0;
+        end else begin
+          word = source[c].sample(stream_count[c]);
+          if (valid)
+            take_sample(c, word);
+          stream_count[c]++;
+        end
         smp_i[c] = word[15:0];
         smp_q[c] = word[31:16];
         smp_valid[c] = valid;
@@ -1054,6 +1066,28 @@ module ditchling_tb;
     error($sformatf("channel %0d: no start on a falling slope found", c));
   endtask
 
+  // Scores are even, so a near miss scores the even value below the threshold.
+  function automatic int marginal_score(int c);
+    return near_miss_on_start[c] ? (setting_xthr[c] - 1) & ~1 : setting_xthr[c];
+  endfunction
+
+  // The neighbours of a marginal preamble's window stay two below the threshold, so a
+  // score one off cannot open a search on another sample.
+  function automatic void check_marginal(int c, int j);
+    int aligned;
+    int score;
+    int wanted;
+    while (source[c].body_start(j) < 0)
+      void'(source[c].sample(source[c].length));
+    aligned = source[c].body_start(j) + PREAMBLE_TAPS - 1;
+    wanted = marginal_score(c);
+    for (int t = aligned - 24; t <= aligned + 24; t++) begin
+      score = source[c].sign_score(t);
+      if (t == aligned ? score != wanted : score > setting_xthr[c] - 2)
+        error($sformatf("channel %0d: the marginal preamble window ending %0d samples from its place scores %0d", c, t - aligned, score));
+    end
+  endfunction
+
   // Pinned: sample valid stays low until the channel reports its settings loaded,
   // so the model counts from the exact first sample. Otherwise samples run on.
   task automatic start_channel(input int c, input bit pinned);
@@ -1097,11 +1131,29 @@ module ditchling_tb;
       if (arm_on_slope[c])
         wait_arming_on_slope(c);
       arm_on_slope[c] = 0;
+      if (early_match_on_start[c]) begin
+        first = source[c].symbol_after(stream_count[c] + 2);
+        source[c].rewind(first);
+        valid_from[c] = source[c].length;
+        source[c].add_early_match();
+        early_match_on_start[c] = 0;
+      end
       if (preamble_on_start[c]) begin
         first = source[c].symbol_after(stream_count[c] + 2);
         source[c].rewind(first);
-        source[c].preamble_next = 1;
+        preamble_symbol[c] = first;
+        if (split_on_start[c])
+          source[c].split_preamble[first] = setting_xthr[c];
+        else if (marginal_on_start[c] || near_miss_on_start[c]) begin
+          source[c].draw_marginal_preamble(marginal_score(c), near_miss_on_start[c]);
+          source[c].preamble_shift[first] = 0;
+          check_marginal(c, first);
+        end else
+          source[c].preamble_next = 1;
         preamble_on_start[c] = 0;
+        marginal_on_start[c] = 0;
+        near_miss_on_start[c] = 0;
+        split_on_start[c] = 0;
       end
       hold_valid[c] = 0;
       pin_start[c] = 1;
@@ -1183,6 +1235,27 @@ module ditchling_tb;
       for (int i = 0; i < records[c].size(); i++)
         if (!records[c][i].consumed && body_time(c, i) < horizon && fate(c, i) == REQUIRED)
           error($sformatf("channel %0d: symbol with first sample at %0.1f ns was never read out", c, body_time(c, i)));
+  endtask
+
+  // The lock bit reaches the ring through two synchronizers, so it is compared with
+  // the model only where the model's lock held well before and through the read.
+  task automatic check_channel_status(input int c, input string what);
+    logic [15:0] value;
+    bit locked;
+    int changed;
+    if (model[c] == null) begin
+      error($sformatf("channel %0d: no model to compare the status with (%s)", c, what));
+      return;
+    end
+    locked = model[c].locked;
+    changed = model[c].lock_at > model[c].unlock_at ? model[c].lock_at : model[c].unlock_at;
+    if (model[c].n - changed < 64)
+      error($sformatf("channel %0d: the status is read only %0d samples after a change of lock (%s)", c, model[c].n - changed, what));
+    ring_read(c + 1, 8'h06, value);
+    if (model[c] == null || model[c].locked != locked)
+      error($sformatf("channel %0d: the model's lock changed while the status was read (%s)", c, what));
+    else if (value !== {14'h0, 1'b1, locked})
+      error($sformatf("ring: channel %0d status reads %h, the model is %0s (%s)", c, value, locked ? "locked" : "unlocked", what));
   endtask
 
   task automatic check_drop_counters();
@@ -1338,17 +1411,68 @@ module ditchling_tb;
     finish_run($sformatf(", readout %0d cycles, rejoin %0d symbols", readout_cycles_most, most_rejoin));
   endtask
 
-  // channels 2 and 3 acquire from a preamble at L = 64
+  // At L = 64, channel 0 starts on a sign pattern that matches one sample before the
+  // cross-correlator arms, then acquires from a preamble that scores exactly the
+  // threshold. Channel 2 acquires from an exact preamble. Channel 3, with an odd
+  // threshold, passes over a preamble that scores just below it.
   task automatic test_backpressure();
+    int corrections;
     ready_mode = 1;
+    early_match_on_start[0] = 1;
+    preamble_on_start[0] = 1;
+    marginal_on_start[0] = 1;
     preamble_on_start[2] = 1;
     preamble_on_start[3] = 1;
-    bring_up(1);
+    near_miss_on_start[3] = 1;
+    chip_reset_release();
+    set_settings(12);
+    ring_write(4, 8'h04, 3 * PREAMBLE_TAPS / 4 - 1);
+    setting_xthr[3] = 3 * PREAMBLE_TAPS / 4 - 1;
+    start_all(1);
     wait_bond(4'hF, 8);
-    wait_symbols(8);
-    for (int c = 2; c < 4; c++)
-      check_preamble_lock(c);
+    wait_symbols(2);
+    check_preamble_lock(0);
+    check_preamble_lock(2);
+    if (model[3] == null || model[3].preambles.size() != 0 || model[3].peaks.size() == 0 || model[3].lock_at != model[3].peaks[0] + EVENT_DELAY)
+      error("channel 3 did not pass over its preamble below the threshold and acquire from its prefix");
+
+    // PREAMBLES WHILE LOCKED
+    corrections = shifted_symbols[0];
+    preamble_corrections(0);
+    wait_symbols(3);
+    if (shifted_symbols[0] == corrections)
+      error("channel 0: no symbol was written off its start after the late preamble");
+
+    // SIGNAL LOST AND FOUND AGAIN WHILE RUNNING
+    // The last peak before the noise has no falling edge, so where it is declared
+    // depends on the group phase, which only a pinned start gives the model.
+    source[3].noise_only = 1;
+    wait_unlocked(3, 7);
+    wait_cycles(80);
+    check_channel_status(3, "after losing its signal");
+    source[3].noise_only = 0;
+    wait_bond(4'hF, 8);
+    wait_symbols(1);
     finish_run("");
+  endtask
+
+  // Preambles while locked: one in place, which sets the holdoff, with a valid gap
+  // inside its search; one 7 samples late in the next symbol, which the holdoff
+  // hides; and one 8 samples late two symbols on, which corrects the phase by 8 >>> kp.
+  task automatic preamble_corrections(input int c);
+    int j;
+    int declared;
+    j = source[c].next_symbol + 1;
+    source[c].preamble_shift[j] = 0;
+    source[c].pause_after_preamble[j] = 1;
+    source[c].preamble_shift[j + 1] = 7;
+    source[c].preamble_shift[j + 3] = 8;
+    declared = model[c].preambles.size();
+    while (source[c].body_start(j + 5) < 0 || accepted[c] == 0 || accepted_stream[c][accepted[c] - 1] < source[c].body_start(j + 5))
+      wait_cycles(64);
+    if (model[c] == null || model[c].preambles.size() != declared + 2)
+      error($sformatf("channel %0d: the model declared %0d of the three preambles, not the first and last", c,
+                      model[c] == null ? 0 : model[c].preambles.size() - declared));
   endtask
 
   task automatic test_rejoin();
@@ -1432,8 +1556,13 @@ module ditchling_tb;
     wait_bond(4'b1011, 6);
 
     // SIGNAL LOST, THEN STOP WHILE UNLOCKED
+    // Valid gaps come about every 256 samples, so each missed symbol holds some.
     source[1].noise_only = 1;
+    source[1].pause_rate = 16;
     wait_unlocked(1, 7);
+    wait_cycles(80);
+    check_channel_status(1, "after losing its signal");
+    source[1].pause_rate = 0;
     wait_cycles(random_below(300));
     stop_channel(1, UNLOCKED_STOP, 1, taken);
     $display("channel 1 stopped %0d cycles after losing its signal and its lock", taken);
@@ -1443,9 +1572,12 @@ module ditchling_tb;
 
     // TIMING STEP BEYOND THE LOOP'S REACH
     source[0].gap = 40;
+    source[0].pause_rate = 16;
     wait_unlocked(0, 7);
+    source[0].pause_rate = 0;
     wait_bond(4'b1011, 8);
     wait_symbols(1);
+
     finish_run("");
   endtask
 
@@ -1456,6 +1588,7 @@ module ditchling_tb;
     ready_mode = 0;
   endtask
 
+  // Channel 2 carries an echo ahead of every prefix match.
   task automatic test_stall();
     bring_up(1);
     wait_bond(4'hF, 8);
@@ -1464,6 +1597,7 @@ module ditchling_tb;
     wait_symbols(4);
     stall_at_readout(700);
     wait_symbols(3);
+    check_peaks_at_ends(2, 8);
     if (drops_seen[0] + drops_seen[1] + drops_seen[2] + drops_seen[3] == 0)
       error("no symbol was dropped, so the stall did not reach the slot being read");
     check_drop_counters();
@@ -1476,6 +1610,7 @@ module ditchling_tb;
   // Every transmitter steps late by one or two samples, and channels 0 and 2 run
   // with gains written over the ring.
   task automatic test_rate();
+    int shifted;
     steady_offsets = 0;
     chip_reset_release();
     set_settings(12);
@@ -1501,13 +1636,58 @@ module ditchling_tb;
       error("no symbol was written off its transmitted start, so the timing loop was not exercised");
     if (shifted_symbols[1] == 0 || shifted_symbols[3] == 0)
       error("channel 1 or 3 wrote no symbol off its transmitted start after its step");
+
+    // GAINS WRITTEN WHILE RUNNING
+    // With kp = 0 the first peak after the step takes out the whole error.
+    write_gains_running(0, 8'hE0);
+    shifted = shifted_symbols[0];
+    source[0].gap = 3;
+    wait_symbols(6);
+    if (shifted_symbols[0] == shifted)
+      error("channel 0 wrote no symbol off its transmitted start after its step under the written gains");
     finish_run($sformatf(", sample clocks %0.3f %0.3f %0.3f %0.3f ns, %0d and %0d symbols written off the step",
                          sample_period[0], sample_period[1], sample_period[2], sample_period[3], shifted_symbols[0], shifted_symbols[2]));
   endtask
 
+  // Gains act only at events, so they are written in mid-symbol, far from the next
+  // peak, and the model takes them at once.
+  task automatic write_gains_running(input int c, input int value);
+    while (model[c] == null || !model[c].locked || (model[c].phase >>> 16) < 300 || (model[c].phase >>> 16) > 400)
+      @(posedge clk_core);
+    ring_write(c + 1, 8'h05, value);
+    setting_kp[c] = value & 15;
+    setting_ki[c] = (value >> 4) & 15;
+    model[c].kp = setting_kp[c];
+    model[c].ki = setting_ki[c];
+  endtask
+
+  // Every peak the model declares must mark the last sample of a symbol.
+  function automatic void check_peaks_at_ends(int c, int least);
+    int t;
+    int j;
+    if (model[c] == null || model[c].peaks.size() < least) begin
+      error($sformatf("channel %0d: fewer than %0d peaks were declared", c, least));
+      return;
+    end
+    foreach (model[c].peaks[p]) begin
+      t = accepted_stream[c][model_base[c] + model[c].peaks[p]];
+      j = source[c].symbol_of[t];
+      if (j < 0 || source[c].phase_of[t] != source[c].symbol_prefix[j] + 1023)
+        error($sformatf("channel %0d: a peak was declared at %s, not on a symbol's last sample", c, stream_place(c, model_base[c] + model[c].peaks[p])));
+    end
+  endfunction
+
+  // The preamble must be declared on the last sample of its window, the body's 64th.
   task automatic check_preamble_lock(input int c);
+    int marked;
     if (model[c] == null || model[c].preambles.size() == 0 || model[c].lock_at != model[c].preambles[0] + EVENT_DELAY)
       error($sformatf("channel %0d did not acquire from its preamble", c));
+    else if (preamble_symbol[c] >= 0) begin
+      marked = accepted_stream[c][model_base[c] + model[c].preambles[0]];
+      if (marked != source[c].body_start(preamble_symbol[c]) + PREAMBLE_TAPS - 1)
+        error($sformatf("channel %0d: its preamble was declared %0d samples from its last tap", c,
+                        marked - source[c].body_start(preamble_symbol[c]) - PREAMBLE_TAPS + 1));
+    end
   endtask
 
   task automatic test_long_prefix();
@@ -1528,6 +1708,12 @@ module ditchling_tb;
     active_prefix = 256;
     preamble_on_start[1] = 1;
     preamble_on_start[3] = 1;
+
+    // Channel 3 takes a split preamble at a lowered threshold, which it keeps. The
+    // first window must win the search over the equal or lower one after it.
+    split_on_start[3] = 1;
+    ring_write(4, 8'h04, 36);
+    setting_xthr[3] = 36;
     start_all(1);
     wait_bond(4'hF, 8);
     wait_symbols(2);
@@ -1539,6 +1725,22 @@ module ditchling_tb;
       else if (model[c].peaks.size() == 0 || model[c].lock_at != model[c].peaks[0] + EVENT_DELAY)
         error($sformatf("channel %0d did not acquire from a prefix peak", c));
     end
+
+    // TIMING STEP, THEN SIGNAL LOST
+    // At this length the metric stays above the threshold for several groups after a
+    // peak is declared. The signal goes after the third miss, so the stepped peak
+    // before it stays the last one for more than 4096 samples, a whole turn of the
+    // sample number, and the channel must stay unlocked until the signal returns.
+    source[0].gap = 40;
+    while (model[0] != null && model[0].locked && model[0].misses < 3)
+      wait_cycles(16);
+    source[0].noise_only = 1;
+    wait_unlocked(0, 3);
+    wait_symbols(3.5);
+    check_channel_status(0, "long after losing its signal");
+    source[0].noise_only = 0;
+    wait_bond(4'hF, 8);
+    wait_symbols(1);
     finish_run("");
   endtask
 
@@ -1751,6 +1953,13 @@ module ditchling_tb;
     start_channel(3, 0);
     wait_bond(4'hF, 6);
     wait_symbols(1);
+
+    // LONG VALID GAP
+    // Twelve cycles without a sample before the 16th pair of a body let the FIFO's
+    // read side catch up, so the next pairs go to pointers 15 and 0 with one in flight.
+    source[3].body_pause[source[3].next_symbol + 1] = 30;
+    source[3].body_pause_cycles = 12;
+    wait_symbols(3);
     finish_run("");
   endtask
 
@@ -1816,6 +2025,12 @@ module ditchling_tb;
     for (int c = 0; c < 4; c++) begin
       lead[c] = random_below(40);
       preamble_on_start[c] = 0;
+      marginal_on_start[c] = 0;
+      near_miss_on_start[c] = 0;
+      split_on_start[c] = 0;
+      preamble_symbol[c] = -1;
+      early_match_on_start[c] = 0;
+      valid_from[c] = 0;
       arm_on_slope[c] = 0;
     end
     case (test_name)
@@ -1825,6 +2040,7 @@ module ditchling_tb;
           lead[c] = 154 + random_below(8);
         source[1].rotation = 0.3 / 1024.0;
         source[3].rotation = 0.5 / 1024.0;
+        source[2].echo = 1;
       end
       "rate": begin
         sample_period[0] = SAMPLE_PERIOD * 1.0102;

@@ -15,6 +15,7 @@ class sample_source;
   static bit reference_q[];
 
   // STREAM
+  int unsigned body[1024];                // symbol being built
   int unsigned value[];                   // {Q, I} per stream sample
   int symbol_of[];                        // transmitted symbol number, -1 for noise
   int phase_of[];                         // phase within that symbol
@@ -25,10 +26,23 @@ class sample_source;
   // SETTINGS FOR THE NEXT CHUNK
   int prefix;
   bit noise_only;                         // symbols of noise, with no prefix
+  bit echo;                               // a weaker, turned match ahead of each prefix match
   int gap;                                // noise samples before the next symbol
   bit preamble_next;
+  int preamble_shift[int];                // later symbols with a preamble, by body offset
+  bit pause_after_preamble[int];          // hold valid once inside that preamble's search
+  int body_pause[int];                    // later symbols with a valid gap, by body offset
+  int body_pause_cycles;
+  int split_preamble[int];                // later symbols with a split preamble, by score
+  bit pattern_i[];                        // signs of the next shifted preamble, if not the reference
+  bit pattern_q[];
   int next_symbol;
   real rotation;                          // carrier turn per stream sample, in radians
+
+  // VALID GAPS
+  int pause_at[int];                      // stream samples held back, with the cycles they wait
+  int pause_rate;                         // random gaps in 4096 samples
+  int last_pause;
 
   longint unsigned state;
 
@@ -42,10 +56,14 @@ class sample_source;
     length = 0;
     prefix = 64;
     noise_only = 0;
+    echo = 0;
     gap = 0;
     preamble_next = 0;
     next_symbol = 0;
     rotation = 0.0;
+    pause_rate = 0;
+    last_pause = -1;
+    body_pause_cycles = 0;
     build_table();
   endfunction
 
@@ -130,7 +148,6 @@ class sample_source;
   // Each symbol is built whole. Around every prefix match the unmatched products are
   // made exactly -|x|^2, so the metric is a straight-sided triangle with one apex.
   function void add_symbol();
-    int unsigned body[1024];
     int start;
     int taps;
     start = length;
@@ -149,10 +166,27 @@ class sample_source;
     if (preamble_next)
       for (int k = 0; k < taps; k++)
         body[k] = signed_point(reference_i[k], reference_q[k]);
+    if (preamble_shift.exists(next_symbol)) begin
+      for (int k = 0; k < taps; k++)
+        if (pattern_i.size() == taps)
+          body[preamble_shift[next_symbol] + k] = signed_point(pattern_i[k], pattern_q[k]);
+        else
+          body[preamble_shift[next_symbol] + k] = signed_point(reference_i[k], reference_q[k]);
+      pattern_i.delete();
+      pattern_q.delete();
+      if (pause_after_preamble.exists(next_symbol))
+        pause_at[start + prefix + preamble_shift[next_symbol] + taps + 1] = 1;
+    end
+    if (body_pause.exists(next_symbol))
+      pause_at[start + prefix + body_pause[next_symbol]] = body_pause_cycles;
     for (int j = 1; j <= EDGE; j++)
       body[1024 - prefix - j] = earlier(start - j);
     for (int i = 0; i < EDGE; i++)
       body[1024 - prefix + i] = earlier(start + i - 1024);
+    if (echo)
+      add_echo(start);
+    if (split_preamble.exists(next_symbol))
+      split_body_preamble(split_preamble[next_symbol]);
 
     for (int p = 0; p < prefix; p++)
       push(body[1024 - prefix + p], next_symbol, p);
@@ -160,6 +194,44 @@ class sample_source;
       push(body[i], next_symbol, prefix + i);
     next_symbol++;
     preamble_next = 0;
+  endfunction
+
+  // The window that ends on the last of these samples matches every tap but the
+  // first, which still holds the reset value. Sent from a channel's first counted
+  // sample, that window comes one sample before the correlator arms.
+  function void add_early_match();
+    for (int j = 0; j < ditchling_pkg::PREAMBLE_TAPS - 1; j++)
+      push(signed_point(reference_i[j + 1], reference_q[j + 1]), -1, 0);
+  endfunction
+
+  // ECHO
+  // The products ahead of the negated edge are made turned copies of |x|^2: 90 and
+  // -90 degrees in turn, so the metric falls a sample a step, then 45 degrees, where
+  // |Re| + |Im| grows again, then 90 and -90 again. The metric then has a second,
+  // lower hump about 48 samples before its apex, with five groups below the
+  // threshold between them: the apex group must still replace the hump's candidate.
+  function int unsigned turned(int t, int steps);
+    real angle;
+    int k;
+    if (t < 0 || t >= length)
+      return random_point();
+    angle = $atan2(real'(signed'(value[t][31:16])), real'(signed'(value[t][15:0])));
+    k = $rtoi($floor(angle * POINTS / (2.0 * 3.14159265358979)));
+    for (int near = k - 1; near <= k + 1; near++)
+      if (pack((near + POINTS) % POINTS) == value[t])
+        return pack((near + steps + 2 * POINTS) % POINTS);
+    $fatal(1, "stream sample %0d is not a table point", t);
+  endfunction
+
+  function void add_echo(int start);
+    int steps;
+    for (int j = EDGE + 1; j <= 56; j++) begin
+      if (j > 12 && j <= 40)
+        steps = POINTS / 8;
+      else
+        steps = (j % 2 == 1) ? POINTS / 4 : -POINTS / 4;
+      body[1024 - prefix - j] = turned(start - j, steps);
+    end
   endfunction
 
   function void add_noise(int count);
@@ -225,6 +297,161 @@ class sample_source;
     if (energy != point_energy)
       $fatal(1, "rotated sample %0d has energy %0d, not %0d", t, energy, point_energy);
     return {16'(out_q), 16'(out_i)};
+  endfunction
+
+  // VALID GAPS
+  // A held sample is sent after the gap, so the stream itself never changes.
+  function bit pause(int t);
+    if (pause_at.exists(t)) begin
+      pause_at[t]--;
+      if (pause_at[t] == 0)
+        pause_at.delete(t);
+      last_pause = t;
+      return 1;
+    end
+    if (t != last_pause && pause_rate > 0 && int'(draw() >> 52) < pause_rate) begin
+      last_pause = t;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // MARGINAL PREAMBLES
+  // Sign flips are drawn until the score lands exactly on the value asked for, which
+  // must be even: cI + dI and cQ + dQ always have the parity of the taps where rI
+  // and rQ differ. On the threshold, both terms are positive, every 16-tap chunk of
+  // cQ holds an odd count and taps 52 and 53 of dQ split, so a count one short there
+  // misses it. Just below an odd threshold, the second term is not negative and tap 5
+  // of dI matches, so a dI one short would reach the threshold.
+  function void draw_marginal_preamble(int score, bit below);
+    int taps;
+    int flip;
+    int same;
+    int crossed;
+    int chunk;
+    bit fits;
+    taps = ditchling_pkg::PREAMBLE_TAPS;
+    for (int trial = 0; trial < 100000; trial++) begin
+      pattern_i = reference_i;
+      pattern_q = reference_q;
+      for (int f = 0; f < 20; f++) begin
+        flip = int'(draw() % longint'(2 * taps));
+        if (flip < taps)
+          pattern_i[flip] = !pattern_i[flip];
+        else
+          pattern_q[flip - taps] = !pattern_q[flip - taps];
+      end
+      same = -taps;
+      crossed = 0;
+      for (int k = 0; k < taps; k++) begin
+        same += (pattern_i[k] == reference_i[k]) + (pattern_q[k] == reference_q[k]);
+        crossed += (pattern_q[k] == reference_i[k]) - (pattern_i[k] == reference_q[k]);
+      end
+      if (below)
+        fits = same > 0 && crossed >= 0 && same + crossed == score && pattern_i[5] == reference_q[5];
+      else begin
+        fits = same > 0 && crossed > 0 && same + crossed == score
+               && (pattern_q[52] == reference_i[52]) != (pattern_q[53] == reference_i[53]);
+        for (int c = 0; c < taps / 16; c++) begin
+          chunk = 0;
+          for (int k = 16 * c; k < 16 * c + 16; k++)
+            chunk += pattern_q[k] == reference_q[k];
+          if (chunk % 2 == 0)
+            fits = 0;
+        end
+      end
+      if (fits)
+        return;
+    end
+    $fatal(1, "no marginal preamble found for score %0d", score);
+  endfunction
+
+  // SPLIT PREAMBLE
+  // The windows ending on body samples 63 and 64 score s and s or s - 2, and those
+  // around them stay lower, so a search that opens on the first must keep it against
+  // an equal or a slightly lower neighbour. Signs of the first 72 body samples are
+  // flipped one at a time, keeping each flip that does not raise the cost.
+  function int body_score(int last);
+    int taps;
+    int same;
+    int crossed;
+    int unsigned word;
+    taps = ditchling_pkg::PREAMBLE_TAPS;
+    same = -taps;
+    crossed = 0;
+    for (int k = 0; k < taps; k++) begin
+      word = body[(last - taps + 1 + k + 1024) % 1024];
+      same += (word[15] == reference_i[k]) + (word[31] == reference_q[k]);
+      crossed += (word[31] == reference_i[k]) - (word[15] == reference_q[k]);
+    end
+    return (same < 0 ? -same : same) + (crossed < 0 ? -crossed : crossed);
+  endfunction
+
+  function int split_cost(int score);
+    int cost;
+    int next;
+    int other;
+    cost = 10 * (body_score(63) > score ? body_score(63) - score : score - body_score(63));
+    next = body_score(64);
+    if (next != score && next != score - 2)
+      cost += 10 * (next > score ? next - score : score - 2 - next);
+    for (int o = 2; o < 8; o++) begin
+      other = body_score(63 + o);
+      if (other > score - 2)
+        cost += 5 * (other - score + 2);
+    end
+    for (int o = 1; o < 8; o++) begin
+      other = body_score(63 - o);
+      if (other > score - 4)
+        cost += 5 * (other - score + 4);
+    end
+    return cost;
+  endfunction
+
+  function void split_body_preamble(int score);
+    int cost;
+    int tried;
+    int place;
+    int unsigned kept;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      for (int k = 0; k < ditchling_pkg::PREAMBLE_TAPS; k++) begin
+        body[k] = signed_point(reference_i[k], body[k][31]);
+        body[k + 1] = signed_point(body[k + 1][15], reference_i[k]);
+      end
+      cost = split_cost(score);
+      for (tried = 0; tried < 4000 && cost > 0; tried++) begin
+        place = int'(draw() % 144);
+        kept = body[place / 2];
+        if (place % 2 == 0)
+          body[place / 2] = signed_point(!kept[15], kept[31]);
+        else
+          body[place / 2] = signed_point(kept[15], !kept[31]);
+        if (split_cost(score) <= cost)
+          cost = split_cost(score);
+        else
+          body[place / 2] = kept;
+      end
+      if (cost == 0)
+        return;
+    end
+    $fatal(1, "no split preamble found for score %0d", score);
+  endfunction
+
+  // score of the sign window that ends on stream sample t
+  function int sign_score(int t);
+    int taps;
+    int same;
+    int crossed;
+    int unsigned word;
+    taps = ditchling_pkg::PREAMBLE_TAPS;
+    same = -taps;
+    crossed = 0;
+    for (int k = 0; k < taps; k++) begin
+      word = sample(t - taps + 1 + k);
+      same += (word[15] == reference_i[k]) + (word[31] == reference_q[k]);
+      crossed += (word[31] == reference_i[k]) - (word[15] == reference_q[k]);
+    end
+    return (same < 0 ? -same : same) + (crossed < 0 ? -crossed : crossed);
   endfunction
 
   // first body sample of symbol j, or -1 where it was not sent
