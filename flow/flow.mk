@@ -150,3 +150,14 @@ check-floorplan-cases: place-sync_channel
 	grep -q "^FAIL  .* pins on their edges" build/sync_channel/cases/misplaced_pin.log
 	! tests/check_floorplan sync_channel build/sync_channel/cases/broken_chain.def > build/sync_channel/cases/broken_chain.log 2>&1
 	grep -q "^FAIL  8 chains" build/sync_channel/cases/broken_chain.log
+
+# PICTURES FOR THE DOCUMENTS
+# 1200 pixels wide, from the routed layouts of the last build: the README's, and the top's for a run record when RUN
+# is given.
+.PHONY: document-pictures
+document-pictures: build/sync_channel/final/final.odb build/ditchling_sync/final/final.odb
+	DEF=build/sync_channel/final/final.def IMAGE=doc/images/sync_channel.png IMAGE_WIDTH=1200 \
+	  $(PICTURE) flow/picture.tcl > build/sync_channel/final/picture_document.log 2>&1
+	DEF=build/ditchling_sync/final/final.def IMAGE=doc/images/ditchling_sync.png IMAGE_WIDTH=1200 $(TOP_VIEWS) \
+	  $(PICTURE) flow/picture.tcl > build/ditchling_sync/final/picture_document.log 2>&1
+	$(if $(RUN),cp doc/images/ditchling_sync.png runs/images/ditchling_sync_run$(RUN).png)

@@ -12,4 +12,4 @@ if {[info exists ::env(PARTITION_LEF)]} {
 read_def $::env(DEF)
 
 # Supply straps hide the cells at this scale.
-save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
+save_image -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2400}] -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -18,58 +18,60 @@ records are in [runs/](runs/runs.rst).
 
 ## Targets and results
 
-Figures come from the build and sign-off runs of commits c6fe279 and 4becbe0
-(runs 3 to 6 in the runs table); the RTL, constraints and flow are unchanged
-since, and the two builds are identical.
-Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup
-uncertainty, and hold at the fast corner as well.
+Figures come from the build of commit ed94e2a and its whole sign-off (run 7
+in the runs table). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
+setup uncertainty, and hold at the fast corner as well.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup slack, every mode and corner | >= 0 | +1.34 ns partition, +1.14 ns top | sign-off slack, run 4 |
-| hold slack, every mode and corner | >= 0 | +0.080 ns partition, +0.103 ns top | sign-off slack, run 4 |
-| flat setup and hold across the hierarchy | >= 0 | +1.11 / +0.086 ns (func), +0.78 / +0.086 ns (shift) | `make checks` |
-| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.48 ns, removal +0.23 ns worst | `make checks` |
-| recovery and removal, 14 reset networks, shift | >= 0 | recovery +0.78 ns; removal not timed (open) | `make checks` |
-| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.46 to 1.70 ns, 2.60 ns | `make checks` |
-| insertion, `clk_core` | <= 2.7 ns | 2.30 ns | `make checks` |
-| skew in every domain, both levels | <= 0.6 ns | 0.47 ns worst (`clk_core`) | `make checks` |
-| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc |
-| partition utilization | 54% | 53.5% | `make checks` |
-| plain channels between partitions | <= 40 um | 39.84 um | `make checks` |
-| static IR drop, partition | <= 2.0% | 0.09% | sign-off ir, run 4 |
-| static IR drop, top | <= 1.0% | 0.08% | sign-off ir, run 4 |
-| static IR drop, both levels | <= 3% | 0.17% | `make checks` |
+| setup slack, every mode and corner | >= 0 | +1.34 ns partition, +1.11 ns top | sign-off slack, run 7 |
+| hold slack, every mode and corner | >= 0 | +0.080 ns partition, +0.141 ns top | sign-off slack, run 7 |
+| flat setup and hold across the hierarchy | >= 0 | +1.08 / +0.086 ns (func), +1.42 / +0.086 ns (shift) | `make checks`, run 7 |
+| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.62 ns, removal +0.26 ns worst | `make checks`, run 7 |
+| recovery and removal, 14 reset networks, shift | >= 0 | recovery +21.3 ns, removal +0.48 ns worst | `make checks`, run 7 |
+| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.51 to 1.72 ns, 3.04 ns | `make checks`, run 7 |
+| insertion, `clk_core` | <= 2.7 ns | 2.56 ns | `make checks`, run 7 |
+| skew in every domain, both levels | <= 0.6 ns | 0.52 ns worst (`clk_core`) | `make checks`, run 7 |
+| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc, run 7 |
+| partition utilization | 54% | 53.5% | `make checks`, run 7 |
+| plain channels between partitions | <= 40 um | 39.84 um | `make checks`, run 7 |
+| static IR drop, partition | <= 2.0% | 0.09% | sign-off ir, run 7 |
+| static IR drop, top | <= 1.0% | 0.08% | sign-off ir, run 7 |
+| static IR drop, both levels | <= 3% | 0.16% | `make checks`, run 7 |
 | readout of one bonded symbol | <= 512 cycles | 512 | bench, workload run |
 | restart to rejoin | <= 4 symbols | 4 | bench, workload run |
-| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 4 |
-| cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,016 and 12,289 | synthesis |
+| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 7 |
+| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks`, run 7 |
+| mutants caught, all modules | >= 85% | 86.7% partition, 80% top | sign-off mutants, run 7 |
+| line and branch coverage | >= 90% | 99.1% and 95.9% partition, 99.3% and 97.0% top | sign-off coverage, run 7 |
+| cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,016 and 12,248 | synthesis |
 
 ## Status
 
-Neither level is signed off. What is closed and open at this commit:
+The RTL is frozen at commit da0d470: the last change opened the root clock
+gates during chip reset and started the partition's assertions after their
+domain's reset, for the gate-level runs from random start states. Later
+commits change the bench, the flow, the checks and the documents only.
+
+What is closed and open at this commit:
 
 - Closed: the specification, interface and review table; the reference model,
   the whole RTL and the self-checking bench; constraints by level and mode;
-  synthesis and the flow through placement, routing and GDS at both levels;
-  the CI checks; the project's own checks.
-- Open: the full pass's remaining items (a scan-test protocol for `rst_n`,
-  the gate-level reset change, clock drops on TopMetal1, more mutants caught,
-  RTL freeze), and the items below.
-
-The last `make signoff`, from a clean clone of commit 4becbe0 (run 6), gave
-`SIGNOFF OPEN` at both levels: the partition with 28 checks passed and
-mutants open (18 of 30 caught, bar 85%), the top with 28 passed and mutants
-(20 of 30), gate-level simulation from random starts and levels open. Every
-other check of both levels passes, DRC and LVS included. The project's checks
-pass but for removal in shift. The open items and their figures stand in
-[signoff/pending](signoff/pending).
+  the flow through placement, clock trees, routing and GDS at both levels,
+  with the top's clock trunks on Metal5 and their drops on TopMetal1; the
+  partition's views; the CI checks; the project's own checks, which all pass.
+- `sync_channel` is signed off: its whole sign-off gives `SIGNOFF PASS`
+  (28 checks, run 7).
+- `ditchling_sync` is not signed off: `SIGNOFF OPEN`, with every check passed
+  but mutants, where the bench catches 24 of 30 against the bar of 85%
+  (26). The six left change nothing that a run with `test_mode` low can see;
+  [signoff/pending](signoff/pending) gives each cause.
+- Also listed as open: the locked limits plan 32,000 and 23,000 cells for the
+  two levels, twice the requirements' estimates, so the size check's bound is
+  looser than intended (`planned-cells`).
 
 Known weaknesses, found in testing and review and not yet mended:
 
-- With random start states, RTL assertions in `cp_strip`, `pair_fifo` and
-  `timing_flywheel` fire before a gated sample domain has seen a reset edge
-  (the same cause as the top's gate-level item).
 - The first readout after the bond forms can start about 10 cycles late when
   the free-running boundary fell just before the placing symbol; the bench
   allows 25 cycles for that first readout only.
@@ -80,6 +82,13 @@ Known weaknesses, found in testing and review and not yet mended:
   reset value of 8/16 about once in 20,000 to 40,000 samples.
 - The restart-to-rejoin figure is 4 bonded symbols, at its limit; over twelve
   seeds it is 3 or 4.
+- The top's clock tree has little margin (`clk_core` 2.56 ns of 2.7, skew
+  0.52 ns of 0.6) and moves with the placement: a change of four gates once
+  took `clk_core` from 2.30 to 3.04 ns until the trunk buffers were spaced
+  closer.
+- The partition's assertions start only once their domain has been in reset
+  at a clock edge, through a flag that exists in simulation only; a domain
+  that never sees its reset is not checked by them.
 
 ## Building
 
