@@ -134,3 +134,16 @@ static IR drop              0.091%          0.082%
 coverage, lines             99.1%           99.3%
 coverage, branches          95.9%           97.0%
 ==========================  ==============  ==============
+
+Run 8
+-----
+
+``make signoff`` ran from a fresh clone of commit 351cb32 with an empty build
+folder, and took 52 minutes. The DEF, GDS and views of both levels came out
+byte-identical to run 7's, and the recorded figures matched ``signoff.csv``::
+
+    SIGNOFF PASS sync_channel: 29 passed; not applicable: frozen, rebuilt,
+    levels, goals, faults
+    SIGNOFF OPEN ditchling_sync (not signed off): 30 passed; open: mutants;
+    not applicable: frozen, rebuilt, faults
+    all checks passed

@@ -22,12 +22,15 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 6    4becbe0     ditchling_sync  sign-off OPEN   +1.14    0        +0.103   0         0      31.1 %        `clean signoff`_
 7    ed94e2a     sync_channel    sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
 7    ed94e2a     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
+8    351cb32     sync_channel    sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
+8    351cb32     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
-Runs 4 to 7 are the sign-off command's, whose slack counts the worst mode and
+Runs 4 to 8 are the sign-off command's, whose slack counts the worst mode and
 corner and whose DRC count is the kit's deck; run 5 is the top's crossings
-check alone, after its list was written, and it passes. From run 7 the top's
+check alone, after its list was written, and it passes. Run 8 is a clean
+``make signoff`` from a fresh clone. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds). Utilization of the top is cells and macros over the core.

@@ -19,7 +19,8 @@ records are in [runs/](runs/runs.rst).
 ## Targets and results
 
 Figures come from the build of commit ed94e2a and its whole sign-off (run 7
-in the runs table). Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
+in the runs table). The clean `make signoff` of run 8, from commit 351cb32,
+rebuilt byte-identical layouts and gave the same verdicts. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
 setup uncertainty, and hold at the fast corner as well.
 
 | target | limit | measured | from |
@@ -61,7 +62,7 @@ What is closed and open at this commit:
   with the top's clock trunks on Metal5 and their drops on TopMetal1; the
   partition's views; the CI checks; the project's own checks, which all pass.
 - `sync_channel` is signed off: its whole sign-off gives `SIGNOFF PASS`
-  (28 checks, run 7).
+  (runs 7 and 8).
 - `ditchling_sync` is not signed off: `SIGNOFF OPEN`, with every check passed
   but mutants, where the bench catches 24 of 30 against the bar of 85%
   (26). The six left change nothing that a run with `test_mode` low can see;
