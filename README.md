@@ -39,8 +39,8 @@ setup uncertainty, and hold at the fast corner as well.
 | static IR drop, partition | <= 2.0% | 0.09% | sign-off ir, run 7 |
 | static IR drop, top | <= 1.0% | 0.08% | sign-off ir, run 7 |
 | static IR drop, both levels | <= 3% | 0.16% | `make checks`, run 7 |
-| readout of one bonded symbol | <= 512 cycles | 512 | bench, workload run |
-| restart to rejoin | <= 4 symbols | 4 | bench, workload run |
+| readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlist) | bench and gate-level workload run, run 8 |
+| restart to rejoin | <= 4 symbols | 4 (RTL and routed netlist) | bench and gate-level workload run, run 8 |
 | DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 7 |
 | antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks`, run 7 |
 | mutants caught, all modules | >= 85% | 86.7% partition, 80% top | sign-off mutants, run 7 |
