@@ -95,7 +95,8 @@ Known weaknesses, found in testing and review and not yet mended:
 
 The tools are the machine's synthesis, place-and-route, simulation and
 equivalence tools, named in [tools/](tools/README.rst) with their versions,
-the OpenROAD and KLayout open tools for pictures and the GDS merge, Verilator,
+the OpenROAD and KLayout open tools for pictures, the GDS merge and the strict
+antenna check, Verilator,
 and the installed `signoff` command, which is the project's sign-off.
 
 | command | does |
@@ -105,7 +106,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints |
-| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, IR split |
+| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, IR split, strict antenna rules on the top GDS (about 20 minutes) |
 | `make signoff` | every level from a clean build to GDS, then the whole sign-off of each level and the checks |
 
 `build/` holds every result and is never committed. Continuous integration
