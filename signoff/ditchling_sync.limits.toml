@@ -81,3 +81,8 @@ max = 512
 [[goal]]
 figure = "bench_rejoin_symbols"
 max = 4
+
+# Outline from four partitions at 54% utilization, 40 um channels, the banks and the strips
+[[goal]]
+figure = "die_area_um2"
+max = 7650000

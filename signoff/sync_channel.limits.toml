@@ -40,3 +40,8 @@ uncertainty_ns = [0.05, 0.3]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 15
+
+# Outline at 54% utilization of the frozen RTL's cells, with the row and site rounding
+[[goal]]
+figure = "die_area_um2"
+max = 975000
