@@ -33,7 +33,7 @@ build/%/synth/synth.v: $$(call design_files,$$*) designs/%.json constraints/%.sd
 ci: ci-function ci-layout ci-early
 
 ci-function:
-	signoff run signoff/ditchling_sync.toml --only lock,design,bench,mutants --out build/signoff/ci.ditchling_sync
+	signoff run signoff/ditchling_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.ditchling_sync
 	signoff run signoff/sync_channel.toml --only lock,design --out build/signoff/ci.sync_channel
 
 ci-layout: place-sync_channel equiv-place-sync_channel check-floorplan-sync_channel check-floorplan-cases

@@ -101,7 +101,7 @@ and the installed `signoff` command, which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench and mutants, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
