@@ -328,6 +328,41 @@ proc run_hook {name args} {
   ::hook_$name {*}$args
 }
 
+# Clock pins of the registers and macros that a clock net reaches through
+# the tree's buffers and inverters.
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[cell_kind $inst] ne "other"} {
+        lappend nets [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+proc sink_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Mean latest arrival at the register clock pins below a clock net.
+proc tree_arrival {net} {
+  set arrivals [lmap iterm [tree_sinks $net] {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [sink_arrival $iterm]}}]
+  if {[llength $arrivals] == 0} {
+    utl::error FLW 65 "[$net getName] reaches no register"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
 # Clock nets whose loads are all clock tree cells, from the clock ports on.
 proc trunk_nets {} {
   set trunks {}

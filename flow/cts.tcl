@@ -20,8 +20,74 @@ read_libraries {*}$partition_views $repair_corners
 read_db $::env(BUILD_DIR)/place/$design.odb
 read_timing_constraints $::env(SDC)
 source $rc_settings
+if {[dict get $cts_clock_wire_layer $design] ne ""} {
+  set_wire_rc -clock -layer [dict get $cts_clock_wire_layer $design]
+}
 set_dont_use $dont_use_cells
 set_routing_layers {*}$layers
+
+# CLOCK TRUNKS
+# Each sink that a trunk's port still drives hangs on the tap nearest to it,
+# or on the west column's own tap, and the tree builder grows only the taps'
+# nets and the sample clocks, whose root gates it balances against their
+# flops. A tap left without sinks is removed.
+if {$design eq "ditchling_sync"} {
+  set block [ord::get_db_block]
+  set clock_roots {}
+  foreach {clock row} $trunk_clocks {
+    set taps {}
+    foreach inst [$block getInsts] {
+      if {[string match ${clock}_trunk_tap\[0-9c\] [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend taps [list [expr {([$box xMin] + [$box xMax]) / 2}] [[$inst findITerm X] getNet]]
+      }
+    }
+    set west_tap [[[$block findInst ${clock}_trunk_tapw] findITerm X] getNet]
+    set west_edge [[[$block findInst [format [lindex $top_partition 1] 0]] getBBox] xMin]
+    set moved 0
+    foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+      if {[[$iterm getInst] getName] eq "${clock}_trunk_root"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {$x < $west_edge} {
+        set nearest $west_tap
+      } else {
+        set nearest [lindex [lsort -integer -index 0 [lmap tap $taps {list [expr {abs([lindex $tap 0] - $x)}] [lindex $tap 1]}]] 0 1]
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+    }
+    foreach tap [concat $taps [list [list 0 $west_tap]]] {
+      set net [lindex $tap 1]
+      if {[llength [$net getITerms]] > 1} {
+        lappend clock_roots [$net getName]
+        continue
+      }
+      set tap [[lindex [$net getITerms] 0] getInst]
+      set feed [[$tap findITerm A] getNet]
+      $feed setDoNotTouch 0
+      odb::dbInst_destroy $tap
+      odb::dbNet_destroy $net
+      $feed setDoNotTouch 1
+    }
+    utl::info FLW 63 "$clock: $moved sinks hung on the taps"
+  }
+  # A root gate's own cell is weak, and the builder leaves the net behind it as
+  # it stands, so a buffer beside the gate drives the partition's pin.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_gate_cells [[$inst getMaster] getName]] >= 0} {
+      lappend clock_roots [[[$inst findITerm CLK] getNet] getName]
+      insert_buffer -buffer_cell $gate_buffer -net [[[$inst getFirstOutput] getNet] getName] \
+        -buffer_name root_gate_buffer$gates -net_name root_gate_clock$gates
+      incr gates
+    }
+  }
+  lappend rules -clk_nets [lsort -unique $clock_roots] {*}[run_hook clock_tree_options]
+}
 
 # CLOCK TREES
 if {[dict get $cts_root_buffer $design] ne ""} {
@@ -30,6 +96,66 @@ if {[dict get $cts_root_buffer $design] ne ""} {
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers [dict get $cts_buffer_distance $design] \
   -max_skew [dict get $cts_max_skew $design] {*}$rules
 set_propagated_clock [all_clocks]
+
+# TAP BALANCE
+# The builder balances each tap's tree alone, and their depths differ with
+# the number and spread of their sinks. The trees that end early are padded
+# at their tap, one buffer at a time, up to the latest tree's mean arrival.
+# Each pad goes in between the tap's net and the cell that drives it.
+if {$design eq "ditchling_sync"} {
+  estimate_parasitics -placement
+  foreach {clock row} $trunk_clocks {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {![string match ${clock}_trunk_tap* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      dict set arrivals [$net getName] [tree_arrival $net]
+    }
+    if {[dict size $arrivals] < 2} {
+      continue
+    }
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set pads 0
+    dict for {name arrival} $arrivals {
+      set net [[ord::get_db_block] findNet $name]
+      while {$target - $arrival > $tap_pad_step / 2.0} {
+        insert_buffer -buffer_cell $tap_pad_cell -net [$net getName] -buffer_name ${name}_pad -net_name ${name}_pad
+        if {[[[[$net getFirstOutput] getInst] getMaster] getName] ne $tap_pad_cell} {
+          utl::error FLW 66 "no pad buffer drives [$net getName] after its insertion"
+        }
+        set arrival [tree_arrival $net]
+        incr pads
+      }
+    }
+    utl::info FLW 64 [format "%s: %d pad buffers; tap trees end at %.3f ns and after" $clock $pads $target]
+
+    # The builder sets the macros' clock pins early: a partition's by its
+    # model's clock-tree path, which left the routed registers inside about
+    # 0.15 ns ahead, and the banks' by up to 0.25 ns. Each such pin is padded
+    # up to the trees' end, less a partition's own insertion.
+    set pads 0
+    foreach tap [dict keys $arrivals] {
+      foreach iterm [tree_sinks [[ord::get_db_block] findNet $tap]] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock]} {
+          continue
+        }
+        set pin_target $target
+        if {[dict exists $partition_clock_insertion [$master getName]]} {
+          set pin_target [expr {$target - [dict get $partition_clock_insertion [$master getName]]}]
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        while {$pin_target - [sink_arrival $iterm] > $tap_pad_step / 2.0} {
+          insert_buffer -buffer_cell $tap_pad_cell -load_pins $pin -buffer_name ${clock}_macro_pad -net_name ${clock}_macro_pad
+          incr pads
+        }
+      }
+    }
+    utl::info FLW 67 "$clock: $pads pad buffers before the macros' clock pins"
+  }
+}
 
 if {$design eq "ditchling_sync"} {
   create_ndr -name clock_trunk {*}$trunk_rule

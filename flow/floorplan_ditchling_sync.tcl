@@ -109,7 +109,8 @@ set areas [dict create \
   north_centre [list [expr {$north_centre - $top_centre_span / 2.0}] $north_strip_bottom [expr {$north_centre + $top_centre_span / 2.0}] $core_top]]
 foreach n {0 1 2 3} {
   set box [[lindex $partitions $n] getBBox]
-  dict set areas south$n [list [microns [$box xMin]] $core_bottom [microns [$box xMax]] $partition_bottom]
+  set pin_x [microns [[[[lindex $partitions $n] findITerm clk_smp] getBBox] xMin]]
+  dict set areas south$n [list [expr {$pin_x - $top_gate_span / 2.0}] $core_bottom [expr {$pin_x + $top_gate_span / 2.0}] $partition_bottom]
 }
 foreach {name patterns} $top_regions {
   foreach area [dict keys $areas $name*] {
@@ -135,6 +136,112 @@ foreach {name patterns} $top_regions {
     }
     utl::info FLW 34 "$count cells held to the $area region"
   }
+}
+
+# The rest of the south strip stays closed during global placement, as the
+# north strip's logic otherwise spills into it through the channels, far from
+# every clock tap. The place stage opens it with the regions.
+set edges [list $partition_left]
+foreach n {0 1 2 3} {
+  lassign [dict get $areas south$n] left bottom right top
+  lappend edges $left $right
+}
+lappend edges $core_right
+foreach {left right} $edges {
+  create_blockage -region [list $left $core_bottom $right $partition_bottom]
+}
+
+# CLOCK TRUNKS
+# The trunks stand before placement, so that placement works round them. The
+# partitions' clk_cfg pins hang on their drops now. The other sinks stay on the
+# port until the tree stage hangs each on its nearest tap, where the tree
+# builder balances the partitions' clk_core pins by their models' insertion.
+proc trunk_row {x y} {
+  set best {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] > [dbu $x] || [$box xMax] < [dbu $x]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - [dbu $y])}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 35 "no row at x $x for a trunk buffer"
+  }
+  return [lindex $best 1]
+}
+
+proc trunk_buffer {name x y input} {
+  global trunk_buffer site_width
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $trunk_buffer]
+  set row [trunk_row $x $y]
+  set origin [microns [[$row getBBox] xMin]]
+  set left [expr {$origin + [snap_down [expr {$x - [microns [$master getWidth]] / 2.0 - $origin}] $site_width]}]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient [$row getOrient]
+  $inst setLocation [dbu $left] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+set corridors {}
+foreach n {0 1 2 3} {
+  lappend corridors [expr {([microns [[[lindex $even_banks $n] getBBox] xMax]] + [microns [[[lindex $odd_banks $n] getBBox] xMin]]) / 2.0}]
+}
+set spine_centre [expr {([lindex $corridors 1] + [lindex $corridors 2]) / 2.0}]
+set spine_sides [list west [expr {([lindex $corridors 0] + [lindex $corridors 1]) / 2.0}] \
+                      east [expr {([lindex $corridors 2] + [lindex $corridors 3]) / 2.0}]]
+foreach {clock row} $trunk_clocks {
+  set y [expr {$north_strip_bottom + $row * $row_height}]
+  set pin_x [snap_down [expr {$spine_centre + [dict get $trunk_pin_offset $clock]}] $track_pitch_x]
+  place_pin -pin_name $clock -layer $pin_layer_vertical -location [list $pin_x $die_height] -pin_size {0.2 0.72} \
+    -force_to_die_boundary
+  set port_net [[$block findBTerm $clock] getNet]
+  set spine [trunk_buffer ${clock}_trunk_root $pin_x $y $port_net]
+  foreach {side x} $spine_sides {
+    set feed($side) [trunk_buffer ${clock}_trunk_$side $x $y $spine]
+  }
+  set centre_feed [trunk_buffer ${clock}_trunk_centre [expr {$spine_centre + $trunk_centre_offset}] $y $spine]
+  trunk_buffer ${clock}_trunk_tapc [expr {$spine_centre + $trunk_centre_offset + $trunk_tap_offset * 2}] $y $centre_feed
+  foreach n {0 1 2 3} {
+    set corridor [lindex $corridors $n]
+    set branch $feed([expr {$n < 2 ? "west" : "east"}])
+    trunk_buffer ${clock}_trunk_tap$n [expr {$corridor + $trunk_tap_offset}] $y $branch
+    if {$n == 0} {
+      set west_feed [trunk_buffer ${clock}_trunk_westfeed [expr {$corridor + $trunk_west_feed_offset}] $y $branch]
+      trunk_buffer ${clock}_trunk_tapw [expr {($core_left + $partition_left) / 2.0}] \
+        [expr {($core_bottom + $core_top) / 2.0 + $row * $row_height}] $west_feed
+    }
+    if {$clock ne "clk_cfg"} {
+      continue
+    }
+    set pin [[lindex $partitions $n] findITerm $clock]
+    set drop [trunk_buffer ${clock}_trunk_drop$n [expr {$corridor + $trunk_drop_offset}] $y $branch]
+    set drop [trunk_buffer ${clock}_trunk_foot$n [expr {[microns [[[lindex $partitions $n] getBBox] xMin]] - $trunk_foot_gap}] \
+                [microns [[$pin getBBox] yMin]] $drop]
+    $pin disconnect
+    $pin connect $drop
+  }
+
+  # The tree builder takes over each tap's net, and may buffer it at its
+  # driver. The rest stays as built, so that repair leaves the trunk wires
+  # unbuffered.
+  foreach inst [$block getInsts] {
+    if {[string match ${clock}_trunk_* [$inst getName]] && ![string match *_tap* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      [[$inst findITerm X] getNet] setDoNotTouch 1
+    }
+  }
+  utl::info FLW 36 [format "%s trunk: root at %.2f, spine buffers at %.2f and %.2f, taps at the corridors %s" \
+    $clock $pin_x [dict get $spine_sides west] [dict get $spine_sides east] [lmap x $corridors {format %.2f $x}]]
 }
 
 # PINS

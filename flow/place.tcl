@@ -33,12 +33,20 @@ global_placement -incremental -timing_driven -density $place_density
 # REGIONS
 # The regions of the floorplan hold their cells during global placement
 # only. The legalizer keeps every other cell out of a region's rows, so
-# they are removed before repair buffers must find room there.
+# they are removed before repair buffers must find room there, and so are
+# the blockages that close the strip below the macros.
 foreach group [[ord::get_db_block] getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [[ord::get_db_block] getRegions] {
   odb::dbRegion_destroy $region
+}
+set lowest_macro [tcl::mathfunc::min {*}[lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMin] : [continue]}}]]
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [[$blockage getBBox] yMax] <= $lowest_macro} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 # PORT BUFFERS

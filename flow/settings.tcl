@@ -65,14 +65,17 @@ set top_bank_odd {RM_IHPSG13_2P_1024x32_c2_bm_bist *u_bank_odd%d*}
 set top_partition {sync_channel u_channel%d}
 set top_aspect_ratio 4.0         ;# at least, width over height
 set top_centre_span 600.0
+set top_gate_span 120.0
 set top_facing north
 set top_signal_layers Metal2-TopMetal1
 set top_supply_layer TopMetal2
 
 # Cells held to a strip of the top, by instance pattern. The west column
 # holds the ring node, the channels' power control and the cfg reset
-# synchronizer, the south strip below partition N its clock gate and gate
-# control, and the middle of the north strip the core reset synchronizer.
+# synchronizer, the south strip below partition N's sample clock pin its clock
+# gate and gate control, and the middle of the north strip the core reset
+# synchronizer. The gate's short nets keep the tree builder's balance of the
+# gate's flops against the partition close to the routed one.
 set top_regions {
   west          {u_ring_node.* u_power?.* u_cfg_reset.*}
   south         {u_gate%d.* u_gate_reset%d.* u_clock_gate%d.*}
@@ -80,9 +83,8 @@ set top_regions {
 }
 
 # Pins by edge and stretch: below or above partition N, the middle of
-# the north edge, or the whole edge. clk_cfg enters at the north centre
-# because from the west edge its tree cannot reach the far partition
-# within the insertion limit.
+# the north edge, or the whole edge. The clock pins stand over their
+# trunks' roots (CLOCK TRUNKS below).
 set top_pins {}
 foreach n {0 1 2 3} {
   set scan_bits [concat [expr {8 + $n}] [lmap bit {12 13 14 15 16 17 18 19} {expr {8 * $n + $bit}}]]
@@ -93,7 +95,7 @@ foreach n {0 1 2 3} {
   }
   lappend top_pins bottom u_channel$n $south top u_channel$n $north
 }
-lappend top_pins top centre {out_valid out_ready out_mask* out_symbol* clk_core clk_cfg}
+lappend top_pins top centre {out_valid out_ready out_mask* out_symbol*}
 lappend top_pins left edge [concat ring_* pm_* rst_n test_mode scan_en [lmap bit {0 1 2 3 4 5 6 7} {string cat scan_in\[$bit\]}] [lmap bit {0 1 2 3 4 5 6 7} {string cat scan_out\[$bit\]}]]
 
 # GRID
@@ -140,6 +142,39 @@ set cts_buffer_distance {sync_channel 300.0 ditchling_sync 400.0}
 set cts_root_buffer {sync_channel {} ditchling_sync sg13g2_buf_16}   ;# the top's roots drive millimetres
 set cts_max_skew {sync_channel 0.15 ditchling_sync 0.2}   ;# the domains may spread 0.6 ns over both levels
 set cts_setup_margin 0.2
+
+# The platform estimates clock wires at 2.5 ohm/um, which suits short nets on
+# Metal2 and Metal3. The top's long clock nets run on Metal4 and above, and
+# with that estimate the tree builder balanced the far branches about 0.3 ns
+# early once routed.
+set cts_clock_wire_layer {sync_channel {} ditchling_sync Metal4}
+
+# CLOCK TRUNKS, TOP
+# clk_core and clk_cfg are built before placement, symmetric about the middle
+# of the four corridors: a root under the pin, a spine buffer over the bank
+# pair between partitions 0 and 1 and between 2 and 3, and a tap at each
+# corridor, from which the tree builder grows. The readout's output stage and
+# the banks' read registers gather in the gap between the middle bank pair, so
+# a tap beside the root serves them. The west column's sinks have a tap of
+# their own in its middle, fed from beside the first corridor's tap.
+# clk_cfg enters at the north centre, as from the west edge its tree cannot
+# reach the far partition within the insertion limit. Its partitions' pins lie
+# on their west edges, so each has a drop beside its tap that feeds a foot
+# buffer in the channel by the pin. Rows count up from the north strip's first
+# row, and offsets from the corridor's middle.
+set trunk_clocks {clk_core 4 clk_cfg 12}
+set trunk_pin_offset {clk_core -9.6 clk_cfg 9.6}
+set trunk_buffer sg13g2_buf_16
+set trunk_tap_offset 10.0
+set trunk_centre_offset 30.0
+set trunk_drop_offset -10.0
+set trunk_west_feed_offset -30.0
+set trunk_foot_gap 20.0          ;# foot buffer to the partition's west edge
+set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set gate_buffer sg13g2_buf_8
+set tap_pad_cell sg13g2_buf_4
+set tap_pad_step 0.08           ;# ns, about one pad buffer at the slow corner
+set partition_clock_insertion {sync_channel 0.36}   ;# ns, clk_core at the slow corner, the routed partition's clocks report
 
 # At the top, the clock nets that reach no register or macro form the
 # trunks: east-west on Metal5 and north-south on TopMetal1, at double
