@@ -40,7 +40,11 @@ set_case_analysis $test_value [get_ports scan_en]
 set_load 0.015 [all_outputs]
 
 # DRIVERS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Left out where the timing views are written (::timing_views set to 1), because a driver on a clock port would be
+# counted into every arc of the view.
+if {![info exists ::timing_views] || !$::timing_views} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
