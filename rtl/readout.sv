@@ -38,6 +38,8 @@ module readout
   logic [1:0]        queue_kept;
   logic [TIME_W-1:0] new_time;
   logic [TIME_W-1:0] head_wait;
+  logic [TIME_W-1:0] tail_lead;
+  logic              tail_late;
   logic              head_due;
   logic              pop;
   logic [7:0]        due_count;
@@ -87,6 +89,12 @@ module readout
   assign head_wait = now - start_time[0];
   assign head_due = (queue_count != 2'd0) && !head_wait[TIME_W-1];
 
+  // A free-running boundary that fell inside a placement's back-dating is queued
+  // ahead of the placed one but due after it. Its readout is always empty, so it is
+  // moved to the cycle before the placed readout instead of holding that one up.
+  assign tail_lead = start_time[2'(queue_count - 2'd1)] - new_time;
+  assign tail_late = boundary && boundary_placed && (queue_count != 2'd0) && !tail_lead[TIME_W-1];
+
   // A boundary that finds the queue full makes the oldest entry due at once.
   // Three entries hold a wrap and a placement within one delay; only steered
   // periods far below nominal could fill them.
@@ -101,6 +109,9 @@ module readout
       for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
         start_time_next[i] = start_time[i + 1];
       end
+    end
+    if (tail_late) begin
+      start_time_next[2'(queue_kept - 2'd1)] = new_time - 1'b1;
     end
     if (boundary) begin
       start_time_next[queue_kept] = new_time;
