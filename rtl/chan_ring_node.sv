@@ -31,7 +31,7 @@ module chan_ring_node (
   localparam logic [2:0] NODE_SELF = 3'd1;
   localparam logic [2:0] NODE_ALL = 3'd7;
 
-  localparam logic [3:0] THR_RESET = 4'd8;
+  localparam logic [3:0] THR_RESET = 4'd12;
   localparam logic [7:0] XTHR_RESET = 8'(PREAMBLE_TAPS * 3 / 4);
   localparam logic [3:0] KP_RESET = 4'd2;
   localparam logic [3:0] KI_RESET = 4'd14;

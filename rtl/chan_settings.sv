@@ -19,7 +19,7 @@ module chan_settings (
 
   import ditchling_pkg::*;
 
-  localparam logic [3:0] THR_RESET = 4'd8;
+  localparam logic [3:0] THR_RESET = 4'd12;
   localparam logic [7:0] XTHR_RESET = 8'(PREAMBLE_TAPS * 3 / 4);
   localparam logic [3:0] KP_RESET = 4'd2;
   localparam logic [3:0] KI_RESET = 4'd14;
