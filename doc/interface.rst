@@ -122,7 +122,7 @@ address  name               kind  reset   function
 0x00     ``id``             RO    0x5C01  identification
 0x01     ``prefix_len``     RW    64      as at the top
 0x02     ``prefix_active``  RO    64      as at the top
-0x03     ``thr``            RW    8       [3:0] autocorrelator threshold, thr/16
+0x03     ``thr``            RW    12      [3:0] autocorrelator threshold, thr/16
 0x04     ``xthr``           RW    3T/4    [7:0] preamble threshold
 0x05     ``gains``          RW    0xE2    [3:0] kp, [7:4] ki
 0x06     ``status``         RO    0       [0] locked, [1] settings loaded
@@ -197,9 +197,29 @@ all channels out of the bond                the next locked channel's first symb
 Resets by domain
 ----------------
 
-Every port of a domain in reset accepts nothing: ``pair_ready``-driven reads,
-ring words and sample inputs are ignored, and outputs are at their reset
-values.
+Every reset asserts at once, with no clock edge, whether or not the domain's
+clock runs. From that moment until the first edge after its release, every port
+of the domain accepts nothing (``pair_ready``-driven reads, ring words and
+sample inputs are ignored) and every output shows the value below.
+
+=========================================================  ==========  ========
+outputs                                                    domain      in reset
+=========================================================  ==========  ========
+``out_valid``, ``out_data``, ``out_mask``, ``out_symbol``  core        0
+``pm_ack``                                                 core        0
+``ring_out_valid``, ``ring_out_data``                      cfg         0
+partition ``pair_valid``, ``pair_data``, ``pair_first``    chanN core  0
+partition ``stop_done``, ``locked``                        chanN core  0
+partition ``ring_out_valid``, ``ring_out_data``            cfg         0
+=========================================================  ==========  ========
+
+A register read over the ring after the cfg domain's release shows the reset
+value of the register tables until it is written. A status bit that a domain
+in reset drives reads 0 from two ``clk_cfg`` cycles after that reset asserts.
+A channel's ``status`` therefore reads 0 while its sample domain is in reset,
+even with ``clk_smpN`` stopped. After a chip reset ``pm_ack`` stays low until
+the channel's gate has reported open, which needs edges of the raw
+``clk_smpN``.
 
 ==============  ==============================================================
 domain          effect of its reset alone
@@ -219,6 +239,14 @@ chanN smp       partition N's acquisition, strip and FIFO write side; the
 
 The core, cfg and gate domains are reset only by ``rst_n``. The two channel
 domains of channel N are reset by its stop and released by its restart.
+
+With ``test_mode`` high and ``scan_en`` low, ``rst_n`` alone asserts and
+releases every domain, both domains of each channel included, with no
+synchronizer, so a ring word in the second ``clk_cfg`` cycle after the release
+is taken. Every root gate is open whatever ``pm_req`` asks, so each channel's
+sample domain runs and loads its settings. The gates' open reports are still
+cleared by ``rst_n``, so ``pm_ack`` follows a raised ``pm_req`` only once the
+raw sample clock has run.
 
 Scan chains
 -----------

@@ -71,7 +71,7 @@ For each sample:
   This is the moving energy, an exponential average over about 64 samples.
 - ``M(n) = |Pr(n)| + |Pi(n)|``, the correlation metric (25-bit unsigned).
 - ``above(n) = 16 M(n) >= thr * ((E(n) * L) >> 6)``, with the 4-bit setting
-  ``thr`` (reset value 8).
+  ``thr`` (reset value 12, see `Detection threshold`_).
 - ``armed(n) = (n >= 1024 + L)``.
 
 The fill counter behind ``armed`` and the forced zeros restarts at every reset
@@ -304,7 +304,10 @@ chip reset during a stop leaves every channel stopped. Channels are handled
 independently, so two channels may stop in the same cycle.
 
 Every reset asserts asynchronously and releases through one synchronizer per
-domain. In the partition, ``rst_smp_n`` is asynchronous and releases through
+domain. A domain's outputs take their reset values as soon as its reset
+asserts, whether its clock runs or not, and keep them until the first edge
+after the release. The interface specification lists these values. In the
+partition, ``rst_smp_n`` is asynchronous and releases through
 the partition's ``reset_sync`` on ``clk_smp``. ``rst_core_n`` comes from a
 ``clk_core`` register, so it releases synchronously already. In ``shift``
 (``test_mode`` high), ``channel_power``'s reset outputs and every
@@ -352,6 +355,12 @@ the boundary: its back-dated arrival becomes a boundary, the bond index counts
 up, and the channel joins with offset and reference 0. Four aligned, locked
 channels therefore always bond, whatever the counter's phase was.
 
+The counter keeps running while the bond is empty, so a free-running boundary
+can fall inside the back-dating, after the placed boundary but before the
+placement is made. That boundary's index comes before the placed one and its
+readout is always empty. Its readout is moved to the cycle before the placed
+boundary's readout, so that it never holds up the first readout of the bond.
+
 Offset tracking and the aligner (``offset_tracker``, ``aligner``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -382,16 +391,49 @@ Readout (``readout``)
 The readout of index ``k`` starts ``D = W + 1032`` core cycles after boundary
 ``k`` (1282 at L = 64), or when readout ``k - 1`` ends if that is later. Its
 mask holds the channels whose slot ``k mod 2`` has a complete symbol of index
-``k``. A readout with an empty mask sends nothing, and a slot that holds an
-older index at that time is freed. Otherwise the readout sends 512 beats, one
-pair of every channel a beat, with ``out_mask`` and ``out_symbol = k`` held
-for the symbol. The 64 bits of a masked channel are zero.
+``k``. A readout with an empty mask sends nothing and takes one cycle, and a
+slot that holds an older index at that time is freed. Otherwise the readout
+sends 512 beats, one pair of every channel a beat, with ``out_mask`` and
+``out_symbol = k`` held for the symbol. The 64 bits of a masked channel are
+zero.
 
 The output registers are a valid/ready stage. The live ``out_ready`` selects
 hold or load and drives ``out_valid``'s clear. The bank reads are issued
 against a registered copy of ``out_ready``, and a skid buffer of four beats
 beside each bank pair holds the beats in flight. With ``out_ready`` high, a
 readout takes exactly 512 cycles.
+
+Readout start
+~~~~~~~~~~~~~
+
+Every readout, the first of a bond included, starts at a core clock edge that
+follows from the sample ports. We count in ``clk_core`` rising edges.
+
+- Placed boundary. Let ``t1`` be the ``clk_smp`` edge at which the port takes
+  the later sample of the placing symbol's first pair. The pair is written to
+  the FIFO two sample edges later. The first ``clk_core`` edge after that
+  write captures the write pointer (call it ``c``), and the pair reaches the
+  aligner's corridor register at ``c + 3``. The boundary is back-dated by 11
+  from there, so it lies on the edge ``c - 8``. When the write and a core edge
+  nearly coincide, the synchronizer can resolve one edge late, which is the
+  only uncertainty: one cycle.
+- Later boundaries. Boundary ``k + 1`` lies ``P + corr / 128`` core cycles after
+  boundary ``k``, where ``P = (1024 + L) * 125 / 128`` and ``corr`` is the
+  steering correction applied at boundary ``k`` (zero when boundary ``k`` was
+  placed). Boundaries fall on a grid of 1/128 cycle.
+- Start. Readout ``k`` starts at ``S(k)``, the later of two edges: the first edge
+  at or after boundary ``k``, plus ``D`` cycles, and the edge that takes the last
+  beat of readout ``k - 1`` (the start of ``k - 1`` plus one cycle if that
+  readout was empty).
+- Output. ``out_valid`` rises at ``S(k) + 5``, after the bank read, the
+  macro's read, the capture, the skid and the output register.
+
+With steady sample clocks the steering only follows the rounding of the
+arrivals to the core clock. A deviation then stays under two cycles, and with
+``steer = 4`` the correction stays under 256/16 = 16, an eighth of a cycle a
+boundary. If a channel's timing steps while it stays in the bond, offset and
+reference each lie within the window, so a correction stays under ``W/8``
+cycles.
 
 Sizes
 -----
@@ -416,3 +458,40 @@ Longer prefixes widen it by one cycle a sample.
 The tap count ``PREAMBLE_TAPS`` is set after the first synthesis, within 32 to
 128, to bring the partition nearest 16,000 cells. The runs record gives the
 counts.
+
+Detection threshold
+~~~~~~~~~~~~~~~~~~~
+
+On random data the products ``p(n)`` carry uniformly distributed phases. With
+the metric normalised by ``|x|^2`` and ``E * L / 64 = L |x|^2``, each of
+``Pr`` and ``Pi`` is close to normal with variance ``L / 2``, and ``above``
+holds when ``|Pr| + |Pi| >= thr * L / 16``. The chance of that in one sample
+follows from two normal variables. A crossing lasts about 3 samples, so the
+rate of false crossings is roughly a third of that chance. Every crossing
+gives a false peak unless it falls within the holdoff of the one before.
+
+====  =====================  ======================  ========================
+thr   chance a sample, L=64  false peaks measured,   chance a sample, L=128
+                             L=64
+====  =====================  ======================  ========================
+8     1.3e-4                 1 in 52,000             3.1e-8
+9     1.4e-5                 1 in 530,000            3.9e-10
+10    1.1e-6                 3 in 8,000,000          3.1e-12
+11    7.6e-8                 none in 8,000,000       1.5e-14
+12    3.9e-9                 none in 8,000,000       4.3e-17
+====  =====================  ======================  ========================
+
+The measured column comes from the metric and the peak detector run on
+8,000,000 samples of the bench's random data (constant envelope, random
+phase). At 8 that gives 1.0e-4 a sample above the threshold and a crossing
+every 31,600 samples, which matches the false locks that the bench saw at that
+value, one in 20,000 to 40,000 samples. At L = 256 every value is far below
+1e-14.
+
+We take 12 as the reset value. At L = 64 it gives about one false crossing in
+8e8 samples of one channel, none in the workload, and the prefix apex of a
+clean symbol (at least ``L``) still clears ``0.75 L``. A false peak while
+locked is outside the +-16 samples of the loop 97% of the time, so it only
+matters during acquisition, where it costs at most four symbols of false lock.
+Signals with a lower SNR at the apex need a lower ``thr``, written before
+traffic, at the cost of the false rate above.

@@ -19,7 +19,10 @@ module ditchling_tb;
   localparam int WORKLOAD_CYCLES = 50000;
   localparam int UNLOCKED_STOP = 60;       // cycles from pm_req low to pm_ack low without a symbol to finish
   localparam real CHAIN_CYCLES = 8.0;      // a readout held up by the one before starts within this
-  localparam real PLACED_SLACK = 25.0;
+  localparam int WRITE_SAMPLES = 2;        // port edge of a pair's later sample to its FIFO write
+  localparam int CORRIDOR_CYCLES = 3;      // pointer capture to the aligner's corridor register
+  localparam int VALID_CYCLES = 6;         // readout start to the first edge that samples out_valid high
+  localparam int THR_RESET = 12;
 
   // CLOCKS AND RESET
   logic clk_smp [4];
@@ -31,6 +34,8 @@ module ditchling_tb;
   real core_phase;
   real cfg_phase;
   bit clocks_on = 1'b0;
+  bit sample_clocks_held = 1'b0;          // clocks stop low and keep their phase
+  bit clocks_held = 1'b0;
 
   for (genvar c = 0; c < 4; c++) begin : g_sample_clock
     initial begin
@@ -39,7 +44,8 @@ module ditchling_tb;
       #(sample_phase[c]);
       forever begin
         #(sample_period[c] / 2.0);
-        clk_smp[c] = ~clk_smp[c];
+        if (clk_smp[c] || !(sample_clocks_held || clocks_held))
+          clk_smp[c] = ~clk_smp[c];
       end
     end
   end
@@ -48,14 +54,22 @@ module ditchling_tb;
     clk_core = 1'b0;
     wait (clocks_on);
     #(core_phase);
-    forever #(CORE_PERIOD / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(CORE_PERIOD / 2.0);
+      if (clk_core || !clocks_held)
+        clk_core = ~clk_core;
+    end
   end
 
   initial begin
     clk_cfg = 1'b0;
     wait (clocks_on);
     #(cfg_phase);
-    forever #(CFG_PERIOD / 2.0) clk_cfg = ~clk_cfg;
+    forever begin
+      #(CFG_PERIOD / 2.0);
+      if (clk_cfg || !clocks_held)
+        clk_cfg = ~clk_cfg;
+    end
   end
 
   // DESIGN
@@ -73,6 +87,7 @@ module ditchling_tb;
   logic [15:0] ring_out_data;
   logic [3:0] pm_req;
   logic [3:0] pm_ack;
+  logic test_mode;
   logic [43:0] scan_out;
 
   ditchling_sync dut (
@@ -106,7 +121,7 @@ module ditchling_tb;
     .ring_out_data  (ring_out_data),
     .pm_req         (pm_req),
     .pm_ack         (pm_ack),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (44'h0),
     .scan_out       (scan_out)
@@ -541,6 +556,7 @@ module ditchling_tb;
     held = 0;
     bond_known = 0;
     bond_formed_at = -1;
+    boundary_index = -1;
   endfunction
 
   // symbol k+2 of a channel is dropped when readout k still holds its slot
@@ -627,9 +643,7 @@ module ditchling_tb;
 
   // The first symbol of an empty bond places the boundary at its arrival, back-dated
   // to the sample port. With the channels' offsets steady the loop stays still, so
-  // every later boundary is a whole number of periods on. The first readout may be
-  // held up by the empty readout of a free-running boundary that fell inside the
-  // back-dating, so it may start up to PLACED_SLACK cycles late.
+  // every later boundary is a whole number of periods on.
   function automatic void place_boundary(int k);
     bond_boundary = 1.0e30;
     for (int c = 0; c < 4; c++)
@@ -647,8 +661,136 @@ module ditchling_tb;
     deviation = readout_valid_at - expected;
     if (k != bond_formed_at && (deviation < 0.0 ? -deviation > most_deviation : deviation > most_deviation))
       most_deviation = deviation < 0.0 ? -deviation : deviation;
-    if (deviation > (k == bond_formed_at ? PLACED_SLACK : 6.0) * CORE_PERIOD || deviation < -6.0 * CORE_PERIOD)
+    if (deviation > 6.0 * CORE_PERIOD || deviation < -6.0 * CORE_PERIOD)
       error($sformatf("readout %0d started %0.1f ns off its boundary plus the fixed delay", k, deviation));
+  endfunction
+
+  // READOUT START
+  // The bench keeps the range in which the boundary of index boundary_index lies, in
+  // ns, and narrows it with every readout start that its boundary decided.
+  real core_edge;                         // a clk_core rising edge, for the grid
+  int boundary_index;                     // -1 before the first placement seen
+  int placed_index;
+  real boundary_early;
+  real boundary_late;
+  bit inside_expected;                    // the run times a placement onto a free-running boundary
+  bit stepped_in_bond;                    // a transmitter stepped while its channel stayed in the bond
+  int placements_inside;
+  int starts_checked;
+  real start_late_most;                   // ns after the earliest edge the statement allows
+
+  function automatic real edge_at_or_after(real t);
+    return core_edge + $ceil((t - core_edge) / CORE_PERIOD - 1.0e-4) * CORE_PERIOD;
+  endfunction
+
+  // The steering moves a boundary by at most the mean deviation >>> steer. With steady
+  // sample clocks a deviation is the rounding of two arrivals to the core clock plus the
+  // loop's own movement since the channel joined, each under a cycle, so under two
+  // cycles, and steer 4 makes that an eighth of a cycle. Otherwise, or once a channel's
+  // transmitter has stepped, offset and reference each lie within the window, so a
+  // deviation is under 2W and a step under W/8. No run sets steer below its reset value 4.
+  function automatic real steer_step();
+    if (steady_offsets && !stepped_in_bond)
+      return CORE_PERIOD / 8.0;
+    return (real'(window_cycles(active_prefix)) / 8.0 + 1.0 / 128.0) * CORE_PERIOD;
+  endfunction
+
+  // The placing pair's later sample is written to the FIFO WRITE_SAMPLES sample edges
+  // after the port takes it, the first clk_core edge after that captures the pointer,
+  // the pair is in the corridor CORRIDOR_CYCLES later, and the boundary is back-dated
+  // from there by BACKDATE_CYCLES. The synchronizer may resolve on the next edge, one
+  // cycle of uncertainty. Sample edges are rounded to the picosecond, so a write
+  // within 5 ps before an edge counts as before it, and the next edge covers the rest.
+  function automatic void place_range(int k);
+    real write_at;
+    real placed;
+    real free_early;
+    real free_late;
+    placed = 1.0e30;
+    for (int c = 0; c < 4; c++)
+      if (readout_record[c] >= 0) begin
+        write_at = accepted_time[c][records[c][readout_record[c]].body + 1] + WRITE_SAMPLES * sample_period[c];
+        if (edge_at_or_after(write_at - 0.005) < placed)
+          placed = edge_at_or_after(write_at - 0.005);
+      end
+    placed += (CORRIDOR_CYCLES - BACKDATE_CYCLES) * CORE_PERIOD;
+
+    // Free-running boundary k - 1 was the last one marked before the placement, so it
+    // lies after the placed boundary only when it fell inside the back-dating.
+    if (boundary_index >= 0 && boundary_index < k) begin
+      free_early = boundary_early;
+      free_late = boundary_late;
+      for (int m = boundary_index; m < k - 1; m++) begin
+        free_early += period_cycles(active_prefix) * CORE_PERIOD - steer_step();
+        free_late += period_cycles(active_prefix) * CORE_PERIOD + steer_step();
+      end
+      if (free_early > placed + (BACKDATE_CYCLES + 1 - period_cycles(active_prefix)) * CORE_PERIOD
+          && free_late < placed + (BACKDATE_CYCLES + 1) * CORE_PERIOD) begin
+        if (free_early > placed) begin
+          placements_inside++;
+          note($sformatf("index %0d: free-running boundary %0d fell %0.1f to %0.1f ns after the placed boundary", k, k - 1,
+                         free_early - placed, free_late - placed));
+        end else if (inside_expected)
+          error($sformatf("index %0d: the placement was timed onto free-running boundary %0d, which lies %0.1f to %0.1f ns from it",
+                          k, k - 1, free_early - placed, free_late - placed));
+      end else
+        error($sformatf("index %0d: free-running boundary %0d lies %0.1f to %0.1f ns from the placed boundary, not within the period before its placement",
+                        k, k - 1, free_early - placed, free_late - placed));
+    end
+    inside_expected = 0;
+    boundary_early = placed;
+    boundary_late = placed + CORE_PERIOD;
+    boundary_index = k;
+    placed_index = k;
+  endfunction
+
+  // Readout k starts at the first edge at or after boundary k, plus D, or at the edge
+  // that takes the last beat of the readout before if that is later. Readouts with an
+  // empty mask are not seen here, and each takes one cycle.
+  function automatic void check_start(int k);
+    real start_at;
+    real held_to;
+    real earliest;
+    real latest;
+    int delay;
+    bit outside;
+    if (bond_formed_at == k)
+      place_range(k);
+    if (boundary_index < 0)
+      return;
+    while (boundary_index < k) begin
+      boundary_early += period_cycles(active_prefix) * CORE_PERIOD - (boundary_index == placed_index ? 0.0 : steer_step());
+      boundary_late += period_cycles(active_prefix) * CORE_PERIOD + (boundary_index == placed_index ? 0.0 : steer_step());
+      boundary_index++;
+    end
+    delay = delay_cycles(active_prefix);
+    held_to = -1.0e30;
+    if (have_index && readout_end.exists(last_index))
+      held_to = readout_end[last_index] + (k - 1 - last_index) * CORE_PERIOD;
+    earliest = edge_at_or_after(boundary_early) + delay * CORE_PERIOD;
+    latest = edge_at_or_after(boundary_late) + delay * CORE_PERIOD;
+    if (held_to > earliest)
+      earliest = held_to;
+    if (held_to > latest)
+      latest = held_to;
+    start_at = readout_valid_at - VALID_CYCLES * CORE_PERIOD;
+    starts_checked++;
+    if (start_at - earliest > start_late_most)
+      start_late_most = start_at - earliest;
+    outside = start_at < earliest - 0.005 || start_at > latest + 0.005;
+    if (outside)
+      error($sformatf("readout %0d started at %0.1f ns, outside %0.1f to %0.1f ns from its boundary and the readout before", k,
+                      start_at, earliest, latest));
+
+    // A start that was not held up puts its boundary in the cycle before start - D,
+    // on the grid of 1/128 cycle. A held start only bounds it from above. A start
+    // outside the range tells nothing, and the range is kept for the next readout.
+    if (!outside) begin
+      if (start_at - delay * CORE_PERIOD < boundary_late)
+        boundary_late = start_at - delay * CORE_PERIOD;
+      if (start_at > held_to + 0.005 && start_at - (delay + 1) * CORE_PERIOD + CORE_PERIOD / 128.0 > boundary_early)
+        boundary_early = start_at - (delay + 1) * CORE_PERIOD + CORE_PERIOD / 128.0;
+    end
   endfunction
 
   function automatic void start_readout();
@@ -743,6 +885,7 @@ module ditchling_tb;
         restart_log[r].first_index = k;
 
     check_timing(k);
+    check_start(k);
     if (bond_formed_at == k)
       place_boundary(k);
     else
@@ -790,6 +933,7 @@ module ditchling_tb;
   endfunction
 
   always @(posedge clk_core) begin
+    core_edge = $realtime;
     if (rst_n !== 1'b1) begin
       monitor_reset();
       if (monitor_on && out_valid !== 1'b0)
@@ -1311,6 +1455,8 @@ module ditchling_tb;
       if (candidates[c].size() > 0 || window_last[c] >= 0)
         error($sformatf("channel %0d: the start-sample candidates were still open at the end", c));
     check_drop_counters();
+    $display("readout starts: %0d checked, at most %0.1f ns after the earliest edge allowed, %0d placements on a free-running boundary",
+             starts_checked, start_late_most, placements_inside);
     $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, %s, %0d core cycles, %0d errors%s",
              test_name, readouts_done, symbols_checked[0], symbols_checked[1], symbols_checked[2], symbols_checked[3], restarts_done,
              drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3],
@@ -1342,11 +1488,8 @@ module ditchling_tb;
     join
   endtask
 
-  // Threshold 12 keeps noise windows of 64 products well clear of the threshold; at
-  // 8 a stray crossing every few 10,000 samples can start a false lock.
   task automatic bring_up(input bit pinned);
     chip_reset_release();
-    set_settings(12);
     start_all(pinned);
   endtask
 
@@ -1425,7 +1568,6 @@ module ditchling_tb;
     preamble_on_start[3] = 1;
     near_miss_on_start[3] = 1;
     chip_reset_release();
-    set_settings(12);
     ring_write(4, 8'h04, 3 * PREAMBLE_TAPS / 4 - 1);
     setting_xthr[3] = 3 * PREAMBLE_TAPS / 4 - 1;
     start_all(1);
@@ -1557,6 +1699,7 @@ module ditchling_tb;
 
     // SIGNAL LOST, THEN STOP WHILE UNLOCKED
     // Valid gaps come about every 256 samples, so each missed symbol holds some.
+    stepped_in_bond = 1;
     source[1].noise_only = 1;
     source[1].pause_rate = 16;
     wait_unlocked(1, 7);
@@ -1613,7 +1756,6 @@ module ditchling_tb;
     int shifted;
     steady_offsets = 0;
     chip_reset_release();
-    set_settings(12);
     for (int c = 0; c < 4; c += 2) begin
       ring_write(c + 1, 8'h05, 8'hC1);
       setting_kp[c] = 1;
@@ -1731,6 +1873,7 @@ module ditchling_tb;
     // peak is declared. The signal goes after the third miss, so the stepped peak
     // before it stays the last one for more than 4096 samples, a whole turn of the
     // sample number, and the channel must stay unlocked until the signal returns.
+    stepped_in_bond = 1;
     source[0].gap = 40;
     while (model[0] != null && model[0].locked && model[0].misses < 3)
       wait_cycles(16);
@@ -1764,7 +1907,7 @@ module ditchling_tb;
       ring_expect(c + 1, 8'h00, CHANNEL_ID, "channel id");
       ring_expect(c + 1, 8'h01, 64, "channel prefix_len");
       ring_expect(c + 1, 8'h02, 64, "channel prefix_active");
-      ring_expect(c + 1, 8'h03, 8, "channel thr");
+      ring_expect(c + 1, 8'h03, THR_RESET, "channel thr");
       ring_expect(c + 1, 8'h04, 3 * PREAMBLE_TAPS / 4, "channel xthr");
       ring_expect(c + 1, 8'h05, 16'hE2, "channel gains");
       ring_expect(c + 1, 8'h06, 0, "channel status");
@@ -1862,9 +2005,135 @@ module ditchling_tb;
     restarts_done++;
   endtask
 
+  // RESETS WITH STOPPED CLOCKS
+  task automatic hold_sample_clocks();
+    sample_clocks_held = 1'b1;
+    wait (!clk_smp[0] && !clk_smp[1] && !clk_smp[2] && !clk_smp[3]);
+  endtask
+
+  task automatic hold_clocks();
+    clocks_held = 1'b1;
+    wait (!clk_smp[0] && !clk_smp[1] && !clk_smp[2] && !clk_smp[3] && !clk_core && !clk_cfg);
+  endtask
+
+  // Every reset asserts without a clock edge, so this holds from the moment rst_n falls.
+  function automatic void check_outputs_in_reset(string when);
+    if (out_valid !== 1'b0 || out_data !== 256'h0 || out_mask !== 4'h0 || out_symbol !== 8'h0)
+      error($sformatf("output bus not at its reset values %s: valid %b, mask %b, symbol %h", when, out_valid, out_mask, out_symbol));
+    if (pm_ack !== 4'h0)
+      error($sformatf("pm_ack is %b %s", pm_ack, when));
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 16'h0)
+      error($sformatf("ring output not at its reset values %s: valid %b, data %h", when, ring_out_valid, ring_out_data));
+  endfunction
+
+  task automatic await_acks(input logic [3:0] value, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (pm_ack !== value && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pm_ack !== value)
+      error($sformatf("pm_ack is %b, not %b, %0d cycles %s", pm_ack, value, limit, what));
+  endtask
+
+  // The settings handshake takes a few clk_cfg cycles after the sample domain starts.
+  task automatic expect_loaded(input string what);
+    logic [15:0] status;
+    for (int c = 0; c < 4; c++) begin
+      status = 16'h0;
+      for (int poll = 0; poll < 8 && status !== 16'h0002; poll++)
+        ring_read(c + 1, 8'h06, status);
+      if (status !== 16'h0002)
+        error($sformatf("channel %0d status reads %h %s, not settings loaded", c, status, what));
+    end
+  endtask
+
+  task automatic pm_ack_stays_low(input int cycles, input string what);
+    for (int i = 0; i < cycles; i++) begin
+      @(posedge clk_core);
+      if (pm_ack !== 4'h0) begin
+        error($sformatf("pm_ack rose to %b %s", pm_ack, what));
+        break;
+      end
+    end
+  endtask
+
+  // The chip reset clears each channel's sample domain by its level alone, so with the
+  // sample clocks stopped the channel status reads zero and no gate reports open.
+  task automatic reset_without_sample_clocks();
+    chip_reset_release();
+    @(negedge clk_core);
+    pm_req = 4'hF;
+    await_acks(4'hF, 300, "after the first restart");
+    expect_loaded("after the first restart");
+
+    hold_sample_clocks();
+    #(random_fraction() * CORE_PERIOD);
+    rst_n = 1'b0;
+    #0.1;
+    check_outputs_in_reset("at a chip reset with the sample clocks stopped");
+    wait_cycles(10);
+    @(negedge clk_cfg);
+    rst_n = 1'b1;
+    repeat (4) @(posedge clk_cfg);
+    for (int c = 0; c < 4; c++)
+      ring_expect(c + 1, 8'h06, 0, $sformatf("channel %0d status after a chip reset with its sample clock stopped", c));
+    ring_expect(0, 8'h03, 0, "top status after a chip reset with the sample clocks stopped");
+    if (pm_ack !== 4'h0)
+      error($sformatf("pm_ack rose to %b with the sample clocks stopped", pm_ack));
+    sample_clocks_held = 1'b0;
+    await_acks(4'hF, 60, "after the sample clocks restarted");
+    expect_loaded("after the sample clocks restarted");
+    @(negedge clk_core);
+    pm_req = 4'h0;
+    await_acks(4'h0, UNLOCKED_STOP, "after a stop without samples");
+  endtask
+
+  // A tester holds scan_en low and drives the clocks. Every reset then follows rst_n
+  // with no synchronizer, and every root gate is open whatever pm_req asks.
+  task automatic scan_test_resets();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    wait_cycles(8);
+    @(negedge clk_cfg);
+    #(random_fraction() * CFG_PERIOD / 4.0);
+    rst_n = 1'b1;
+    ring_expect(0, 8'h00, TOP_ID, "top id in the second clk_cfg cycle after a release in test mode");
+    expect_loaded("in test mode with every pm_req low");
+    ring_expect(0, 8'h03, 0, "top status in test mode with every pm_req low");
+
+    // A gate's open report is cleared by rst_n and needs its sample clock to return.
+    @(negedge clk_core);
+    pm_req = 4'hF;
+    await_acks(4'hF, 300, "after a restart in test mode");
+    hold_sample_clocks();
+    #(random_fraction() * CORE_PERIOD);
+    rst_n = 1'b0;
+    #0.1;
+    check_outputs_in_reset("at a chip reset in test mode");
+    wait_cycles(6);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    pm_ack_stays_low(40, "in test mode with the sample clocks stopped since the chip reset");
+    sample_clocks_held = 1'b0;
+    await_acks(4'hF, 60, "in test mode after the sample clocks restarted");
+    ring_expect(0, 8'h03, 16'h00F0, "top status in test mode with every channel running");
+    expect_loaded("in test mode with every channel running");
+
+    @(negedge clk_core);
+    pm_req = 4'h0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    wait_cycles(10);
+  endtask
+
   task automatic test_resets();
     logic [15:0] back;
     ready_mode = 1;
+    reset_without_sample_clocks();
+    scan_test_resets();
     bring_up(0);
     wait_bond(4'hF, 8);
     wait_symbols(1.2 + random_fraction());
@@ -1880,7 +2149,12 @@ module ditchling_tb;
     ring_in_valid = 1'b0;
     repeat (2) @(negedge clk_cfg);
     #(random_fraction() * CORE_PERIOD);
+    hold_clocks();
     rst_n = 1'b0;
+    #0.1;
+    check_outputs_in_reset("at a chip reset in mid-traffic with every clock stopped");
+    #(CFG_PERIOD);
+    clocks_held = 1'b0;
     for (int c = 0; c < 4; c++) begin
       note_stopped(c, 0);
       for (int i = 0; i < records[c].size(); i++)
@@ -1902,6 +2176,9 @@ module ditchling_tb;
     rst_n = 1'b1;
     ring_in_valid = 1'b1;
     ring_in_data = {1'b0, 3'd0, 4'h0, 8'h00};
+    @(posedge clk_cfg);
+    #0.1;
+    check_outputs_in_reset("in the first clk_cfg cycle after the chip reset");
     @(negedge clk_cfg);
     ring_in_valid = 1'b0;
     bond_known = 0;
@@ -1930,7 +2207,6 @@ module ditchling_tb;
 
   task automatic test_bond_spread();
     chip_reset_release();
-    set_settings(12);
     start_channel(0, 1);
     wait_bond(4'b0001, 8);
     fork
@@ -1970,6 +2246,14 @@ module ditchling_tb;
     for (int trial = 0; trial < 3; trial++) begin
       wait_symbols(1);
       shift = 300 + random_below(400);
+
+      // Moving every transmitter by 4 to 8 samples less than a symbol puts the new
+      // placing arrival 4 to 8 cycles before a boundary of the free-running counter,
+      // inside its back-dating.
+      if (trial == 1) begin
+        shift = 1024 + active_prefix - 4 - random_below(5);
+        inside_expected = 1;
+      end
       for (int c = 0; c < 4; c++)
         source[c].gap = shift;
       stop_all();
@@ -2109,6 +2393,12 @@ module ditchling_tb;
     bond_formed_at = -1;
     steady_offsets = 1;
     most_deviation = 0.0;
+    boundary_index = -1;
+    inside_expected = 0;
+    stepped_in_bond = 0;
+    placements_inside = 0;
+    starts_checked = 0;
+    start_late_most = 0.0;
     beat = 0;
     readouts_done = 0;
     readouts_started = 0;
@@ -2124,6 +2414,7 @@ module ditchling_tb;
     restarts_done = 0;
     active_prefix = PREFIX_RESET;
     rst_n = 1'b0;
+    test_mode = 1'b0;
     pm_req = 4'h0;
     for (int c = 0; c < 4; c++) begin
       sample_period[c] = SAMPLE_PERIOD;
@@ -2146,7 +2437,7 @@ module ditchling_tb;
       filled_generation[c] = -1;
       drops_seen[c] = 0;
       held_stops[c] = 0;
-      setting_thr[c] = 8;
+      setting_thr[c] = THR_RESET;
       setting_xthr[c] = 3 * PREAMBLE_TAPS / 4;
       setting_kp[c] = 2;
       setting_ki[c] = 14;
