@@ -1,89 +1,370 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``ditchling_sync`` between the
-front ends on the south and the FFT and equalizer on the north. The ports are
-in the interface specification, and the timing budgets in the constraints of
-each mode.
+``ditchling_sync`` is placed between the channel front ends on the south and
+the FFT and equalizer on the north. It is one hardened block with four copies
+of the partition ``sync_channel`` and eight SRAM banks inside. The chip sees
+only the top's pins, supplies, clocks and timing models. The ports and
+registers are defined in the interface specification.
+
+Every figure below comes from run 8, the clean rebuild of commit 351cb32 (see
+the runs table). A later build replaces the figures, and each table names the
+file that it was read from.
+
+Outline and pins
+----------------
+
+The top is 6,672.48 x 1,134.00 um and the partition 1,588.32 x 608.58 um
+(DIEAREA in ``build/LEVEL/final/final.def``). Partition N is placed unrotated
+at x = 155.04 + 1,628.16 N um, y = 34.02 um, with its two banks above it.
+
+Signal pins follow the data. Each channel's samples, sample clock and
+partition scan pins are on the south edge below its partition, and each
+channel's 64 output bits are on the north edge above it. The output controls
+and the two shared clocks are at the north centre. The ring, the
+power-manager handshake, the chip reset, the test controls and the top's own
+scan pins are on the west edge. ``clk_cfg`` enters at the north centre
+because a tree from the west edge could not reach the far partition within
+its insertion limit.
+
+Pins on the north and south edges are 0.20 x 0.72 um on Metal2, and those on
+the west edge 0.72 x 0.20 um on Metal3. Positions are pin centres in um, x
+from the west edge for the north and south pins and y from the south edge for
+the west pins, read from ``build/ditchling_sync/final/final.def``.
+
+=========  ================  ============  ================  ================
+channel N  samples, south    clock, south  scan, south       outputs, north
+=========  ================  ============  ================  ================
+0          869.3 to 1257.1   814.6         155.0 to 1742.9   1682.4 to 1742.9
+1          2497.4 to 2885.3  2003.0        1783.2 to 3371.0  2550.2 to 3371.0
+2          4125.6 to 4513.4  3426.7        3411.4 to 4244.6  3913.4 to 4572.0
+3          5753.8 to 6141.6  5053.9        5039.5 to 6626.4  5040.5 to 5115.4
+=========  ================  ============  ================  ================
+
+The samples are ``smpN_i``, ``smpN_q`` and ``smpN_valid``, the clock is
+``clk_smpN``, the scan pins are ``scan_in`` and ``scan_out`` bits 8 + N and
+8N + 12 to 8N + 19, and the outputs are ``out_data[64N+63:64N]``.
+
+==========================================================  =====  ======  ==================
+ports                                                       edge   layer   position, um
+==========================================================  =====  ======  ==================
+``out_valid``, ``out_ready``, ``out_mask``, ``out_symbol``  north  Metal2  x 3037.0 to 3636.0
+``clk_core``                                                north  Metal2  x 3210.7
+``clk_cfg``                                                 north  Metal2  x 3589.9
+``ring_out_valid``, ``ring_out_data``                       west   Metal3  y 10.5 to 28.1
+``scan_en``                                                 west   Metal3  y 34.0
+``pm_req``, ``pm_ack``                                      west   Metal3  y 518.7 to 623.7
+``test_mode``                                               west   Metal3  y 543.1
+``rst_n``                                                   west   Metal3  y 596.8
+``ring_in_valid``, ``ring_in_data``                         west   Metal3  y 628.7 to 709.4
+``scan_out[7:0]``                                           west   Metal3  y 837.9 to 875.7
+``scan_in[7:0]``                                            west   Metal3  y 1114.3 to 1123.5
+==========================================================  =====  ======  ==================
+
+Signals are routed up to TopMetal1. The abstract obstructs every layer from
+Metal1 to TopMetal2 over the whole outline, so no wire of the chip may cross
+the block.
+
+Supplies
+--------
+
+The top's supply pins are horizontal TopMetal2 straps across the block.
+TopMetal2 is the kit's top metal and is obstructed over the block elsewhere,
+so the chip's grid meets the straps at their ends, 4.8 um inside the west and
+east edges. The shapes are those of ``build/ditchling_sync/views/ditchling_sync.lef``.
+
+====  =========  ==========  =========  =====================  =====  ================
+net   layer      width, um   pitch, um  lower edges, y um      count  x extent, um
+====  =========  ==========  =========  =====================  =====  ================
+VDD   TopMetal2  4.0         75.6       77.38 to 1060.18       14     4.8 to 6667.68
+VDD   TopMetal2  4.0                    12.00                  1      79.3 to 6667.68
+VSS   TopMetal2  4.0         75.6       39.58 to 1097.98       15     4.8 to 6667.68
+VSS   TopMetal2  4.0                    20.00                  1      79.3 to 6667.68
+====  =========  ==========  =========  =====================  =====  ================
+
+Below them the top has vertical TopMetal1 straps (2.2 um wide, 75.6 um pitch
+for each net), the Metal1 rails, and Metal5 straps over the banks (2.0 um
+wide, 20 um pitch). Each partition brings its supply up to vertical TopMetal1
+straps of the same width and pitch, and the top's TopMetal2 straps join them
+by vias where they cross.
+
+Clocks
+------
+
+============  ========  =========  ===========
+clock         func, ns  shift, ns  source
+============  ========  =========  ===========
+``clk_smpN``  9.765625  40         front end N
+``clk_core``  10        40         chip
+``clk_cfg``   40        40         chip
+============  ========  =========  ===========
+
+The six clocks are asynchronous to each other. The chip's clock tree must
+balance against the insertion below. Insertion is the latest arrival of a
+rising edge at any register or SRAM clock pin at either level, counted from
+the top's port with the 5% derates, and skew is that latest arrival less the
+earliest. The mean is the mean arrival at the top's own registers of the
+clock, which the port budgets count from. Insertion and skew come from
+``build/checks/clock_report.log`` (``scripts/clock_report.tcl``) and the mean
+from the top's sign-off figures (``clock_arrival_*``).
+
+==========  ==========  =====  =====  ==========  =====  =====
+clock       insertion,  skew,  mean,  insertion,  skew,  mean,
+            slow        slow   slow   fast        fast   fast
+==========  ==========  =====  =====  ==========  =====  =====
+clk_smp0    1.490       0.378  1.404  0.623       0.147  0.596
+clk_smp1    1.640       0.389  1.498  0.675       0.143  0.633
+clk_smp2    1.661       0.378  1.581  0.685       0.142  0.665
+clk_smp3    1.667       0.394  1.593  0.693       0.153  0.676
+clk_core    2.563       0.519  2.236  1.008       0.175  0.955
+clk_cfg     3.042       0.412  2.804  1.230       0.159  1.229
+==========  ==========  =====  =====  ==========  =====  =====
+
+All figures are in ns. The block's own limits are 4.6 ns of insertion for
+``clk_smpN`` and ``clk_cfg``, 2.7 ns for ``clk_core``, and 0.6 ns of skew in
+every domain. The timing models carry the same trees as clock-tree-path arcs
+on each clock pin, as a function of the input transition.
+
+Port budgets
+------------
+
+Every budget counts from the clock's edge at the block's registers, taken at
+the register nearest the mean arrival of that clock. A chip tree that meets
+the insertion above therefore sees the same edge as the block. An input
+budget gives the time after that edge that the chip may take to bring the data
+(maximum) and the time that it must hold the data (minimum). An output budget
+gives the time that the chip's path from the pin to its register may take
+(maximum) and its hold requirement (minimum). Sign-off drives every input
+with ``sg13g2_buf_4`` and loads every output with 15 fF.
+
+================================================================  ========  ==========  =========
+ports                                                             clock     func, ns    shift, ns
+================================================================  ========  ==========  =========
+``smpN_i``, ``smpN_q``, ``smpN_valid`` (in)                       clk_smpN  0 to 4.4    0 to 10
+``out_data``, ``out_valid``, ``out_mask``, ``out_symbol`` (out)   clk_core  0 to 4.0    0 to 10
+``out_ready`` (in)                                                clk_core  0 to 5.0    0 to 10
+``pm_req`` (in), ``pm_ack`` (out)                                 clk_core  0 to 4.5    0 to 10
+``ring_in_*`` (in), ``ring_out_*`` (out)                          clk_cfg   0 to 20.0   0 to 10
+``scan_in`` (in), ``scan_out`` (out)                              chain's   0 to P/4    0 to 10
+================================================================  ========  ==========  =========
+
+P is the period of the chain's clock, so a scan pin has 2.44 ns in func on
+``clk_smpN``, 2.5 ns on ``clk_core`` and 10 ns on ``clk_cfg``. The budgets
+are set in ``constraints/ditchling_sync.sdc`` and bounded by the
+``[[timing.port]]`` entries of ``signoff/ditchling_sync.limits.toml``.
+``rst_n`` has no port budget and is bounded by 9.7 ns to the reset
+synchronizers. ``test_mode`` and ``scan_en`` are static in each mode and are
+held by case analysis.
+
+Reset
+-----
+
+``rst_n`` is the chip reset, active low. It asserts asynchronously and needs
+no relation to any clock in func. Each of the core, cfg and four gate domains
+releases through its own two-stage synchronizer, so the clocks must run for
+the release to take effect. The channel domains are reset by their power
+manager and come out of chip reset stopped. During a chip reset every root
+clock gate is open, and it closes two ``clk_smpN`` edges after the release.
+
+In scan shift ``rst_n`` reaches every flop through the reset bypass, and the
+tester must drive it like a scan input, changed between 0 and 10 ns after the
+chain clocks' rising edge (``constraints/ditchling_sync.shift_reset.sdc``).
+
+The worst recovery and removal slack of each of the 14 reset networks, in ns,
+comes from ``build/checks/reset_report_func.log`` and
+``build/checks/reset_report_shift.log`` (``scripts/reset_report.tcl``). A
+network holds every reset pin that its release register reaches.
+
+===========  =====  ==============  ==============  =============  =============
+network      pins   recovery, slow  recovery, fast  removal, slow  removal, fast
+===========  =====  ==============  ==============  =============  =============
+**func**
+core         2880   5.087           7.891           1.389          0.530
+cfg          603    33.681          37.323          2.126          0.810
+gate0        2      5.859           8.128           3.176          1.143
+gate1        2      8.560           9.113           0.757          0.262
+gate2        2      8.586           9.118           0.733          0.258
+gate3        2      8.592           9.121           0.727          0.255
+chan0_core   86     6.142           8.380           1.880          0.639
+chan1_core   86     4.620           7.872           3.219          1.087
+chan2_core   86     5.225           7.979           2.563          0.942
+chan3_core   86     5.576           8.124           2.247          0.811
+chan0_smp    2180   5.651           7.923           1.209          0.439
+chan1_smp    2180   5.651           7.923           1.209          0.439
+chan2_smp    2180   5.651           7.923           1.209          0.439
+chan3_smp    2180   5.651           7.923           1.209          0.439
+**shift**
+core         2880   22.393          26.720          3.727          1.558
+cfg          603    24.110          27.466          1.380          0.538
+gate0        2      27.142          28.705          1.985          0.733
+gate1        2      27.621          28.820          1.522          0.617
+gate2        2      26.550          28.366          2.486          1.027
+gate3        2      24.391          27.519          4.438          1.792
+chan0_core   86     26.429          28.469          1.431          0.481
+chan1_core   86     24.736          27.899          2.951          0.996
+chan2_core   86     23.772          27.344          3.839          1.501
+chan3_core   86     21.825          26.575          5.601          2.197
+chan0_smp    2180   23.811          27.406          2.922          1.049
+chan1_smp    2180   22.316          26.936          4.246          1.463
+chan2_smp    2180   21.801          26.746          4.707          1.633
+chan3_smp    2180   21.253          26.298          5.205          2.039
+===========  =====  ==============  ==============  =============  =============
+
+In func the four sample networks read the same, because each lies wholly
+inside its partition and the four copies are identical. The 20 reset pins outside the networks are the synchronizers' own
+stages.
+
+Power manager
+-------------
+
+The chip's power manager runs one ``pm_req``/``pm_ack`` handshake per channel
+on ``clk_core``. After chip reset every channel is stopped and ``pm_ack`` is
+low.
+
+A stop starts when ``pm_req[N]`` falls:
+
+1. The channel stops taking new symbols into the bond.
+2. The partition finishes its symbol if it is locked, or cuts it at once if
+   it is not.
+3. Once the partition reports ``stop_done`` and has offered no pair for 4
+   cycles, both channel resets assert and the root clock gate closes.
+4. ``pm_ack[N]`` falls when the gate reports closed.
+
+``pm_ack`` falls at most one symbol plus 40 core cycles after the request
+(about 11 us at L = 64 and 13 us at L = 256), and within 60 core cycles for a
+channel that carries only noise.
+
+A restart starts when ``pm_req[N]`` rises:
+
+1. The root gate opens and reports open.
+2. The channel's core reset releases, and 4 cycles later its sample reset.
+   ``pm_ack[N]`` rises with the second release, about 10 core cycles after
+   the request.
+3. The partition reloads its settings and acquires timing from the prefix.
+   It is in the bond within four bonded symbols of the request.
+
+A request that changes while a transition is under way is served after that
+transition ends, so ``pm_ack`` shows both. Channels are handled
+independently.
+
+Register ring
+-------------
+
+The ring is a 16-bit path on ``clk_cfg`` from ``ring_in`` through the top's
+node and the nodes of channels 0 to 3, back through the top's node to
+``ring_out``. A word takes 6 cycles. A request is a header word and a data
+word. A write stores the data word, and a read replaces it with the
+register's value as it passes. Node 7 writes every node. The header format
+and the register map are in the interface specification.
+
+The prefix length must be written with node 7 while every channel is
+stopped, and ``prefix_active`` read back before any ``pm_req`` is raised.
+
+Scan test
+---------
+
+``test_mode`` is held high for the whole test. It opens every root clock gate
+and makes every reset synchronizer pass ``rst_n`` through. ``scan_en`` is high
+while the chains shift. In shift all six clocks run at 25 MHz on their own
+ports. Each chain has a single clock, so no lockup latches are needed.
+
+================  ========  ==========  =====  ======
+chains            clock     flops each  pins   flops
+================  ========  ==========  =====  ======
+0 to 6            clk_core  410 to 416  west   2,882
+7                 clk_cfg   189         west   189
+8 + N             clk_smpN  4           south  16
+8N + 12 to 8N+17  clk_smpN  360 to 365  south  8,728
+8N + 18           clk_core  86          south  344
+8N + 19           clk_cfg   104         south  416
+================  ========  ==========  =====  ======
+
+A chain's number is its bit of ``scan_in`` and ``scan_out``. The 44 chains
+hold 12,575 flops. The longest holds 416, so a load takes 416 shift cycles.
+Chains 8 to 11 run on the raw sample clocks ahead of the root gates. The
+chain clocks are listed in ``constraints/scan_chains.tcl``, and the flops in
+chain order in ``build/ditchling_sync/place/scan_chains.txt`` and
+``build/sync_channel/place/scan_chains.txt``. The scan shift check of
+``make checks`` shifted every chain of the routed netlists end to end without
+a mismatch.
+
+Estimates
+---------
+
+Some figures rest on typical-only or abstract models and are estimates:
+
+- Power is 179.3 mW at the typical corner (1.20 V, 25 C) only, in the
+  testbench's workload run, with activity from a simulation without cell
+  delays, so glitch power is left out. Each partition counts with the
+  36.6 mW of its own run. Of the total, 157.5 mW is in the partitions and
+  banks and 21.8 mW in the top's own cells (sign-off power).
+- IR drop is static, from that typical power, with ideal supplies at each
+  level's own pins. The top is analysed with each partition as its abstract,
+  and the partition on its own, so the two drops are added, to 0.149% on VDD
+  and 0.157% on VSS in all (``build/checks/ir_split.log``). Dynamic drop and
+  electromigration were not analysed.
+- The extraction rules are nominal. The slow and fast SPEF scale the
+  capacitance by 1.12 and 0.88 and keep the nominal resistance.
+- The kit's SRAM models at the fast corner are at 1.32 V and -55 C, against
+  -40 C for the cells.
+- The top's sign-off times each partition through its timing model. Flat
+  timing across the hierarchy in func gives setup +1.083 ns and hold
+  +0.086 ns (``build/checks/flat_timing_func.log``).
+- The timing models leave out path exceptions that name ``-through`` or
+  ``-to``, so their arcs can be tighter than the block's own timing. They
+  carry no supply pins.
 
 Hand-off views
 --------------
 
-``make handoff`` builds both levels and collects their views in
-``build/handoff/LEVEL/``:
+``make handoff`` collects the views of the last build in
+``build/handoff/LEVEL/``, one folder for the top and one for the partition,
+whose views the top's netlist and parasitics need. Run 8 built every view
+with ``make signoff``.
 
-=============================  ===============================================
-file                           contents
-=============================  ===============================================
-``LEVEL.gds``                  layout, with the kit's cells and SRAMs merged
-``LEVEL.lef``                  abstract: outline, pins, obstructions
-``LEVEL_slow.lib``             timing model, 1.08 V, 125 C
-``LEVEL_typ.lib``              timing model, 1.20 V, 25 C
-``LEVEL_fast.lib``             timing model, 1.32 V, -40 C
-``LEVEL.v``                    routed netlist, scan chains included
-``LEVEL_CORNER.spef``          extracted parasitics of each corner
-``LEVEL.func.sdc``,            constraints of the functional and scan shift
-``LEVEL.shift.sdc``            modes, with the shared part they source
-=============================  ===============================================
+=====================  ============================  ========================  ========================
+file                   made by                       checked, partition        checked, top
+=====================  ============================  ========================  ========================
+``LEVEL.gds``          ``make gds``, merged with     sign-off DRC and LVS      sign-off DRC (main
+                       the kit's cells and SRAMs,                              rules) and LVS, with the
+                       and the top with the                                    partition as a black box
+                       partition's GDS
+``LEVEL.lef``          ``make views-LEVEL``, in the  read by the top's layout  not read by any run
+                       slow corner's session         and compared by the
+                                                     top's sign-off
+``LEVEL_CORNER.lib``   ``make views-LEVEL``, one     the top's sign-off times  not read by any run
+                       session a corner, in func,    the top through them
+                       without input drivers
+``LEVEL.v``            ``make gds`` (final stage)    flat timing and scan      flat timing and scan
+                                                     shift checks              shift checks
+``LEVEL_CORNER.spef``  ``make gds`` (final stage)    flat timing, clock and    flat timing, clock and
+                                                     reset reports             reset reports
+``LEVEL*.sdc``         ``constraints/``, with        sign-off in both modes    sign-off in both modes
+                       ``scan_chains.tcl``
+=====================  ============================  ========================  ========================
 
-The constraints take their port budgets from the mean clock arrival with the
-sign-off command's helper (``/opt/signoff/sdc.tcl``), which the reading tool
-must also find.
+The checks are those of run 8. Sign-off's equivalence with synthesis (with
+``scan_en`` low) and its LVS read the same netlist as ``LEVEL.v`` from the
+DEF, and the flat timing, clock, reset and scan shift checks are those of
+``make checks``.
 
-Each timing model is written in a session with only its corner loaded and
-from constraints without input drivers, so the chip's own drivers are not
-counted twice. The models include the clock tree: a clock port's arcs carry
-the insertion delay.
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). The top's timing models are written with the partition's
+model of the same corner and carry the ports' arcs in func. Their 541 signal
+pins agree with the top's DEF and abstract. The top's models of run 8 were
+written while its constraints still set the input drivers, and the next build
+writes them without.
 
-Floorplan and pins
-------------------
+The constraints are Tcl. ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` set the
+mode and source ``LEVEL.sdc``, which sources ``scan_chains.tcl`` and the
+sign-off command's SDC helper (``sdc.tcl``). The helper provides
+``at_mean_arrival``, which names a register clock pin as each budget's
+reference. The constraints therefore need the routed netlist and a
+propagated clock tree, and the reading tool must find the helper.
 
-The top is 6,633 x 1,134 um. Its pins follow the data: each channel's
-samples, sample clock and partition scan pins on the south edge below that
-channel's partition, each channel's 64 output bits on the north edge above its
-banks, ``out_valid``, ``out_ready``, ``out_mask``, ``out_symbol``,
-``clk_core`` and ``clk_cfg`` at the north centre, and the ring, the
-power-manager handshake, ``rst_n``, ``test_mode``, ``scan_en`` and the top's
-own scan pins on the west edge. ``clk_cfg`` enters at the north centre, not
-on the west edge, because its tree from the west edge could not reach the
-far partition within 4.6 ns.
+Open items
+----------
 
-Signals are routed up to TopMetal1. TopMetal2 carries the supply straps, and
-the chip's grid connects to them. The partitions' supply pins are on
-TopMetal1 under those straps.
-
-Clocks and resets
------------------
-
-======================  ==============  ==============
-clock                   insertion, slow  insertion, fast
-======================  ==============  ==============
-``clk_smp0`` to ``3``   1.51 to 1.72 ns  0.63 to 0.71 ns
-``clk_core``            2.56 ns          1.01 ns
-``clk_cfg``             3.04 ns          1.23 ns
-======================  ==============  ==============
-
-The chip's clock tree balances to these figures. All six clocks are
-asynchronous to each other. In scan shift all six run at 25 MHz on the same
-ports and ``test_mode`` and ``scan_en`` are held high.
-
-``rst_n`` asserts asynchronously and needs no relation to any clock in
-functional mode. During a chip reset every root clock gate is open, and it
-closes two ``clk_smpN`` edges after the release. In scan shift ``rst_n``
-reaches every flop through the reset bypass, and the tester must drive it
-like a scan input: changed between 0 and 10 ns after the chain clocks' rising
-edge. Recovery and removal are met against that timing on all 14 reset
-networks.
-
-Power
------
-
-In the workload of the testbench, the top draws 179.3 mW and each partition
-36.6 mW of that, at the typical corner. The static drop is 0.08% at the top
-and 0.09% inside a partition, fed from the top's TopMetal2 straps.
-
-Open items for integration
---------------------------
-
-The design is not signed off. The open items are in the README; none of
-them changes the views or the timing that this note gives.
+The top is not signed off. Its sign-off is open on mutants alone, and the
+open items are listed in the README. None of them changes the views or the
+timing in these notes.
