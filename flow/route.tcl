@@ -43,6 +43,69 @@ global_route -congestion_report_file $stage_dir/congestion.rpt -congestion_itera
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
+
+# TAP BALANCE
+# The builder balances each tap's tree alone, and their depths differ with
+# the number and spread of their sinks. The trees that end early are padded
+# at their tap, one buffer at a time, up to the latest tree's mean arrival.
+# Each pad goes in between the tap's net and the cell that drives it. This is
+# done on the global routes, as the placement's estimate of the long trunk
+# wires left the routed trees up to 0.2 ns apart.
+if {$design eq "ditchling_sync"} {
+  set block [ord::get_db_block]
+  foreach {clock row} $trunk_clocks {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+      if {![string match ${clock}_trunk_tap* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      dict set arrivals [$net getName] [tree_arrival $net]
+    }
+    if {[dict size $arrivals] < 2} {
+      continue
+    }
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set pads 0
+    dict for {name arrival} $arrivals {
+      set net [[ord::get_db_block] findNet $name]
+      while {$target - $arrival > $tap_pad_step / 2.0} {
+        insert_buffer -buffer_cell $tap_pad_cell -net [$net getName] -buffer_name ${name}_pad -net_name ${name}_pad
+        if {[[[[$net getFirstOutput] getInst] getMaster] getName] ne $tap_pad_cell} {
+          utl::error FLW 66 "no pad buffer drives [$net getName] after its insertion"
+        }
+        set arrival [tree_arrival $net]
+        incr pads
+      }
+    }
+    utl::info FLW 64 [format "%s: %d pad buffers; tap trees end at %.3f ns and after" $clock $pads $target]
+
+    # The builder sets the macros' clock pins early: a partition's by its
+    # model's clock-tree path, which left the routed registers inside about
+    # 0.15 ns ahead, and the banks' by up to 0.25 ns. Each such pin is padded
+    # up to the trees' end, less a partition's own insertion.
+    set pads 0
+    foreach tap [dict keys $arrivals] {
+      foreach iterm [tree_sinks [[ord::get_db_block] findNet $tap]] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock]} {
+          continue
+        }
+        set pin_target $target
+        if {[dict exists $partition_clock_insertion [$master getName]]} {
+          set pin_target [expr {$target - [dict get $partition_clock_insertion [$master getName]]}]
+        }
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        while {$pin_target - [sink_arrival $iterm] > $tap_pad_step / 2.0} {
+          insert_buffer -buffer_cell $tap_pad_cell -load_pins $pin -buffer_name ${clock}_macro_pad -net_name ${clock}_macro_pad
+          incr pads
+        }
+      }
+    }
+    utl::info FLW 67 "$clock: $pads pad buffers before the macros' clock pins"
+  }
+}
+
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin [dict get $hold_margin $design]
