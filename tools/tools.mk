@@ -31,9 +31,9 @@ layout_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBRARIES))
                    $(if $(filter ditchling_sync,$(1)),--blackbox sync_channel) --remove-port scan_out -o $(2) $(3)
 
 # SIMULATION
-# Four-state run of the files that a list names, with the timing checks of the kit's models left out.
-# Arguments: top module, file list, macros to define.
-simulate_list = $(SIMULATE) sim -nospecify --seed 1 $(addprefix -D ,$(3)) --top $(1) -f $(2)
+# Four-state run of the files that a list names, with the timing checks of the kit's models left out, on at most
+# four threads. Arguments: top module, file list, macros to define.
+simulate_list = $(SIMULATE) sim -nospecify --seed 1 --threads 4 --build-threads 4 $(addprefix -D ,$(3)) --top $(1) -f $(2)
 
 # EQUIVALENCE OF A PLACED LEVEL
 # The chains' scan_out ports come off both sides and scan_en is held low, so the placed netlist is compared with the
