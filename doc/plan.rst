@@ -455,6 +455,38 @@ The window: two symbol periods must hold 2W, 10 us of writing, 5.12 us of
 readout and a margin. At L = 64 that bounds W at 3 us, and we take 2.5 us.
 Longer prefixes widen it by one cycle a sample.
 
+Restart to rejoin: a restarted channel is read out again at most four
+bonded symbols after its request, counted from the last boundary before the
+request to the index of its first readout. A bonded symbol lasts
+``NSYM * 125 / 128`` core cycles, exactly one symbol of samples, so the steps
+can be counted in the channel's samples:
+
+- Reset release. The gate opens, both resets release and the settings load.
+  The channel counts its sample 0 about ``r = 14`` samples after the request.
+- Delay-line fill. The detectors arm at sample ``NSYM``, one symbol later.
+- Acquisition. A channel that arms on the falling slope of a peak, within
+  about ``s = L (1 - thr/16)`` samples after it, declares that peak at once.
+  Otherwise its first peak ends the symbol in which it armed.
+- Lock. The peak is applied 80 samples after it. The start that followed the
+  peak has passed, so the first symbol written is the one after.
+- Boundary wait. That symbol joins at the index of its own boundary.
+
+Let the channel's bodies start ``d`` samples after their boundaries
+(``|d| <= W``), and let it arm at phase ``p`` of symbol ``j``, whose boundary
+is ``b(j)``. Its prefix started at ``b(j) + d - L``, so the request came at
+``b(j-1) + d - L + p - r``. Armed past the slope, the channel first writes
+symbol ``j + 2``. The request then lies after ``b(j-1)`` when
+``p >= L + r - d``, which gives 3 bonded symbols, and otherwise between
+``b(j-2)`` and ``b(j-1)``, which gives 4. Armed on the slope, it first writes
+symbol ``j + 1``, which gives 3 or fewer. The request can never lie before
+``b(j-2)``, because ``NSYM - L`` exceeds ``r + W``.
+
+The worst case is therefore 4, exactly the limit. It is reached when the
+request falls less than ``L + r - d - s`` samples before a boundary, so that
+the channel arms past the slope but still inside a prefix. At L = 64 and
+``thr`` = 12 that band is 62 samples wide for a channel level with the
+boundary, and at L = 256 it is 206.
+
 The tap count ``PREAMBLE_TAPS`` is set after the first synthesis, within 32 to
 128, to bring the partition nearest 16,000 cells. The runs record gives the
 counts.

@@ -2,10 +2,11 @@
 # They judge what the flow has left and build nothing, so they run after
 # the stages that they read.
 CHECKS_DIR ?= build/checks
-CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck clock-report ir-split antenna-strict
+CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict
 
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
-        check-reset-xcheck-rtl check-reset-xcheck-netlist check-scripts-cases
+        check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
+        check-exit-restart-netlist check-scripts-cases
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -102,6 +103,42 @@ check-reset-xcheck-rtl check-reset-xcheck-netlist: check-reset-xcheck-%:
 	@$(call run_check,$(call simulate_list,reset_xcheck,$(CHECKS_DIR)/reset_xcheck_$*/files.f,$(xcheck_defines_$*)), \
 	  $(CHECKS_DIR)/reset_xcheck_$*/simulation.log) && grep -q '^[0-9]* passed, 0 failed$$' $(CHECKS_DIR)/reset_xcheck_$*/simulation.log
 
+# STOP AND RESTART UNDER TRAFFIC
+# The bench's workload run, with the same seed, on the RTL and on the routed
+# netlists of both levels. Its table gives each channel's stop, restart and
+# rejoin and the other channels' beats while it was down; the bench fails
+# the run if any of them misses its bound.
+EXIT_SEED ?= 1
+EXIT_RTL ?= $(call design_files,ditchling_sync)
+EXIT_BENCH := tb/sample_source.sv tb/channel_model.sv tb/ditchling_tb.sv
+
+exit_files_rtl = $(CELL_MODELS) $(MEMORY_MODELS) $(EXIT_RTL) $(EXIT_BENCH)
+exit_files_netlist = $(CELL_MODELS) $(MEMORY_MODELS) $(PARTITION_FINAL)/final.v $(TOP_FINAL)/final.v rtl/ditchling_pkg.sv \
+                     $(EXIT_BENCH)
+
+check-exit-restart:
+	@mkdir -p $(CHECKS_DIR)
+	@$(SUBMAKE) check-exit-restart-rtl; rtl=$$?; \
+	$(SUBMAKE) check-exit-restart-netlist; netlist=$$?; \
+	cat $(CHECKS_DIR)/exit_restart_rtl.log $(CHECKS_DIR)/exit_restart_netlist.log > $(CHECKS_DIR)/exit_restart.log; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
+
+# The verdict needs the bench's pass and all four rows of the table.
+check-exit-restart-rtl check-exit-restart-netlist: check-exit-restart-%:
+	@mkdir -p $(CHECKS_DIR)/exit_restart_$*
+	@printf '%s\n' $(exit_files_$*) > $(CHECKS_DIR)/exit_restart_$*/files.f
+	@log=$(CHECKS_DIR)/exit_restart_$*/simulation.log; started=$$(date +%s); \
+	$(call simulate_list,ditchling_tb,$(CHECKS_DIR)/exit_restart_$*/files.f,FUNCTIONAL) +test=workload +seed=$(EXIT_SEED) \
+	  > $$log 2>&1; status=$$?; \
+	{ echo "$* workload run, seed $(EXIT_SEED), $$(( $$(date +%s) - started )) s"; grep '^EXIT ' $$log; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && [ $$(grep -c '^EXIT  *[0-3] ' $$log) -eq 4 ]; then \
+	    echo "ok    $*: every bound met"; \
+	  else \
+	    reason=$$(grep -m1 '^EXIT  missed: ' $$log | sed 's/^EXIT  missed: //'); \
+	    echo "FAIL  $*: $${reason:-$$(grep -m1 -E '^(BENCH FAIL|ERROR)' $$log || echo 'no verdict from the bench')}"; \
+	  fi; } > $(CHECKS_DIR)/exit_restart_$*.log; \
+	cat $(CHECKS_DIR)/exit_restart_$*.log; grep -q '^ok ' $(CHECKS_DIR)/exit_restart_$*.log
+
 # IR DROP SHARES
 check-ir-split:
 	@mkdir -p $(CHECKS_DIR)
@@ -140,6 +177,8 @@ check-scripts-cases:
 	$(call case_run,check-scan-shift-sync_channel PARTITION_FINAL=$(CASES_DIR)/chain,scan_shift,"^FAIL  scan bit  0 chain 0 .*a reset in")
 	$(call case_run,check-reset-xcheck-rtl XCHECK_RTL="$(subst rtl/readout.sv,$(CASES_DIR)/rtl/readout.sv,$(XCHECK_RTL))", \
 	  reset_xcheck,"^FAIL  out_valid")
+	$(call case_run,check-exit-restart-rtl EXIT_RTL="$(subst rtl/readout.sv,$(CASES_DIR)/stopped/readout.sv,$(EXIT_RTL))", \
+	  exit_restart,"^FAIL  rtl: channel 0: [0-9]* beats of the other channels differed")
 	$(call case_run,check-ir-split SIGNOFF_DIR=tests/cases/ir_over_share,ir_split,"^FAIL  sync_channel    VDD")
 	@mkdir -p $(CASES_DIR)/antenna_strict/antenna_strict
 	@cp tests/cases/antenna_marker/antenna.lyrdb $(CASES_DIR)/antenna_strict/antenna_strict/

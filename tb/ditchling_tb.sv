@@ -23,6 +23,7 @@ module ditchling_tb;
   localparam int CORRIDOR_CYCLES = 3;      // pointer capture to the aligner's corridor register
   localparam int VALID_CYCLES = 6;         // readout start to the first edge that samples out_valid high
   localparam int THR_RESET = 12;
+  localparam int PLACING_LEAD = 16;       // samples by which one channel's transmitter leads to place a bond
 
   // CLOCKS AND RESET
   logic clk_smp [4];
@@ -297,6 +298,7 @@ module ditchling_tb;
       error($sformatf("channel %0d: the model's symbols depend on which sample the channel counts first", c));
     model[c] = first;
     model_base[c] = candidate_base[c][0];
+    note_counted_from(c);
     harvested[c] = 0;
     traced_peaks = 0;
     candidates[c].delete();
@@ -324,6 +326,7 @@ module ditchling_tb;
     if (pin_start[c]) begin
       model[c] = new_model(c);
       model_base[c] = a;
+      note_counted_from(c);
       harvested[c] = 0;
       pin_start[c] = 0;
       traced_peaks = 0;
@@ -546,9 +549,57 @@ module ditchling_tb;
     int first_index;
     int generation;
     bit measure;
+    int rejoin;                           // bonded symbols from the request to the rejoin, -1 until measured
+    int counted_from;                     // accepted index of the channel's sample 0, -1 until known
+    string aim;                           // the worst-case phase that a directed restart aims at
   } restart_t;
 
   restart_t restart_log [$];
+  string restart_aim;
+
+  // STOP AND RESTART UNDER TRAFFIC
+  // While a channel is down, from its stop request to the readout that carries it again, every beat of the
+  // other channels in the mask is counted against the model, and each readout must carry every channel that
+  // is up.
+  bit exit_down [4];
+  real exit_stop_at [4];
+  real exit_restart_at [4];
+  int exit_compared [4];
+  int exit_least [4];                     // beats that the channels up at each readout must bring
+  int exit_mismatches [4];
+  int exit_readouts [4];
+  int exit_cycles_most [4];
+  bit exit_in_readout [4];                // the readout under way started while the channel was down
+
+  function automatic void exit_readout_start();
+    int up;
+    for (int c = 0; c < 4; c++) begin
+      exit_in_readout[c] = exit_down[c];
+      if (!exit_down[c])
+        continue;
+      up = 0;
+      for (int other = 0; other < 4; other++)
+        if (other != c && !exit_down[other])
+          up++;
+      exit_readouts[c]++;
+      exit_least[c] += up * BEATS;
+    end
+  endfunction
+
+  function automatic void exit_count(int channel, bit wrong);
+    for (int c = 0; c < 4; c++)
+      if (exit_in_readout[c] && c != channel) begin
+        exit_compared[c]++;
+        if (wrong)
+          exit_mismatches[c]++;
+      end
+  endfunction
+
+  function automatic void exit_readout_end(int cycles);
+    for (int c = 0; c < 4; c++)
+      if (exit_in_readout[c] && cycles > exit_cycles_most[c])
+        exit_cycles_most[c] = cycles;
+  endfunction
 
   function automatic void monitor_reset();
     beat = 0;
@@ -793,6 +844,112 @@ module ditchling_tb;
     end
   endfunction
 
+  // PORT TO BANK LATENCY
+  // Of all first pairs, only the one that places the boundary of an empty bond shows its bank write at the
+  // ports. The placed boundary lies the back-dating and two cycles before that write (the arrival phase is
+  // taken a cycle ahead, and the bank is written a cycle after the aligner), and the next boundary follows
+  // it by the period rounded up, since the loop leaves that first period unsteered. The readout of the next
+  // index therefore dates the write to the cycle. The placed index's own readout can wait behind the empty
+  // readout of a free-running boundary, so it only bounds the write from above.
+  localparam real LATENCY_LIMIT = 12.0;
+  localparam int BEAT_LEAD = 6;                       // a readout falling due to its first beat seen here
+  localparam int PLACED_WRITE = BACKDATE_CYCLES + 2;  // placed boundary to the bank write of its first pair
+
+  int dated_index;                       // placed index whose write is still to be dated, or -1
+  real dated_valid_at;
+  real placed_arrival [4];                // port arrival of each channel's first pair at that index, or -1
+  real latency_most [4];
+  int latency_count [4];
+  int shared_placements;                  // placements that more than one channel could have made
+  real shared_most;
+  int bounded_placements;
+
+  // The first sample of a pair, as if its second sample had followed at once: a valid gap inside the pair
+  // is the source's wait, not the design's.
+  function automatic real port_arrival(int c, int i);
+    return accepted_time[c][records[c][i].body + 1] - sample_period[c];
+  endfunction
+
+  function automatic void note_placement(int k);
+    if (dated_index >= 0)
+      judge_placement(dated_valid_at - (delay_cycles(active_prefix) + BEAT_LEAD - PLACED_WRITE) * CORE_PERIOD, 0);
+    dated_index = k;
+    dated_valid_at = readout_valid_at;
+    for (int c = 0; c < 4; c++)
+      placed_arrival[c] = readout_record[c] >= 0 ? port_arrival(c, readout_record[c]) : -1.0;
+  endfunction
+
+  // Only a channel whose sample reached its port before the aligner took the placing pair can have placed.
+  // With one such channel the figure is its latency; with more it bounds the placing channel's latency from
+  // above and the earliest channel's from below, so a figure over the limit is a fault either way.
+  function automatic void judge_placement(real write_at, bit exact);
+    int first;
+    int candidates;
+    real latency;
+    first = -1;
+    candidates = 0;
+    dated_index = -1;
+    for (int c = 0; c < 4; c++)
+      if (placed_arrival[c] >= 0.0) begin
+        if (placed_arrival[c] < write_at - CORE_PERIOD)
+          candidates++;
+        if (first < 0 || placed_arrival[c] < placed_arrival[first])
+          first = c;
+      end
+    if (first < 0)
+      return;
+    latency = (write_at - placed_arrival[first]) / CORE_PERIOD;
+    if (!exact) begin
+      if (latency > LATENCY_LIMIT)
+        note($sformatf("the placed readout was held up and the next one not seen, so the latency of channel %0d is not known", first));
+      else
+        bounded_placements++;
+      return;
+    end
+    if (latency > LATENCY_LIMIT + 1.0e-6)
+      error($sformatf("channel %0d: its first pair reached the bank %0.2f core cycles after its sample port, over %0.0f", first,
+                      latency, LATENCY_LIMIT));
+    if (candidates > 1) begin
+      shared_placements++;
+      if (latency > shared_most)
+        shared_most = latency;
+    end else begin
+      latency_count[first]++;
+      if (latency > latency_most[first])
+        latency_most[first] = latency;
+    end
+  endfunction
+
+  function automatic void check_latency(int k);
+    real write_at;
+    real own_lead;
+    if (k == bond_formed_at) begin
+      note_placement(k);
+      return;
+    end
+    if (dated_index < 0)
+      return;
+    own_lead = (delay_cycles(active_prefix) + BEAT_LEAD - PLACED_WRITE) * CORE_PERIOD;
+    if (k != dated_index + 1 || readout_end.exists(k - 1) && readout_valid_at < readout_end[k - 1] + CHAIN_CYCLES * CORE_PERIOD) begin
+      judge_placement(dated_valid_at - own_lead, 0);
+      return;
+    end
+    write_at = readout_valid_at - $ceil(period_cycles(active_prefix)) * CORE_PERIOD - own_lead;
+    if (dated_valid_at < write_at + own_lead - 0.5 * CORE_PERIOD)
+      error($sformatf("readout %0d started %0.1f ns before the write of its placing pair allows", dated_index,
+                      write_at + own_lead - dated_valid_at));
+    judge_placement(write_at, 1);
+  endfunction
+
+  function automatic string latency_summary();
+    string text;
+    text = "";
+    for (int c = 0; c < 4; c++)
+      text = {text, latency_count[c] > 0 ? $sformatf(" %0.1f", latency_most[c]) : " -"};
+    return {$sformatf("LATENCY sample port to bank write, worst per channel in core cycles:%s (limit %0.0f); ", text, LATENCY_LIMIT),
+            $sformatf("%0d shared placements, worst %0.1f; %0d bounded only", shared_placements, shared_most, bounded_placements)};
+  endfunction
+
   function automatic void start_readout();
     int k;
     int delta;
@@ -881,8 +1038,11 @@ module ditchling_tb;
 
     foreach (restart_log[r])
       if (restart_log[r].first_index < 0 && readout_record[restart_log[r].channel] >= 0
-          && records[restart_log[r].channel][readout_record[restart_log[r].channel]].generation == restart_log[r].generation)
+          && records[restart_log[r].channel][readout_record[restart_log[r].channel]].generation == restart_log[r].generation) begin
         restart_log[r].first_index = k;
+        exit_down[restart_log[r].channel] = 0;
+      end
+    exit_readout_start();
 
     check_timing(k);
     check_start(k);
@@ -890,6 +1050,7 @@ module ditchling_tb;
       place_boundary(k);
     else
       check_boundary(k);
+    check_latency(k);
     if (verbose) begin
       $display("readout %0d at %0.1f ns, mask %b", k, readout_valid_at, out_mask);
       for (int c = 0; c < 4; c++)
@@ -919,6 +1080,7 @@ module ditchling_tb;
       if (readout_mask[c] && readout_record[c] >= 0) begin
         a = records[c][readout_record[c]].body + 2 * beat;
         expected = {accepted_word[c][a + 1], accepted_word[c][a]};
+        exit_count(c, got !== expected);
         if (got !== expected) begin
           if (beats_wrong[c] == 0)
             error($sformatf("index %0d beat %0d channel %0d: expected %h, got %h", readout_index, beat, c, expected, got));
@@ -975,6 +1137,7 @@ module ditchling_tb;
           readout_end[readout_index] = $realtime;
           if (!readout_ready_low && readout_cycles > readout_cycles_most)
             readout_cycles_most = readout_cycles;
+          exit_readout_end(readout_cycles);
           readouts_done++;
           beat = 0;
           readout_started = 0;
@@ -1252,7 +1415,16 @@ module ditchling_tb;
     entry.request_at = $realtime;
     entry.first_index = -1;
     entry.measure = measure;
+    entry.rejoin = -1;
+    entry.counted_from = -1;
+    entry.aim = restart_aim;
     restart_log.push_back(entry);
+  endfunction
+
+  function automatic void note_counted_from(int c);
+    foreach (restart_log[r])
+      if (restart_log[r].channel == c && restart_log[r].generation == generation[c])
+        restart_log[r].counted_from = model_base[c];
   endfunction
 
   task automatic await_restart(input int c, input bit pinned);
@@ -1409,6 +1581,7 @@ module ditchling_tb;
 
   int most_rejoin;
 
+  // A boundary lies the readout's delay and BEAT_LEAD cycles before the first beat of its index.
   function automatic int boundary_before(real at);
     int best;
     real best_distance;
@@ -1418,7 +1591,7 @@ module ditchling_tb;
     best_distance = 1.0e30;
     foreach (readout_begin[index])
       if (!readout_was_delayed[index]) begin
-        boundary = readout_begin[index] - delay_cycles(active_prefix) * CORE_PERIOD;
+        boundary = readout_begin[index] - (delay_cycles(active_prefix) + BEAT_LEAD) * CORE_PERIOD;
         if ((boundary - at) * (boundary - at) < best_distance) begin
           best_distance = (boundary - at) * (boundary - at);
           best = index;
@@ -1426,25 +1599,43 @@ module ditchling_tb;
       end
     if (best < 0)
       return -1;
-    boundary = readout_begin[best] - delay_cycles(active_prefix) * CORE_PERIOD;
+    boundary = readout_begin[best] - (delay_cycles(active_prefix) + BEAT_LEAD) * CORE_PERIOD;
     k = best + $rtoi($floor((at - boundary) / (period_cycles(active_prefix) * CORE_PERIOD)));
     return k;
   endfunction
 
+  // Transmitted phase of the first sample that the channel's detector takes, or -1. An unpinned restart keeps
+  // the earliest of its agreeing start candidates, so the phase is the earliest that the channel can have.
+  function automatic int armed_phase(int c, int from);
+    int a;
+    a = from + 1024 + active_prefix;
+    if (from < 0 || a >= accepted[c] || source[c].symbol_of[accepted_stream[c][a]] < 0)
+      return -1;
+    return source[c].phase_of[accepted_stream[c][a]];
+  endfunction
+
   function automatic void measure_rejoins();
     int previous;
+    int c;
     foreach (restart_log[r]) begin
-      if (!restart_log[r].measure)
+      if (!restart_log[r].measure || restart_log[r].rejoin >= 0)
         continue;
+      c = restart_log[r].channel;
       previous = boundary_before(restart_log[r].request_at);
       if (restart_log[r].first_index < 0 || previous < 0) begin
-        error($sformatf("channel %0d restarted at %0.1f ns never rejoined the bond", restart_log[r].channel, restart_log[r].request_at));
+        error($sformatf("channel %0d restarted at %0.1f ns never rejoined the bond", c, restart_log[r].request_at));
+        restart_log[r].rejoin = 0;
         continue;
       end
-      $display("channel %0d restart at %0.1f ns: rejoined at index %0d, %0d bonded symbols after the request", restart_log[r].channel,
-               restart_log[r].request_at, restart_log[r].first_index, restart_log[r].first_index - previous);
-      if (restart_log[r].first_index - previous > most_rejoin)
-        most_rejoin = restart_log[r].first_index - previous;
+      restart_log[r].rejoin = restart_log[r].first_index - previous;
+      $display("channel %0d restart at %0.1f ns: rejoined at index %0d, %0d bonded symbols after the request, armed from phase %0d%s", c,
+               restart_log[r].request_at, restart_log[r].first_index, restart_log[r].rejoin,
+               armed_phase(c, restart_log[r].counted_from), restart_log[r].aim == "" ? "" : {" (", restart_log[r].aim, ")"});
+      if (restart_log[r].aim != "" && restart_log[r].rejoin != 4)
+        error($sformatf("channel %0d: the restart aimed at the worst case (%s) rejoined in %0d bonded symbols, not 4", c,
+                        restart_log[r].aim, restart_log[r].rejoin));
+      if (restart_log[r].rejoin > most_rejoin)
+        most_rejoin = restart_log[r].rejoin;
     end
   endfunction
 
@@ -1457,6 +1648,9 @@ module ditchling_tb;
     check_drop_counters();
     $display("readout starts: %0d checked, at most %0.1f ns after the earliest edge allowed, %0d placements on a free-running boundary",
              starts_checked, start_late_most, placements_inside);
+    if (dated_index >= 0)
+      judge_placement(dated_valid_at - (delay_cycles(active_prefix) + BEAT_LEAD - PLACED_WRITE) * CORE_PERIOD, 0);
+    $display("%s", latency_summary());
     $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, %s, %0d core cycles, %0d errors%s",
              test_name, readouts_done, symbols_checked[0], symbols_checked[1], symbols_checked[2], symbols_checked[3], restarts_done,
              drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3],
@@ -1495,10 +1689,63 @@ module ditchling_tb;
 
   task automatic cycle_channel(input int c, input int stop_at, input int down, input bit pinned);
     wait_cycles(stop_at);
+    exit_down[c] = 1;
     stop_symbol_end(c, pinned);
+    exit_stop_at[c] = stop_time[c];
     wait_cycles(down);
     start_channel(c, pinned);
+    exit_restart_at[c] = restart_log[last_restart(c)].request_at;
   endtask
+
+  function automatic int last_restart(int c);
+    int found;
+    found = -1;
+    foreach (restart_log[r])
+      if (restart_log[r].channel == c)
+        found = r;
+    return found;
+  endfunction
+
+  // Each channel's row, checked against its bounds. A missed bound is also printed beside the table, past
+  // the limit on error lines.
+  function automatic void exit_miss(string text);
+    error(text);
+    $display("EXIT  missed: %s", text);
+  endfunction
+
+  function automatic void exit_table();
+    int r;
+    int stopped_at [4];
+    int restarted_at [4];
+    int rejoin [4];
+    $display("EXIT  channel  stop cycle  restart cycle  rejoin  beats compared  least  mismatches  readout cycles");
+    $display("EXIT  %7s  %10s  %13s  %6s  %14s  %5s  %10s  %14s", "bound", $sformatf("< %0d", WORKLOAD_CYCLES),
+             $sformatf("< %0d", WORKLOAD_CYCLES), "<= 4", ">= least", "", "0", $sformatf("%0d", BEATS));
+    for (int c = 0; c < 4; c++) begin
+      r = last_restart(c);
+      stopped_at[c] = $rtoi(exit_stop_at[c] / CORE_PERIOD);
+      restarted_at[c] = $rtoi(exit_restart_at[c] / CORE_PERIOD);
+      rejoin[c] = (r >= 0) ? restart_log[r].rejoin : -1;
+      $display("EXIT  %7d  %10d  %13d  %6d  %14d  %5d  %10d  %14d", c, stopped_at[c], restarted_at[c], rejoin[c],
+               exit_compared[c], exit_least[c], exit_mismatches[c], exit_cycles_most[c]);
+    end
+
+    for (int c = 0; c < 4; c++) begin
+      if (exit_stop_at[c] <= 0.0 || restarted_at[c] <= stopped_at[c] || restarted_at[c] >= WORKLOAD_CYCLES)
+        exit_miss($sformatf("channel %0d was not stopped and restarted within %0d cycles", c, WORKLOAD_CYCLES));
+      if (rejoin[c] < 1 || rejoin[c] > 4)
+        exit_miss($sformatf("channel %0d rejoined %0d bonded symbols after its restart, not within 4", c, rejoin[c]));
+      if (exit_readouts[c] == 0 || exit_compared[c] < exit_least[c])
+        exit_miss($sformatf("channel %0d: %0d beats of the other channels were compared while it was down, %0d expected", c,
+                            exit_compared[c], exit_least[c]));
+      if (exit_mismatches[c] != 0)
+        exit_miss($sformatf("channel %0d: %0d beats of the other channels differed from the model while it was down", c,
+                            exit_mismatches[c]));
+      if (exit_cycles_most[c] != BEATS)
+        exit_miss($sformatf("channel %0d: a bonded symbol took %0d readout cycles while it was down, not %0d", c,
+                            exit_cycles_most[c], BEATS));
+    end
+  endfunction
 
   task automatic new_bond();
     wait_symbols(2.5);
@@ -1547,6 +1794,7 @@ module ditchling_tb;
     for (int c = 0; c < 4; c++)
       ring_expect(c + 1, 8'h06, 3, $sformatf("channel %0d status", c));
     measure_rejoins();
+    exit_table();
     if ($realtime / CORE_PERIOD > WORKLOAD_CYCLES)
       error($sformatf("the workload took %0d core cycles", $rtoi($realtime / CORE_PERIOD)));
     $display("FIGURE readout_cycles %0d", readout_cycles_most);
@@ -1641,7 +1889,74 @@ module ditchling_tb;
     start_channel(0, 0);
     wait_bond(4'hF, 6);
     wait_symbols(1);
+
+    // WORST-CASE RESTARTS
+    restart_past_slope(earliest_channel());
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    restart_before_boundary(earliest_channel());
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    check_rejoin_limit();
     finish_run($sformatf(", rejoin %0d symbols", most_rejoin));
+  endtask
+
+  // A restart takes four bonded symbols, the most, when it is requested within L + 14 - lag - slope samples
+  // before a boundary, where lag is how far the channel's symbols trail the boundary; the plan derives that
+  // band. Both restarts below use the channel that leads the bond, which gives the band its widest reach.
+  // The first arms as soon after the falling slope of a peak as the start candidates allow, so its first
+  // peak is nearly a symbol away. The second is requested just before a boundary.
+  function automatic int earliest_channel();
+    int first;
+    first = 0;
+    for (int c = 1; c < 4; c++)
+      if (readout_record[c] >= 0 && (readout_record[first] < 0 || body_time(c, readout_record[c]) < body_time(first, readout_record[first])))
+        first = c;
+    return first;
+  endfunction
+
+  task automatic restart_past_slope(input int c);
+    int zone;
+    int at;
+    stop_symbol_end(c, 0);
+    wait_symbols(0.3 + 0.5 * random_fraction());
+    zone = active_prefix / 4 + 8;
+    for (int guard = 0; guard < 4000; guard++) begin
+      at = stream_count[c] + 1024 + active_prefix - 8;
+      void'(source[c].sample(at));
+      if (source[c].symbol_of[at] >= 0 && source[c].phase_of[at] > zone && source[c].phase_of[at] <= zone + 2
+          && arming_clear_after(c, -8, 200))
+        break;
+      @(posedge clk_core);
+    end
+    restart_aim = "armed past the slope";
+    start_channel(c, 0);
+    restart_aim = "";
+  endtask
+
+  // The next boundary is dated from the last readout that nothing held up.
+  task automatic restart_before_boundary(input int c);
+    real period;
+    real boundary;
+    int last;
+    stop_symbol_end(c, 0);
+    wait_symbols(0.3 + 0.5 * random_fraction());
+    period = period_cycles(active_prefix) * CORE_PERIOD;
+    last = -1;
+    foreach (readout_begin[index])
+      if (!readout_was_delayed[index])
+        last = index;
+    boundary = readout_begin[last] - (delay_cycles(active_prefix) + BEAT_LEAD) * CORE_PERIOD;
+    boundary += $ceil(($realtime - boundary) / period + 0.2) * period;
+    wait_cycles($rtoi((boundary - $realtime) / CORE_PERIOD) - 4);
+    if (!arming_clear_after(c, -8, 200))
+      error($sformatf("channel %0d: a restart just before a boundary would arm on a falling slope", c));
+    restart_aim = "requested just before a boundary";
+    @(negedge clk_core);
+    pm_req[c] = 1'b1;
+    note_restart(c, rejoin_measure);
+    await_restart(c, 0);
+    restart_aim = "";
   endtask
 
   // The request lands 16 to 24 samples after the transmitted start, so the locked
@@ -2119,6 +2434,8 @@ module ditchling_tb;
     pm_ack_stays_low(40, "in test mode with the sample clocks stopped since the chip reset");
     sample_clocks_held = 1'b0;
     await_acks(4'hF, 60, "in test mode after the sample clocks restarted");
+    // The acknowledges reach the top's status through two clk_cfg synchronizer stages.
+    repeat (3) @(posedge clk_cfg);
     ring_expect(0, 8'h03, 16'h00F0, "top status in test mode with every channel running");
     expect_loaded("in test mode with every channel running");
 
@@ -2239,28 +2556,43 @@ module ditchling_tb;
     finish_run("");
   endtask
 
+  // In trial N channel N leads the others by PLACING_LEAD samples and starts a symbol before them, so that
+  // each channel places one bond alone and shows its latency.
   task automatic test_bond_phase();
     int shift;
+    int lag [4];
+    int wanted;
+    for (int c = 0; c < 4; c++)
+      lag[c] = lead[c];
     bring_up(1);
     wait_bond(4'hF, 8);
-    for (int trial = 0; trial < 3; trial++) begin
+    for (int trial = 0; trial < 4; trial++) begin
       wait_symbols(1);
       shift = 300 + random_below(400);
-
-      // Moving every transmitter by 4 to 8 samples less than a symbol puts the new
-      // placing arrival 4 to 8 cycles before a boundary of the free-running counter,
-      // inside its back-dating.
+      // Trial 1 places 4 to 8 samples less than a symbol after trial 0's placing
+      // arrival, which puts it 4 to 8 cycles before a boundary of the free-running
+      // counter, inside its back-dating.
       if (trial == 1) begin
-        shift = 1024 + active_prefix - 4 - random_below(5);
+        shift = lag[0] + 1024 + active_prefix - 4 - random_below(5);
         inside_expected = 1;
       end
-      for (int c = 0; c < 4; c++)
-        source[c].gap = shift;
+      for (int c = 0; c < 4; c++) begin
+        wanted = shift + (c == trial ? 0 : PLACING_LEAD + random_below(4));
+        source[c].gap = wanted - lag[c];
+        lag[c] = wanted;
+      end
       stop_all();
       new_bond();
       wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
       $display("trial %0d: transmitters moved by %0d samples", trial, shift);
-      start_all(1);
+      start_channel(trial, 1);
+      wait_symbols(1);
+      fork
+        if (trial != 0) start_channel(0, 1);
+        if (trial != 1) start_channel(1, 1);
+        if (trial != 2) start_channel(2, 1);
+        if (trial != 3) start_channel(3, 1);
+      join
       wait_bond(4'hF, 6);
     end
     wait_symbols(1);
@@ -2411,6 +2743,11 @@ module ditchling_tb;
     ring_latency_wrong = 0;
     rejoin_measure = 0;
     most_rejoin = 0;
+    dated_index = -1;
+    dated_valid_at = 0.0;
+    shared_placements = 0;
+    shared_most = 0.0;
+    bounded_placements = 0;
     restarts_done = 0;
     active_prefix = PREFIX_RESET;
     rst_n = 1'b0;
@@ -2437,6 +2774,18 @@ module ditchling_tb;
       filled_generation[c] = -1;
       drops_seen[c] = 0;
       held_stops[c] = 0;
+      latency_most[c] = 0.0;
+      latency_count[c] = 0;
+      placed_arrival[c] = -1.0;
+      exit_down[c] = 0;
+      exit_in_readout[c] = 0;
+      exit_stop_at[c] = 0.0;
+      exit_restart_at[c] = 0.0;
+      exit_compared[c] = 0;
+      exit_least[c] = 0;
+      exit_mismatches[c] = 0;
+      exit_readouts[c] = 0;
+      exit_cycles_most[c] = 0;
       setting_thr[c] = THR_RESET;
       setting_xthr[c] = 3 * PREAMBLE_TAPS / 4;
       setting_kp[c] = 2;

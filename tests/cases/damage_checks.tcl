@@ -114,3 +114,12 @@ if {[regsub {(if \(!rst_n\) begin\n)\s*out_valid <= 1'b0;\n} $text {\1} damaged]
   error "no reset of out_valid in [dict get $inputs readout]"
 }
 write_file $folder/rtl/readout.sv $damaged
+
+# MASK OF A STOPPED CHANNEL
+# Every channel's beat is zero while channel 0 is out of the mask, so that a
+# stop of channel 0 blanks the other channels too.
+set text [read_file [dict get $inputs readout]]
+if {[regsub {if \(!mask\[c\]\) begin} $text {if (!mask[c] || !mask[0]) begin} damaged] != 1} {
+  error "no mask test in [dict get $inputs readout]"
+}
+write_file $folder/stopped/readout.sv $damaged
