@@ -33,7 +33,8 @@ def level_drops(folder, name):
     figure = report.get("figures", {}).get("ir_drop_pct")
     if isinstance(figure, dict):
         figure = figure.get("value")
-    if figure is None or abs(float(figure) - max(value for value, _ in drops.values())) > 1e-6 * max(1.0, float(figure)):
+    # The items print five significant digits, the figure all of them.
+    if figure is None or abs(float(figure) - max(value for value, _ in drops.values())) > 1e-4 * float(figure) + 1e-9:
         raise ValueError(f"{path}: the figure ir_drop_pct ({figure}) is not the worst of its nets")
     return drops
 
