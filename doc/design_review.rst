@@ -75,6 +75,38 @@ B4    ``clk_cfg`` from the west  medium    The ``clk_cfg`` pin moves to the nort
       over the top's 3.6 ns
 ====  =========================  ========  ==============================================  ==========================
 
+Closure findings
+----------------
+
+A reading of the landed design against the specification, with the bench's
+eased checks made exact, gave these cases. Each changed the RTL, the flow or
+the specification.
+
+====  =========================  ========  ==============================================  ==========================
+id    failing case               severity  fix                                             covered by
+====  =========================  ========  ==============================================  ==========================
+C1    A free-running boundary    medium    A queued entry that is due at or after a        ``bond_phase``: one trial
+      inside the back-dating               placed readout, always empty, moves to the      places on a free-running
+      of the placing arrival               cycle before it                                 boundary; exact start
+      delays the first                                                                     check in every run
+      readout by up to 12
+      cycles
+C2    The detection threshold    medium    Reset value 12/16, with the false-detection     traffic runs at the reset
+      at its reset value 8/16              rate at each setting in the specification       value
+      locks on noise about
+      once in 31,600 samples
+C3    ``clk_core`` from the      medium    Trunks built by script before placement: root   ``check-clock-report``;
+      tree builder reaches                 at the pins, spine, a tap at each corridor,     the placement comparison
+      2.56 of 2.7 ns and                   the middle and the west column, taps and        of run 9
+      moved to 3.04 ns with                macro pins padded on the global routes
+      four gates
+C4    Root gates anywhere in     low       The gate logic is held to a 120 um window       ``check-clock-report``
+      the south strip leave                under the partition's sample clock pin, a
+      the builder's balance of             buffer beside the gate drives the pin, and
+      their flops 0.2 ns off               the rest of the strip stays closed to other
+      once routed                          cells during global placement
+====  =========================  ========  ==============================================  ==========================
+
 Notes
 -----
 
