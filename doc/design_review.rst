@@ -121,12 +121,14 @@ Notes
   input, against each chain clock), and meets recovery and removal on all 14
   networks.
 - R8: the trunks are on Metal5 with the double rule, and the route stage holds
-  them to Metal5 and TopMetal1, so the drops run on TopMetal1 (18 mm of trunk
-  on TopMetal1, 0.3 mm left on Metal4 at pin access). ``clk_core`` insertion
-  through the hierarchy is 2.56 ns against 2.7 ns, with 0.52 ns of skew.
+  them to Metal5 and TopMetal1, so the drops run on TopMetal1. Since C3 the
+  trunks are built by script, and ``clk_core`` insertion through the
+  hierarchy is 2.12 ns against 2.7 ns, with 0.45 ns of skew (run 10).
 - R10: the bound is asserted in parts (sample port to FIFO write, FIFO
-  write to ``pair_valid``, corridor register to bank write), because the
-  bench sees ports only. The bench's readout timing check bounds the total to
-  about six cycles around the 11-cycle back-dating.
+  write to ``pair_valid``, corridor register to bank write), and every bench
+  run also checks it end to end for the pair that places an empty bond's
+  boundary, dated from the next readout: 7.9 to 8.9 cycles over 16 seeds.
 - B4: with the pin at the north centre, ``clk_cfg`` insertion through the
-  hierarchy is 3.04 ns against 4.6 ns.
+  hierarchy is 1.87 ns against 4.6 ns (run 10).
+- C1 to C4: every bench run passes on the RTL of run 10, and the flat clock
+  report of run 10 meets every insertion and skew limit.

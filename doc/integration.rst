@@ -7,21 +7,22 @@ of the partition ``sync_channel`` and eight SRAM banks inside. The chip sees
 only the top's pins, supplies, clocks and timing models. The ports and
 registers are defined in the interface specification.
 
-Every figure below comes from run 8, the clean rebuild of commit 351cb32 (see
-the runs table). A later build replaces the figures, and each table names the
-file that it was read from.
+Every figure below comes from run 10, the build of commit abda1d4, which the
+clean rebuild of the release (run 11) repeats (see the runs table). Each table
+names the file that it was read from.
 
 Outline and pins
 ----------------
 
-The top is 6,672.48 x 1,134.00 um and the partition 1,588.32 x 608.58 um
+The top is 6,672.48 x 1,130.22 um and the partition 1,588.32 x 604.80 um
 (DIEAREA in ``build/LEVEL/final/final.def``). Partition N is placed unrotated
 at x = 155.04 + 1,628.16 N um, y = 34.02 um, with its two banks above it.
 
 Signal pins follow the data. Each channel's samples, sample clock and
 partition scan pins are on the south edge below its partition, and each
 channel's 64 output bits are on the north edge above it. The output controls
-and the two shared clocks are at the north centre. The ring, the
+and the two shared clocks are at the north centre, where the clocks stand over
+their trunks' roots, midway between the second and third corridors. The ring, the
 power-manager handshake, the chip reset, the test controls and the top's own
 scan pins are on the west edge. ``clk_cfg`` enters at the north centre
 because a tree from the west edge could not reach the far partition within
@@ -35,10 +36,10 @@ the west pins, read from ``build/ditchling_sync/final/final.def``.
 =========  ================  ============  ================  ================
 channel N  samples, south    clock, south  scan, south       outputs, north
 =========  ================  ============  ================  ================
-0          869.3 to 1257.1   814.6         155.0 to 1742.9   1682.4 to 1742.9
-1          2497.4 to 2885.3  2003.0        1783.2 to 3371.0  2550.2 to 3371.0
-2          4125.6 to 4513.4  3426.7        3411.4 to 4244.6  3913.4 to 4572.0
-3          5753.8 to 6141.6  5053.9        5039.5 to 6626.4  5040.5 to 5115.4
+0          861.6 to 1275.4   1094.9        155.0 to 1714.1   1342.6 to 1742.9
+1          2489.8 to 2903.5  2723.0        1783.2 to 3371.0  3310.6 to 3371.0
+2          4117.9 to 4531.7  4351.2        3411.4 to 4235.0  4109.3 to 4456.8
+3          5746.1 to 6159.8  5973.6        5039.5 to 5863.2  5040.5 to 5313.1
 =========  ================  ============  ================  ================
 
 The samples are ``smpN_i``, ``smpN_q`` and ``smpN_valid``, the clock is
@@ -49,16 +50,16 @@ The samples are ``smpN_i``, ``smpN_q`` and ``smpN_valid``, the clock is
 ports                                                       edge   layer   position, um
 ==========================================================  =====  ======  ==================
 ``out_valid``, ``out_ready``, ``out_mask``, ``out_symbol``  north  Metal2  x 3037.0 to 3636.0
-``clk_core``                                                north  Metal2  x 3210.7
-``clk_cfg``                                                 north  Metal2  x 3589.9
-``ring_out_valid``, ``ring_out_data``                       west   Metal3  y 10.5 to 28.1
+``clk_core``                                                north  Metal2  x 3373.0
+``clk_cfg``                                                 north  Metal2  x 3392.2
+``ring_out_valid``, ``ring_out_data``                       west   Metal3  y 10.5 to 48.3
+``test_mode``                                               west   Metal3  y 32.3
 ``scan_en``                                                 west   Metal3  y 34.0
-``pm_req``, ``pm_ack``                                      west   Metal3  y 518.7 to 623.7
-``test_mode``                                               west   Metal3  y 543.1
-``rst_n``                                                   west   Metal3  y 596.8
-``ring_in_valid``, ``ring_in_data``                         west   Metal3  y 628.7 to 709.4
-``scan_out[7:0]``                                           west   Metal3  y 837.9 to 875.7
-``scan_in[7:0]``                                            west   Metal3  y 1114.3 to 1123.5
+``pm_req``, ``pm_ack``                                      west   Metal3  y 466.6 to 566.6
+``ring_in_valid``, ``ring_in_data``                         west   Metal3  y 543.9 to 633.8
+``rst_n``                                                   west   Metal3  y 621.2
+``scan_out[7:0]``                                           west   Metal3  y 832.9 to 859.7
+``scan_in[7:0]``                                            west   Metal3  y 15.5 to 1119.3
 ==========================================================  =====  ======  ==================
 
 Signals are routed up to TopMetal1. The abstract obstructs every layer from
@@ -112,12 +113,12 @@ from the top's sign-off figures (``clock_arrival_*``).
 clock       insertion,  skew,  mean,  insertion,  skew,  mean,
             slow        slow   slow   fast        fast   fast
 ==========  ==========  =====  =====  ==========  =====  =====
-clk_smp0    1.490       0.378  1.404  0.623       0.147  0.596
-clk_smp1    1.640       0.389  1.498  0.675       0.143  0.633
-clk_smp2    1.661       0.378  1.581  0.685       0.142  0.665
-clk_smp3    1.667       0.394  1.593  0.693       0.153  0.676
-clk_core    2.563       0.519  2.236  1.008       0.175  0.955
-clk_cfg     3.042       0.412  2.804  1.230       0.159  1.229
+clk_smp0    1.616       0.433  1.522  0.671       0.184  0.640
+clk_smp1    1.574       0.435  1.484  0.655       0.182  0.625
+clk_smp2    1.620       0.433  1.536  0.679       0.186  0.653
+clk_smp3    1.598       0.432  1.500  0.662       0.180  0.629
+clk_core    2.115       0.454  1.797  0.833       0.175  0.809
+clk_cfg     1.872       0.445  1.520  0.762       0.184  0.724
 ==========  ==========  =====  =====  ==========  =====  =====
 
 All figures are in ns. The block's own limits are 4.6 ns of insertion for
@@ -179,39 +180,40 @@ network holds every reset pin that its release register reaches.
 network      pins   recovery, slow  recovery, fast  removal, slow  removal, fast
 ===========  =====  ==============  ==============  =============  =============
 **func**
-core         2880   5.087           7.891           1.389          0.530
-cfg          603    33.681          37.323          2.126          0.810
-gate0        2      5.859           8.128           3.176          1.143
-gate1        2      8.560           9.113           0.757          0.262
-gate2        2      8.586           9.118           0.733          0.258
-gate3        2      8.592           9.121           0.727          0.255
-chan0_core   86     6.142           8.380           1.880          0.639
-chan1_core   86     4.620           7.872           3.219          1.087
-chan2_core   86     5.225           7.979           2.563          0.942
-chan3_core   86     5.576           8.124           2.247          0.811
-chan0_smp    2180   5.651           7.923           1.209          0.439
-chan1_smp    2180   5.651           7.923           1.209          0.439
-chan2_smp    2180   5.651           7.923           1.209          0.439
-chan3_smp    2180   5.651           7.923           1.209          0.439
+core         2880   4.066           7.439           0.984          0.366
+cfg          603    30.607          36.053          1.406          0.535
+gate0        2      8.536           9.107           0.780          0.269
+gate1        2      8.165           8.978           1.088          0.376
+gate2        2      8.286           9.026           1.004          0.342
+gate3        2      8.413           9.065           0.890          0.307
+chan0_core   86     6.089           8.378           2.424          0.841
+chan1_core   86     6.484           8.465           2.077          0.766
+chan2_core   86     5.843           8.266           2.571          0.909
+chan3_core   86     4.242           7.705           4.024          1.418
+chan0_smp    2180   5.941           8.068           1.003          0.375
+chan1_smp    2180   5.941           8.068           1.003          0.375
+chan2_smp    2180   5.941           8.068           1.003          0.375
+chan3_smp    2180   5.941           8.068           1.003          0.375
 **shift**
-core         2880   22.393          26.720          3.727          1.558
-cfg          603    24.110          27.466          1.380          0.538
-gate0        2      27.142          28.705          1.985          0.733
-gate1        2      27.621          28.820          1.522          0.617
-gate2        2      26.550          28.366          2.486          1.027
-gate3        2      24.391          27.519          4.438          1.792
-chan0_core   86     26.429          28.469          1.431          0.481
-chan1_core   86     24.736          27.899          2.951          0.996
-chan2_core   86     23.772          27.344          3.839          1.501
-chan3_core   86     21.825          26.575          5.601          2.197
-chan0_smp    2180   23.811          27.406          2.922          1.049
-chan1_smp    2180   22.316          26.936          4.246          1.463
-chan2_smp    2180   21.801          26.746          4.707          1.633
-chan3_smp    2180   21.253          26.298          5.205          2.039
+core         2880   21.443          26.366          3.165          1.262
+cfg          603    20.875          26.152          1.002          0.381
+gate0        2      27.257          28.720          1.856          0.709
+gate1        2      25.911          28.162          3.079          1.218
+gate2        2      24.803          27.704          4.073          1.627
+gate3        2      23.116          27.066          5.604          2.208
+chan0_core   86     27.096          28.732          1.384          0.471
+chan1_core   86     24.905          27.837          3.377          1.285
+chan2_core   86     24.385          27.621          3.831          1.473
+chan3_core   86     23.336          27.272          4.784          1.790
+chan0_smp    2180   24.239          27.634          2.630          0.928
+chan1_smp    2180   24.435          27.682          2.461          0.887
+chan2_smp    2180   21.751          26.480          4.880          1.971
+chan3_smp    2180   20.838          26.293          5.710          2.142
 ===========  =====  ==============  ==============  =============  =============
 
 In func the four sample networks read the same, because each lies wholly
-inside its partition and the four copies are identical. The 20 reset pins outside the networks are the synchronizers' own
+inside its partition and the four copies are identical. No network misses its
+recovery or removal check in either mode or corner. The 20 reset pins outside the networks are the synchronizers' own
 stages.
 
 Power manager
@@ -293,23 +295,23 @@ Estimates
 
 Some figures rest on typical-only or abstract models and are estimates:
 
-- Power is 179.3 mW at the typical corner (1.20 V, 25 C) only, in the
+- Power is 182.5 mW at the typical corner (1.20 V, 25 C) only, in the
   testbench's workload run, with activity from a simulation without cell
   delays, so glitch power is left out. Each partition counts with the
-  36.6 mW of its own run. Of the total, 157.5 mW is in the partitions and
-  banks and 21.8 mW in the top's own cells (sign-off power).
+  37.0 mW of its own run. Of the total, 159.7 mW is in the partitions and
+  banks and 22.8 mW in the top's own cells (sign-off power).
 - IR drop is static, from that typical power, with ideal supplies at each
   level's own pins. The top is analysed with each partition as its abstract,
-  and the partition on its own, so the two drops are added, to 0.149% on VDD
-  and 0.157% on VSS in all (``build/checks/ir_split.log``). Dynamic drop and
+  and the partition on its own, so the two drops are added, to 0.153% on VDD
+  and 0.171% on VSS in all (``build/checks/ir_split.log``). Dynamic drop and
   electromigration were not analysed.
 - The extraction rules are nominal. The slow and fast SPEF scale the
   capacitance by 1.12 and 0.88 and keep the nominal resistance.
 - The kit's SRAM models at the fast corner are at 1.32 V and -55 C, against
   -40 C for the cells.
 - The top's sign-off times each partition through its timing model. Flat
-  timing across the hierarchy in func gives setup +1.083 ns and hold
-  +0.086 ns (``build/checks/flat_timing_func.log``).
+  timing across the hierarchy in func gives setup +0.646 ns and hold
+  +0.050 ns (``build/checks/flat_timing_func.log``).
 - The timing models leave out path exceptions that name ``-through`` or
   ``-to``, so their arcs can be tighter than the block's own timing. They
   carry no supply pins.
@@ -319,7 +321,7 @@ Hand-off views
 
 ``make handoff`` collects the views of the last build in
 ``build/handoff/LEVEL/``, one folder for the top and one for the partition,
-whose views the top's netlist and parasitics need. Run 8 built every view
+whose views the top's netlist and parasitics need. Run 10 built every view
 with ``make signoff``.
 
 =====================  ============================  ========================  ========================
@@ -343,7 +345,7 @@ file                   made by                       checked, partition        c
                        ``scan_chains.tcl``
 =====================  ============================  ========================  ========================
 
-The checks are those of run 8. Sign-off's equivalence with synthesis (with
+The checks are those of runs 10 and 11. Sign-off's equivalence with synthesis (with
 ``scan_en`` low) and its LVS read the same netlist as ``LEVEL.v`` from the
 DEF, and the flat timing, clock, reset and scan shift checks are those of
 ``make checks``.
@@ -351,9 +353,9 @@ DEF, and the flat timing, clock, reset and scan shift checks are those of
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). The top's timing models are written with the partition's
 model of the same corner and carry the ports' arcs in func. Their 541 signal
-pins agree with the top's DEF and abstract. The top's models of run 8 were
-written while its constraints still set the input drivers, and the next build
-writes them without.
+pins agree with the top's DEF and abstract. Both levels' models are written
+from constraints without input drivers. No run reads the top's abstract or
+timing models back.
 
 The constraints are Tcl. ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` set the
 mode and source ``LEVEL.sdc``, which sources ``scan_chains.tcl`` and the
@@ -365,6 +367,6 @@ propagated clock tree, and the reading tool must find the helper.
 Open items
 ----------
 
-The top is not signed off. Its sign-off is open on mutants alone, and the
-open items are listed in the README. None of them changes the views or the
-timing in these notes.
+The top is not signed off: its sign-off is open on mutants alone (25 of 30
+caught, against 26), and the README lists the causes. None of them changes
+the views or the timing in these notes.

@@ -24,6 +24,9 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 7    ed94e2a     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
 8    351cb32     sync_channel    sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
 8    351cb32     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
+9    786c4ab     ditchling_sync  GDS, two places +0.65    0        +0.138   0         0      7.54 mm2      `closure`_
+10   abda1d4     sync_channel    sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `closure`_
+10   abda1d4     ditchling_sync  sign-off OPEN   +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -33,7 +36,8 @@ check alone, after its list was written, and it passes. Run 8 is a clean
 ``make signoff`` from a fresh clone. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
-corner binds). Utilization of the top is cells and macros over the core.
+corner binds), and so is run 9's, by the flow's timer on the build at the
+flow's own placement density; its second placement is described in the record. Utilization of the top is cells and macros over the core.
 
 .. _first synthesis: 001_first_synthesis.rst
 .. _first placement: 002_first_placement.rst
@@ -41,3 +45,4 @@ corner binds). Utilization of the top is cells and macros over the core.
 .. _whole sign-off: 004_whole_signoff.rst
 .. _clean signoff: 005_clean_signoff.rst
 .. _reset and trunks: 006_reset_trunks_mutants.rst
+.. _closure: 007_closure.rst
