@@ -84,6 +84,20 @@ and restarted once. Both tables agree::
     EXIT        2       16084          17533       3            7168   7168           0             512
     EXIT        3        4647           5921       3            6144   5632           0             512
 
+The reset report (``make check-reset-report``) lists the 14 reset networks in
+``func`` and ``shift`` at both corners, with no violation; the worst of each
+mode::
+
+    ok    core       func  slow  2880 pins  recovery   4.066 ns (u_core_reset.released$_DFF_PN0_/Q to
+          u_power0.stop_req$_DFFE_PP0P_/RESET_B)  removal   0.984 ns
+    ok    gate0      func  fast     2 pins  recovery   9.107 ns  removal   0.269 ns (u_gate_reset0.released$_DFF_PN0_/Q
+          to u_gate0.u_run_sync.meta$_DFF_PP0_/RESET_B)
+    ok    chan3_smp  shift slow  2180 pins  recovery  20.838 ns  removal   5.710 ns
+    ok    cfg        shift fast   603 pins  recovery  26.152 ns  removal   0.381 ns (rst_n to
+          u_ring_node.u_bundle_ack_sync.meta$_DFF_PP0_/RESET_B)
+
+The whole table stands in the integration notes.
+
 Clock trunks by script
 ----------------------
 
@@ -196,3 +210,37 @@ marker, and every project check passes.
 Not run: the exit run on the synthesized netlists (sign-off's gatesim runs
 the same bench on them), and a second strict antenna check on the placement
 variant of run 9.
+
+Release, run 11
+---------------
+
+A fresh clone of commit abda1d4, release 1.0, rebuilt both levels with
+``make signoff``. Its DEF, GDS and netlists are byte-identical to run 10's,
+both records matched ``runs/signoff.csv``, and every project check passed. The
+release bars followed::
+
+    make signoff:
+    SIGNOFF PASS sync_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN ditchling_sync (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+    all checks passed
+    signoff run --release:
+    SIGNOFF PASS sync_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL ditchling_sync (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
+The partition is signed off. The top is not: at a release the pending row
+does not hold, and the mutant bar is missed by one (25 of 30 against 26).
+
+=========================  ================  ================
+figure                     before closure    release 1.0
+                           (run 8)           (run 11)
+=========================  ================  ================
+``clk_core`` insertion     2.56 ns           2.12 ns
+``clk_core`` skew          0.52 ns           0.45 ns
+``clk_cfg`` insertion      3.04 ns           1.87 ns
+top setup / hold           +1.11 / +0.141    +0.68 / +0.139
+partition setup / hold     +1.34 / +0.080    +1.31 / +0.056
+first readout slack        25 cycles         none (exact)
+threshold at reset         8/16              12/16
+top mutants                24 of 30          25 of 30
+=========================  ================  ================
+

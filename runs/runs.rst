@@ -27,13 +27,16 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 9    786c4ab     ditchling_sync  GDS, two places +0.65    0        +0.138   0         0      7.54 mm2      `closure`_
 10   abda1d4     sync_channel    sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `closure`_
 10   abda1d4     ditchling_sync  sign-off OPEN   +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
+11   abda1d4     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.2 %        `closure`_
+11   abda1d4     ditchling_sync  release FAIL    +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
 Runs 4 to 8 are the sign-off command's, whose slack counts the worst mode and
 corner and whose DRC count is the kit's deck; run 5 is the top's crossings
-check alone, after its list was written, and it passes. Run 8 is a clean
-``make signoff`` from a fresh clone. From run 7 the top's
+check alone, after its list was written, and it passes. Runs 8 and 11 are
+clean ``make signoff`` runs from a fresh clone; run 11 is release 1.0
+(commit abda1d4), whose stage column gives the release bars' verdict. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the

@@ -8,7 +8,7 @@ of 1,024 samples on a 256-bit valid/ready bus at 100 MHz. The top,
 `ditchling_sync`, holds four copies of the hardened partition `sync_channel`
 and eight SRAM banks; each partition holds two more SRAMs.
 
-![Routed top level](doc/images/ditchling_sync.png)
+![Routed top level of release 1.0](doc/images/ditchling_sync.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -16,80 +16,121 @@ in [doc/interface.rst](doc/interface.rst), the review findings in
 integration in [doc/integration.rst](doc/integration.rst). Runs and their
 records are in [runs/](runs/runs.rst).
 
+## Release 1.0
+
+Release 1.0 is commit abda1d4 (tag `release-1.0`). Later commits add only
+its records: this README, the runs table and record, and the pictures.
+
+From a fresh clone of abda1d4, `make signoff` rebuilt both levels (run 11),
+with layouts byte-identical to run 10's, and gave:
+
+| level | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `sync_channel` | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks |
+| `ditchling_sync` | `SIGNOFF OPEN`, 30 passed, open: mutants | `SIGNOFF FAIL`, 30 passed, failed: mutants |
+
+Every project check passed in the same run, and both exit criteria hold. The
+top is not signed off at this release: the bench catches 25 of its 30
+mutants against a bar of 26, and a release allows nothing open. The causes of
+the five survivors are under Status; each changes nothing that a port shows.
+
 ## Targets and results
 
-Figures come from the build of commit ed94e2a and its whole sign-off (run 7
-in the runs table). The clean `make signoff` of run 8, from commit 351cb32,
-rebuilt byte-identical layouts and gave the same verdicts. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns
-setup uncertainty, and hold at the fast corner as well.
+Figures come from the whole sign-off of both levels on the build of commit
+abda1d4 (run 10 in the runs table), and from `make checks` on that build. The
+clean `make signoff` of run 11, from a fresh clone of the release commit,
+rebuilt the same layouts and gave the same verdicts. Timing is at the slow
+corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, and hold at
+the fast corner as well.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup slack, every mode and corner | >= 0 | +1.34 ns partition, +1.11 ns top | sign-off slack, run 7 |
-| hold slack, every mode and corner | >= 0 | +0.080 ns partition, +0.141 ns top | sign-off slack, run 7 |
-| flat setup and hold across the hierarchy | >= 0 | +1.08 / +0.086 ns (func), +1.42 / +0.086 ns (shift) | `make checks`, run 7 |
-| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.62 ns, removal +0.26 ns worst | `make checks`, run 7 |
-| recovery and removal, 14 reset networks, shift | >= 0 | recovery +21.3 ns, removal +0.48 ns worst | `make checks`, run 7 |
-| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.51 to 1.72 ns, 3.04 ns | `make checks`, run 7 |
-| insertion, `clk_core` | <= 2.7 ns | 2.56 ns | `make checks`, run 7 |
-| skew in every domain, both levels | <= 0.6 ns | 0.52 ns worst (`clk_core`) | `make checks`, run 7 |
-| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc, run 7 |
-| partition utilization | 54% | 53.5% | `make checks`, run 7 |
-| plain channels between partitions | <= 40 um | 39.84 um | `make checks`, run 7 |
-| static IR drop, partition | <= 2.0% | 0.09% | sign-off ir, run 7 |
-| static IR drop, top | <= 1.0% | 0.08% | sign-off ir, run 7 |
-| static IR drop, both levels | <= 3% | 0.16% | `make checks`, run 7 |
-| readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlist) | bench and gate-level workload run, run 8 |
-| restart to rejoin | <= 4 symbols | 4 (RTL and routed netlist) | bench and gate-level workload run, run 8 |
-| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 7 |
-| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks`, run 7 |
-| mutants caught, all modules | >= 85% | 86.7% partition, 80% top | sign-off mutants, run 7 |
-| line and branch coverage | >= 90% | 99.1% and 95.9% partition, 99.3% and 97.0% top | sign-off coverage, run 7 |
-| cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,016 and 12,248 | synthesis |
+| setup slack, every mode and corner | >= 0 | +1.31 ns partition, +0.68 ns top | sign-off slack, run 10 |
+| hold slack, every mode and corner | >= 0 | +0.056 ns partition, +0.139 ns top | sign-off slack, run 10 |
+| flat setup and hold across the hierarchy | >= 0 | +0.65 / +0.050 ns (func), +0.95 / +0.050 ns (shift) | `make checks`, run 10 |
+| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.07 ns, removal +0.27 ns worst | `make checks`, run 10 |
+| recovery and removal, 14 reset networks, shift | >= 0 | recovery +20.8 ns, removal +0.38 ns worst | `make checks`, run 10 |
+| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.57 to 1.62 ns, 1.87 ns | `make checks`, run 10 |
+| insertion, `clk_core` | <= 2.7 ns (aim 2.5) | 2.12 ns | `make checks`, run 10 |
+| skew in every domain, both levels | <= 0.6 ns (aim 0.5 for `clk_core`) | 0.45 ns `clk_core`, 0.45 ns `clk_cfg`, 0.44 ns `clk_smpN` | `make checks`, run 10 |
+| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc, run 10 |
+| outline | <= 975,000 and 7,650,000 um2 | 960,620 and 7,541,400 um2 | sign-off goals, run 10 |
+| partition utilization | 54% | 53.2% | `make checks`, run 10 |
+| plain channels between partitions | <= 40 um | 39.84 um | `make checks`, run 10 |
+| static IR drop, partition | <= 2.0% | 0.068% | sign-off ir, run 10 |
+| static IR drop, top | <= 1.0% | 0.106% | sign-off ir, run 10 |
+| static IR drop, both levels | <= 3% | 0.171% | `make checks`, run 10 |
+| readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlists) | bench, exit run, run 10 |
+| restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run, run 10 |
+| sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds |
+| stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make check-exit-restart`, run 10 |
+| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 10 |
+| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks`, run 10 |
+| mutants caught, all modules | >= 85% (26 of 30) | 26 partition, 25 top | sign-off mutants, run 10 |
+| mutants caught, control logic | >= 70% (14 of 20) | 16 partition, 16 top | sign-off mutants, run 10 |
+| line and branch coverage | >= 90% | 99.1% and 96.8% partition, 99.3% and 98.0% top | sign-off coverage, run 10 |
+| cells, partition and top (synthesis) | about 16,000 and 11,500 | 15,933 and 12,337 | synthesis, run 10 |
+
+The exit run stops and restarts each channel once during the sustained
+workload (seed 1), on the RTL and on the routed netlists of both levels, and
+the two tables agree:
+
+| channel | stop cycle | restart cycle | rejoin, symbols | beats compared for the others | mismatches | readout cycles per symbol |
+|---|---|---|---|---|---|---|
+| 0 | 8,428 | 8,779 | 3 | 5,632 | 0 | 512 |
+| 1 | 12,016 | 12,838 | 3 | 6,144 | 0 | 512 |
+| 2 | 16,084 | 17,533 | 3 | 7,168 | 0 | 512 |
+| 3 | 4,647 | 5,921 | 3 | 6,144 | 0 | 512 |
 
 ## Status
 
-The RTL is frozen at commit da0d470: the last change opened the root clock
-gates during chip reset and started the partition's assertions after their
-domain's reset, for the gate-level runs from random start states. Later
-commits change the bench, the flow, the checks and the documents only.
-
 What is closed and open at this commit:
 
-- Closed: the specification, interface and review table; the reference model,
-  the whole RTL and the self-checking bench; constraints by level and mode;
-  the flow through placement, clock trees, routing and GDS at both levels,
-  with the top's clock trunks on Metal5 and their drops on TopMetal1; the
-  partition's views; the CI checks; the project's own checks, which all pass.
+- Closed: the specification, interface and review tables; the reference
+  model, the RTL and the self-checking bench, with exact checks of every
+  readout's start and of the sample-to-bank latency; constraints by level and
+  mode; the flow to GDS at both levels, with the top's `clk_core` and
+  `clk_cfg` trunks built by script before placement; the views of both
+  levels; the CI checks; the project's own checks, which all pass; both exit
+  criteria (stop and restart under traffic, and recovery and removal on all
+  14 reset networks).
 - `sync_channel` is signed off: its whole sign-off gives `SIGNOFF PASS`
-  (runs 7 and 8).
+  (runs 10 and 11).
 - `ditchling_sync` is not signed off: `SIGNOFF OPEN`, with every check passed
-  but mutants, where the bench catches 24 of 30 against the bar of 85%
-  (26). The six left change nothing that a run with `test_mode` low can see;
-  [signoff/pending](signoff/pending) gives each cause.
-- Also listed as open: the locked limits plan 32,000 and 23,000 cells for the
-  two levels, twice the requirements' estimates, so the size check's bound is
-  looser than intended (`planned-cells`).
+  but mutants, where the bench catches 25 of 30 against the bar of 26. The
+  five left change nothing that a port shows: three reset values read only
+  after a reset register or synchronizer has let a later value in, a root gate
+  held open while its partition is in reset, and a flywheel bit that no legal
+  stimulus sets. A probe on the root gate's output, which would catch the
+  fourth, is outside the bench's rules and names different nets in the RTL and
+  the flat netlists. [signoff/pending](signoff/pending) gives each cause.
+- Open as a tool limit: sign-off's antenna item leaves the nets across a
+  partition's edge unjudged; the strict antenna check of the merged GDS
+  stands in and finds no marker (`strict-antenna` in signoff/pending).
 
-Known weaknesses, found in testing and review and not yet mended:
+The RTL was frozen at da0d470 and reopened twice for findings: an empty
+free-running readout could hold up the first placed readout by up to 12
+cycles (3465a70), and the detection threshold reset to 8/16, which locked on
+noise about once in 31,600 samples; it now resets to 12/16 (297871f).
 
-- The first readout after the bond forms can start about 10 cycles late when
-  the free-running boundary fell just before the placing symbol; the bench
-  allows 25 cycles for that first readout only.
-- The 12-cycle bound from a sample port to the bank write is asserted in
-  three parts inside the RTL, not end to end, because the bench sees ports
-  only.
-- The bench's traffic runs use a threshold of 12/16: random data crossed the
-  reset value of 8/16 about once in 20,000 to 40,000 samples.
-- The restart-to-rejoin figure is 4 bonded symbols, at its limit; over twelve
-  seeds it is 3 or 4.
-- The top's clock tree has little margin (`clk_core` 2.56 ns of 2.7, skew
-  0.52 ns of 0.6) and moves with the placement: a change of four gates once
-  took `clk_core` from 2.30 to 3.04 ns until the trunk buffers were spaced
-  closer.
+Known weaknesses:
+
+- `clk_cfg` keeps its skew margin only at the flow's placement: at another
+  placement density its skew was 0.55 ns of 0.6, because its partitions'
+  drops and its west tap are not padded against each other.
+- The tap padding counts the partition's own `clk_core` insertion as 0.36 ns,
+  a figure read from the partition's clock report and held in the settings; a
+  change of the partition's tree needs it read again.
+- The partition's hold slack is +0.056 ns, and flat hold across the hierarchy
+  +0.050 ns at the fast corner.
+- The readout start check is wide in the rate, unlocked and long-prefix runs,
+  where steering may move a boundary by up to W/8 a period.
+- The latency check sees only the pair that places an empty bond's boundary;
+  a delay between the aligner and the bank alone is caught by the RTL's
+  assertion, not at the ports.
 - The partition's assertions start only once their domain has been in reset
-  at a clock edge, through a flag that exists in simulation only; a domain
-  that never sees its reset is not checked by them.
+  at a clock edge, through a flag that exists in simulation only.
+- No run reads the top's abstract and timing models back.
 
 ## Building
 
@@ -106,8 +147,10 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints |
-| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, IR split, strict antenna rules on the top GDS (about 20 minutes) |
+| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS (about 20 minutes) |
 | `make signoff` | every level from a clean build to GDS, then the whole sign-off of each level and the checks |
 
-`build/` holds every result and is never committed. Continuous integration
-runs `.ci/run`, which calls `make ci`.
+A release is rebuilt from a clean clone with `make signoff`, then
+`signoff run signoff/sync_channel.toml --release` and the same for
+`signoff/ditchling_sync.toml`. `build/` holds every result and is never
+committed. Continuous integration runs `.ci/run`, which calls `make ci`.
