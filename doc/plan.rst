@@ -506,18 +506,19 @@ gives a false peak unless it falls within the holdoff of the one before.
 thr   chance a sample, L=64  false peaks measured,   chance a sample, L=128
                              L=64
 ====  =====================  ======================  ========================
-8     1.3e-4                 1 in 52,000             3.1e-8
-9     1.4e-5                 1 in 530,000            3.9e-10
-10    1.1e-6                 3 in 8,000,000          3.1e-12
+8     1.3e-4                 1 in 56,000             3.1e-8
+9     1.4e-5                 1 in 421,000            3.9e-10
+10    1.1e-6                 2 in 8,000,000          3.1e-12
 11    7.6e-8                 none in 8,000,000       1.5e-14
 12    3.9e-9                 none in 8,000,000       4.3e-17
 ====  =====================  ======================  ========================
 
-The measured column comes from the metric and the peak detector run on
+The measured column comes from the metric and the peak detector modelled on
 8,000,000 samples of the bench's random data (constant envelope, random
-phase). At 8 that gives 1.0e-4 a sample above the threshold and a crossing
-every 31,600 samples, which matches the false locks that the bench saw at that
-value, one in 20,000 to 40,000 samples. At L = 256 every value is far below
+phase), by ``scripts/false_detection.py 64 8e6 1 8,9,10,11,12``. At 8 that
+gives 9.0e-5 a sample above the threshold and a crossing every 33,500 samples,
+which matches the false locks that the bench saw at that value, one in 20,000
+to 40,000 samples. At L = 256 every value is far below
 1e-14.
 
 We take 12 as the reset value. At L = 64 it gives about one false crossing in
