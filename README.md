@@ -20,8 +20,8 @@ records are in [runs/](runs/runs.rst).
 
 Release 1.0 is commit abda1d4 (tag `release-1.0`). Later commits change no
 input of the build: they add its records (this README, the runs table and
-record, the pictures) and the model behind the specification's
-false-detection table (`scripts/false_detection.py`).
+record, the pictures), and the specification's false-detection table with
+the model that measured it (`scripts/false_detection.py`).
 
 From a fresh clone of abda1d4, `make signoff` rebuilt both levels (run 11),
 with layouts byte-identical to run 10's, and gave:
