@@ -354,6 +354,22 @@ proc sink_arrival {iterm} {
   return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
 
+# Midpoint of a partition's register clock arrivals in its clock report.
+proc partition_insertion {report clock corner} {
+  set file [open $report]
+  set rows [split [read $file] \n]
+  close $file
+  foreach row $rows {
+    if {[llength $row] >= 4 && [lindex $row 0] eq $corner && [lindex $row 1] eq $clock} {
+      lassign $row - - early late
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        return [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  utl::error FLW 68 "$report gives no insertion of $clock at $corner"
+}
+
 # Mean latest arrival at the register clock pins below a clock net.
 proc tree_arrival {net} {
   set arrivals [lmap iterm [tree_sinks $net] {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : [sink_arrival $iterm]}}]

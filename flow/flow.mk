@@ -11,8 +11,9 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 run_layout = $(or $(LAYOUT),$(error tools/tools.mk gives no LAYOUT command)) $(1) > $(2) 2>&1 || (tail -20 $(2); false)
 
 # The top reads the routed partition by its abstract and timing views.
+PARTITION_CLOCKS := build/sync_channel/views/sync_channel_slow.clocks.rpt
 TOP_VIEWS := PARTITION_LEF=build/sync_channel/views/sync_channel.lef \
-             PARTITION_LIB=build/sync_channel/views/sync_channel_%s.lib
+             PARTITION_LIB=build/sync_channel/views/sync_channel_%s.lib PARTITION_CLOCKS=$(PARTITION_CLOCKS)
 
 level_env = DESIGN=$(1) BUILD_DIR=build/$(1) SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc \
             $(if $(filter ditchling_sync,$(1)),$(TOP_VIEWS))
@@ -62,7 +63,8 @@ build/$(1)/cts/$(1).odb: build/$(1)/place/$(1).odb flow/cts.tcl $(LAYOUT_COMMON)
 	mkdir -p $$(@D)
 	$(call level_env,$(1)) $$(call run_layout,flow/cts.tcl,$$(@D)/cts.log)
 
-build/$(1)/route/$(1).odb: build/$(1)/cts/$(1).odb flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_HOOKS)
+build/$(1)/route/$(1).odb: build/$(1)/cts/$(1).odb flow/route.tcl $(LAYOUT_COMMON) $(LAYOUT_HOOKS) \
+                           $(if $(filter ditchling_sync,$(1)),$(PARTITION_CLOCKS))
 	mkdir -p $$(@D)
 	$(call level_env,$(1)) $$(call run_layout,flow/route.tcl,$$(@D)/route.log)
 
@@ -71,6 +73,25 @@ build/$(1)/final/final.odb: build/$(1)/route/$(1).odb flow/final.tcl constraints
 	$(call level_env,$(1)) $$(call run_layout,flow/final.tcl,$$(@D)/final.log)
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_stages,$(level))))
+
+# SECOND PLACEMENT
+# The top placed again from its floorplan at another density, which moves every standard cell, and routed, to see
+# that the clock plan holds there too. Its clock report goes beside the others.
+SECOND_DIR := build/second_placement
+SECOND_DENSITY := 0.56
+.PHONY: second-placement
+
+second-placement: build/ditchling_sync/floorplan/ditchling_sync.odb $(PARTITION_CLOCKS) flow/place.tcl flow/cts.tcl \
+                  flow/route.tcl flow/final.tcl
+	rm -rf $(SECOND_DIR)
+	mkdir -p $(SECOND_DIR)/floorplan
+	cp build/ditchling_sync/floorplan/ditchling_sync.odb $(SECOND_DIR)/floorplan/
+	for stage in place cts route final; do \
+	  mkdir -p $(SECOND_DIR)/$$stage && \
+	  $(call level_env,ditchling_sync) BUILD_DIR=$(SECOND_DIR) PLACE_DENSITY=$(SECOND_DENSITY) \
+	    $(call run_layout,flow/$$stage.tcl,$(SECOND_DIR)/$$stage/$$stage.log) || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-clock-report TOP_FINAL=$(SECOND_DIR)/final CHECKS_DIR=$(SECOND_DIR)/checks
 
 # GDS
 gds-sync_channel: build/sync_channel/final/final.gds
@@ -108,6 +129,8 @@ build/sync_channel/views/sync_channel_%.lib: build/sync_channel/final/final.odb 
 	$(call level_env,sync_channel) CORNER=$* $(call run_layout,flow/views.tcl,$(@D)/views_$*.log)
 
 build/sync_channel/views/sync_channel.lef: build/sync_channel/views/sync_channel_slow.lib
+
+build/sync_channel/views/sync_channel_slow.clocks.rpt: build/sync_channel/views/sync_channel_slow.lib
 
 build/ditchling_sync/views/ditchling_sync_%.lib: build/ditchling_sync/final/final.odb $(PARTITION_VIEWS) flow/views.tcl \
                                                  $(LAYOUT_COMMON)

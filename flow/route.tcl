@@ -46,26 +46,54 @@ global_route -start_incremental
 
 # TAP BALANCE
 # The builder balances each tap's tree alone, and their depths differ with
-# the number and spread of their sinks. The trees that end early are padded
-# at their tap, one buffer at a time, up to the latest tree's mean arrival.
-# Each pad goes in between the tap's net and the cell that drives it. This is
-# done on the global routes, as the placement's estimate of the long trunk
-# wires left the routed trees up to 0.2 ns apart.
+# the number and spread of their sinks. The partitions' registers sit behind
+# their clock pins by the partition's own insertion, which the clock report
+# written with its timing views gives, and clk_cfg reaches them through the
+# drops, outside any tap tree.
+# The trees that end early are padded at their tap, one buffer at a time, up
+# to the latest of the tap trees' mean arrivals and the partitions' register
+# arrivals. Each pad goes in between the tap's net and the cell that drives
+# it. This is done on the global routes, as the placement's estimate of the
+# long trunk wires left the routed trees up to 0.2 ns apart.
 if {$design eq "ditchling_sync"} {
   set block [ord::get_db_block]
+  set insertion {}
+  foreach clock [dict keys $trunk_clocks] {
+    dict set insertion $clock [partition_insertion $::env(PARTITION_CLOCKS) $clock slow]
+  }
   foreach {clock row} $trunk_clocks {
     set arrivals {}
+    set blocks {}
     foreach inst [$block getInsts] {
-      if {![string match ${clock}_trunk_tap* [$inst getName]]} {
+      set name [$inst getName]
+      if {[string match ${clock}_trunk_tap* $name]} {
+        set net [[$inst findITerm X] getNet]
+        dict set arrivals [$net getName] [tree_arrival $net]
+      } elseif {![string match ${clock}_trunk_drop* $name]} {
         continue
       }
-      set net [[$inst findITerm X] getNet]
-      dict set arrivals [$net getName] [tree_arrival $net]
+      foreach iterm [tree_sinks [[$inst findITerm X] getNet]] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend blocks $iterm
+        }
+      }
     }
-    if {[dict size $arrivals] < 2} {
+    if {[dict size $arrivals] + [llength $blocks] < 2} {
       continue
     }
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+    # A partition's registers count at their pin's arrival plus the
+    # partition's insertion; a bank's clock pin is its register.
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    foreach iterm $blocks {
+      set late [sink_arrival $iterm]
+      if {[[[$iterm getInst] getMaster] getName] eq [lindex $top_partition 0]} {
+        set late [expr {$late + [dict get $insertion $clock]}]
+      }
+      set latest [expr {max($latest, $late)}]
+    }
+    set target $latest
+
     set pads 0
     dict for {name arrival} $arrivals {
       set net [[ord::get_db_block] findNet $name]
@@ -83,24 +111,23 @@ if {$design eq "ditchling_sync"} {
     # The builder sets the macros' clock pins early: a partition's by its
     # model's clock-tree path, which left the routed registers inside about
     # 0.15 ns ahead, and the banks' by up to 0.25 ns. Each such pin is padded
-    # up to the trees' end, less a partition's own insertion.
+    # up to the trees' end, less a partition's own insertion. The drops are
+    # held untouched, so their nets are freed for the pads only.
     set pads 0
-    foreach tap [dict keys $arrivals] {
-      foreach iterm [tree_sinks [[ord::get_db_block] findNet $tap]] {
-        set master [[$iterm getInst] getMaster]
-        if {![$master isBlock]} {
-          continue
-        }
-        set pin_target $target
-        if {[dict exists $partition_clock_insertion [$master getName]]} {
-          set pin_target [expr {$target - [dict get $partition_clock_insertion [$master getName]]}]
-        }
-        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        while {$pin_target - [sink_arrival $iterm] > $tap_pad_step / 2.0} {
-          insert_buffer -buffer_cell $tap_pad_cell -load_pins $pin -buffer_name ${clock}_macro_pad -net_name ${clock}_macro_pad
-          incr pads
-        }
+    foreach iterm $blocks {
+      set pin_target $target
+      if {[[[$iterm getInst] getMaster] getName] eq [lindex $top_partition 0]} {
+        set pin_target [expr {$target - [dict get $insertion $clock]}]
       }
+      set net [$iterm getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      while {$pin_target - [sink_arrival $iterm] > $tap_pad_step / 2.0} {
+        insert_buffer -buffer_cell $tap_pad_cell -load_pins $pin -buffer_name ${clock}_macro_pad -net_name ${clock}_macro_pad
+        incr pads
+      }
+      $net setDoNotTouch $held
     }
     utl::info FLW 67 "$clock: $pads pad buffers before the macros' clock pins"
   }

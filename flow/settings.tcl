@@ -129,6 +129,9 @@ set top_chains [lrange $top_chain_clocks 0 11]
 
 # PLACE
 set place_density 0.62
+if {[info exists ::env(PLACE_DENSITY)]} {
+  set place_density $::env(PLACE_DENSITY)
+}
 set max_wire_length 600.0        ;# longest unbuffered wire, um
 set placed_slack_share 0.05      ;# worst placed slack may miss by this share of the period
 set port_buffer sg13g2_buf_4
@@ -174,7 +177,6 @@ set clock_gate_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set gate_buffer sg13g2_buf_8
 set tap_pad_cell sg13g2_buf_4
 set tap_pad_step 0.08           ;# ns, about one pad buffer at the slow corner
-set partition_clock_insertion {sync_channel 0.36}   ;# ns, clk_core at the slow corner, the routed partition's clocks report
 
 # At the top, the clock nets that reach no register or macro form the
 # trunks: east-west on Metal5 and north-south on TopMetal1, at double

@@ -27,6 +27,10 @@ read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $stage_dir/${design}_$corner.lib
+
+# The clocks' insertion behind the pins, as the model sees it, for the top's
+# tap padding.
+write_clock_table $stage_dir/${design}_$corner.clocks.rpt [list $corner] [dict get $insertion_budgets $design]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$design.lef
 }
