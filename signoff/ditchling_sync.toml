@@ -1,5 +1,8 @@
 include = "signoff/ditchling_sync.limits.toml"
 design = "designs/ditchling_sync.json"
+# The top holds the RTL of four partitions and eight banks, so every tool's time-out is multiplied. The mutants'
+# equivalence proofs kept their CPU limit of 20 s at 1, 10 and 40 (signoff/pending).
+patience = 10
 
 [vars]
 views = "build/sync_channel/views"
