@@ -53,7 +53,8 @@ signoff: gds views-sync_channel views-ditchling_sync pictures
 	$(MAKE) checks
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models, netlist, parasitics and constraints of each level, collected in build/handoff.
+# GDS, abstract, timing models, netlist, parasitics and constraints of each level, collected in build/handoff. The
+# constraints are those that the timer wrote for each mode, which need no sdc.tcl from the sign-off command.
 .PHONY: handoff
 
 handoff: gds views-sync_channel views-ditchling_sync
@@ -66,6 +67,5 @@ handoff: gds views-sync_channel views-ditchling_sync
 	    cp build/$$level/views/$${level}_$$corner.lib build/handoff/$$level/ && \
 	    cp build/$$level/final/$$corner.spef build/handoff/$$level/$${level}_$$corner.spef || exit 1; \
 	  done && \
-	  cp constraints/$$level.sdc constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/scan_chains.tcl \
-	     build/handoff/$$level/ || exit 1; \
+	  cp build/$$level/views/$$level.func.sdc build/$$level/views/$$level.shift.sdc build/handoff/$$level/ || exit 1; \
 	done

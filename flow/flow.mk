@@ -139,6 +139,28 @@ build/ditchling_sync/views/ditchling_sync_%.lib: build/ditchling_sync/final/fina
 
 build/ditchling_sync/views/ditchling_sync.lef: build/ditchling_sync/views/ditchling_sync_slow.lib
 
+# Delivered constraints: each mode's constraints as the timer reads them on the routed level, written out whole, so
+# that they need none of the sign-off command's procedures. Each budget names its reference register. The final
+# stage writes the parasitics with its database.
+views-sync_channel: build/sync_channel/views/sync_channel.func.sdc build/sync_channel/views/sync_channel.shift.sdc
+
+views-ditchling_sync: build/ditchling_sync/views/ditchling_sync.func.sdc build/ditchling_sync/views/ditchling_sync.shift.sdc
+
+build/sync_channel/views/sync_channel.%.sdc: build/sync_channel/final/final.odb constraints/sync_channel.sdc \
+                                             constraints/sync_channel.%.sdc constraints/scan_chains.tcl \
+                                             flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	$(call level_env,sync_channel) CONSTRAINTS=constraints/sync_channel.$*.sdc OUTPUT=$@ \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(@D)/sdc_$*.log)
+
+build/ditchling_sync/views/ditchling_sync.%.sdc: build/ditchling_sync/final/final.odb \
+                                                 $(PARTITION_VIEWS) constraints/ditchling_sync.sdc \
+                                                 constraints/ditchling_sync.%.sdc constraints/scan_chains.tcl \
+                                                 flow/handoff_sdc.tcl $(LAYOUT_COMMON)
+	mkdir -p $(@D)
+	$(call level_env,ditchling_sync) CONSTRAINTS=constraints/ditchling_sync.$*.sdc OUTPUT=$@ \
+	  $(call run_layout,flow/handoff_sdc.tcl,$(@D)/sdc_$*.log)
+
 # PICTURES
 pictures: $(foreach level,$(LEVELS),build/$(level)/place/$(level).png build/$(level)/final/$(level).png)
 

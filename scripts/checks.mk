@@ -2,11 +2,11 @@
 # They judge what the flow has left and build nothing, so they run after
 # the stages that they read.
 CHECKS_DIR ?= build/checks
-CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict
+CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict views
 
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
-        check-exit-restart-netlist check-scripts-cases
+        check-exit-restart-netlist check-views check-scripts-cases
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -157,6 +157,52 @@ check-antenna-strict:
 	  --top ditchling_sync --kit-deck $(KIT_ANTENNA_DECK) --output $(CHECKS_DIR)/antenna_strict, \
 	  $(CHECKS_DIR)/antenna_strict.log)
 
+# HAND-OFF VIEWS
+# Each level's abstract against its outline and pins, its delivered constraints against the project's on the routed
+# netlist, and its timing model in a context of its own against the flat routed run, at every corner. Views and
+# delivered constraints are taken from the view folders, named by level.
+TOP_VIEW_DIR ?= build/ditchling_sync/views
+PARTITION_VIEW_DIR ?= build/sync_channel/views
+VIEW_LEVELS ?= sync_channel ditchling_sync
+VIEW_CORNERS ?= slow typ fast
+VIEW_MODES ?= func shift
+
+view_dir_sync_channel = $(PARTITION_VIEW_DIR)
+view_dir_ditchling_sync = $(TOP_VIEW_DIR)
+final_dir_sync_channel = $(PARTITION_FINAL)
+final_dir_ditchling_sync = $(TOP_FINAL)
+view_inputs = LEVEL=$(1) ABSTRACT=$(view_dir_$(1))/$(1).lef LIBERTY=$(view_dir_$(1))/$(1)_%s.lib \
+              DEF=$(final_dir_$(1))/final.def NETLIST=$(final_dir_$(1))/final.v SPEF=$(final_dir_$(1))/%s.spef \
+              PARTITION_NETLIST=$(PARTITION_FINAL)/final.v PARTITION_SPEF=$(PARTITION_FINAL)/%s.spef \
+              PARTITION_LIBERTY=$(PARTITION_VIEW_DIR)/sync_channel_%s.lib RESULTS=$(CHECKS_DIR)/views
+
+define view_runs
+$(call run_check,STEP=abstract $(call view_inputs,$(1)) $(LAYOUT) scripts/view_readback.tcl, \
+  $(CHECKS_DIR)/views/$(1).abstract.log) || failed=1; \
+for mode in $(VIEW_MODES); do \
+  for role in delivered project; do \
+    $(call run_check,STEP=constraints ROLE=$$role MODE=$$mode DELIVERED=$(view_dir_$(1))/$(1).$$mode.sdc \
+      PROJECT=constraints/$(1).$$mode.sdc $(call view_inputs,$(1)) $(LAYOUT) scripts/view_readback.tcl, \
+      $(CHECKS_DIR)/views/$(1).$$mode.$$role.log) || failed=1; \
+  done; \
+done; \
+for corner in $(VIEW_CORNERS); do \
+  $(call run_check,STEP=flat CORNER=$$corner PROJECT=constraints/$(1).func.sdc $(call view_inputs,$(1)) \
+    $(LAYOUT) scripts/view_readback.tcl,$(CHECKS_DIR)/views/$(1).$$corner.flat.log) || failed=1; \
+  python3 scripts/context_netlist.py --liberty $(view_dir_$(1))/$(1)_$$corner.lib --cell $(1) --top $(1)_context \
+    --output $(CHECKS_DIR)/views/$(1).$$corner.context.v || failed=1; \
+  $(call run_check,STEP=context CORNER=$$corner DELIVERED=$(view_dir_$(1))/$(1).func.sdc \
+    CONTEXT_NETLIST=$(CHECKS_DIR)/views/$(1).$$corner.context.v $(call view_inputs,$(1)) \
+    $(LAYOUT) scripts/view_readback.tcl,$(CHECKS_DIR)/views/$(1).$$corner.context.log) || failed=1; \
+done;
+endef
+
+check-views:
+	@mkdir -p $(CHECKS_DIR)/views
+	@failed=0; \
+	$(foreach level,$(VIEW_LEVELS),$(call view_runs,$(level))) \
+	test $$failed -eq 0
+
 # BAD INPUTS
 # Each check runs on a copy of its input with one fault, and must fail on
 # that fault.
@@ -183,4 +229,9 @@ check-scripts-cases:
 	@mkdir -p $(CASES_DIR)/antenna_strict/antenna_strict
 	@cp tests/cases/antenna_marker/antenna.lyrdb $(CASES_DIR)/antenna_strict/antenna_strict/
 	$(call case_run,check-antenna-strict ANTENNA_ACTION=judge,antenna_strict,"^FAIL  Ant.b_Metal3: 1 markers")
+	tclsh tests/cases/damage_views.tcl $(CASES_DIR) top_views $(TOP_VIEW_DIR) partition_views $(PARTITION_VIEW_DIR)
+	$(call case_run,check-views VIEW_LEVELS=ditchling_sync VIEW_CORNERS=slow VIEW_MODES=func \
+	  TOP_VIEW_DIR=$(CASES_DIR)/moved_pin,views_moved_pin,"^FAIL  ditchling_sync abstract: .* north pins .*out_valid (on south)")
+	$(call case_run,check-views VIEW_LEVELS=sync_channel VIEW_CORNERS=slow VIEW_MODES=func \
+	  PARTITION_VIEW_DIR=$(CASES_DIR)/lost_arc,views_lost_arc,"^FAIL  sync_channel slow ready  *setup context none")
 	@echo "every check failed on its damaged input"
