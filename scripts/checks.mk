@@ -2,7 +2,8 @@
 # They judge what the flow has left and build nothing, so they run after
 # the stages that they read.
 CHECKS_DIR ?= build/checks
-CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict views
+CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict \
+          views survivors
 
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
@@ -203,6 +204,17 @@ check-views:
 	$(foreach level,$(VIEW_LEVELS),$(call view_runs,$(level))) \
 	test $$failed -eq 0
 
+# SURVIVING MUTANTS OF THE TOP
+# Each of the top's five surviving mutants is matched by an unbounded proof of
+# the property that keeps it from the ports, on the smallest RTL that holds it.
+# An undecided proof fails the check. The five take about a minute.
+SURVIVORS_RTL ?= $(call design_files,ditchling_sync)
+
+check-survivors:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,python3 tests/formal/survivors.py --output $(CHECKS_DIR)/survivors \
+	  $(addprefix --rtl ,$(SURVIVORS_RTL)),$(CHECKS_DIR)/survivors.log)
+
 # BAD INPUTS
 # Each check runs on a copy of its input with one fault, and must fail on
 # that fault.
@@ -234,4 +246,7 @@ check-scripts-cases:
 	  TOP_VIEW_DIR=$(CASES_DIR)/moved_pin,views_moved_pin,"^FAIL  ditchling_sync abstract: .* north pins .*out_valid (on south)")
 	$(call case_run,check-views VIEW_LEVELS=sync_channel VIEW_CORNERS=slow VIEW_MODES=func \
 	  PARTITION_VIEW_DIR=$(CASES_DIR)/lost_arc,views_lost_arc,"^FAIL  sync_channel slow ready  *setup context none")
+	tclsh tests/formal/damage_readout.tcl rtl/readout.sv $(CASES_DIR)/unwritten/readout.sv
+	$(call case_run,check-survivors SURVIVORS_RTL="$(subst rtl/readout.sv,$(CASES_DIR)/unwritten/readout.sv,$(SURVIVORS_RTL))", \
+	  survivors,"^FAIL  readout.sv:122 start_time never reset: .*head_read.* at step")
 	@echo "every check failed on its damaged input"
