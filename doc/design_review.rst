@@ -107,6 +107,34 @@ C4    Root gates anywhere in     low       The gate logic is held to a 120 um wi
       once routed                          cells during global placement
 ====  =========================  ========  ==============================================  ==========================
 
+Release 1.1 findings
+--------------------
+
+Reading the hand-off views back and placing the top a second time gave these
+cases. The first two changed the flow; the third is a property of the timing
+models and is stated in the integration notes.
+
+====  =========================  ========  ==============================================  ==========================
+id    failing case               severity  fix                                             covered by
+====  =========================  ========  ==============================================  ==========================
+C5    ``clk_cfg`` skew 0.55 of   low       The padding target takes in the partitions'     ``check-clock-report``;
+      0.6 ns at a second                   register arrivals, read from the clock report   ``make second-placement``
+      placement: the drops                 of the partition's views, and the partitions'
+      and the west tap were                pins on the drops are padded like macro pins
+      not padded against
+      each other
+C6    The delivered              low       ``make handoff`` ships the constraints that     ``check-views``
+      constraints need the                 the timer writes from the routed level, with
+      sign-off command's SDC               each budget's reference register named
+      helper to be read
+C7    The timing models read     low       None in the views; the integration notes give   ``check-views`` compares
+      ``stop_req`` and                     the figure and ask for flat timing of any       them against the flat run
+      ``all_stopped`` 0.7 ns               tighter bound on these ports                    plus that latency
+      optimistic: their bound
+      ignores clock latency
+      and the arcs count it
+====  =========================  ========  ==============================================  ==========================
+
 Notes
 -----
 

@@ -7,9 +7,9 @@ of the partition ``sync_channel`` and eight SRAM banks inside. The chip sees
 only the top's pins, supplies, clocks and timing models. The ports and
 registers are defined in the interface specification.
 
-Every figure below comes from run 10, the build of commit abda1d4, which the
-clean rebuild of the release (run 11) repeats (see the runs table). Each table
-names the file that it was read from.
+Every figure below comes from run 13, the clean rebuild of release 1.1 from
+commit 1e33e3a (see the runs table). Each table names the file that it was
+read from.
 
 Outline and pins
 ----------------
@@ -113,12 +113,12 @@ from the top's sign-off figures (``clock_arrival_*``).
 clock       insertion,  skew,  mean,  insertion,  skew,  mean,
             slow        slow   slow   fast        fast   fast
 ==========  ==========  =====  =====  ==========  =====  =====
-clk_smp0    1.616       0.433  1.522  0.671       0.184  0.640
-clk_smp1    1.574       0.435  1.484  0.655       0.182  0.625
-clk_smp2    1.620       0.433  1.536  0.679       0.186  0.653
-clk_smp3    1.598       0.432  1.500  0.662       0.180  0.629
-clk_core    2.115       0.454  1.797  0.833       0.175  0.809
-clk_cfg     1.872       0.445  1.520  0.762       0.184  0.724
+clk_smp0    1.611       0.433  1.517  0.670       0.184  0.639
+clk_smp1    1.573       0.433  1.482  0.654       0.182  0.624
+clk_smp2    1.617       0.430  1.533  0.678       0.185  0.652
+clk_smp3    1.598       0.431  1.499  0.662       0.179  0.629
+clk_core    2.134       0.462  1.801  0.851       0.190  0.810
+clk_cfg     1.948       0.323  1.819  0.789       0.136  0.847
 ==========  ==========  =====  =====  ==========  =====  =====
 
 All figures are in ns. The block's own limits are 4.6 ns of insertion for
@@ -180,35 +180,35 @@ network holds every reset pin that its release register reaches.
 network      pins   recovery, slow  recovery, fast  removal, slow  removal, fast
 ===========  =====  ==============  ==============  =============  =============
 **func**
-core         2880   4.066           7.439           0.984          0.366
-cfg          603    30.607          36.053          1.406          0.535
-gate0        2      8.536           9.107           0.780          0.269
-gate1        2      8.165           8.978           1.088          0.376
-gate2        2      8.286           9.026           1.004          0.342
-gate3        2      8.413           9.065           0.890          0.307
-chan0_core   86     6.089           8.378           2.424          0.841
-chan1_core   86     6.484           8.465           2.077          0.766
-chan2_core   86     5.843           8.266           2.571          0.909
-chan3_core   86     4.242           7.705           4.024          1.418
+core         2880   4.030           7.431           0.989          0.367
+cfg          603    30.291          35.922          1.403          0.534
+gate0        2      8.532           9.105           0.784          0.270
+gate1        2      8.148           8.973           1.104          0.381
+gate2        2      8.288           9.027           1.002          0.341
+gate3        2      8.452           9.077           0.854          0.296
+chan0_core   86     6.166           8.404           2.354          0.818
+chan1_core   86     6.621           8.511           1.920          0.712
+chan2_core   86     5.762           8.237           2.645          0.936
+chan3_core   86     4.358           7.752           3.895          1.365
 chan0_smp    2180   5.941           8.068           1.003          0.375
 chan1_smp    2180   5.941           8.068           1.003          0.375
 chan2_smp    2180   5.941           8.068           1.003          0.375
 chan3_smp    2180   5.941           8.068           1.003          0.375
 **shift**
-core         2880   21.443          26.366          3.165          1.262
-cfg          603    20.875          26.152          1.002          0.381
-gate0        2      27.257          28.720          1.856          0.709
-gate1        2      25.911          28.162          3.079          1.218
-gate2        2      24.803          27.704          4.073          1.627
-gate3        2      23.116          27.066          5.604          2.208
-chan0_core   86     27.096          28.732          1.384          0.471
-chan1_core   86     24.905          27.837          3.377          1.285
-chan2_core   86     24.385          27.621          3.831          1.473
-chan3_core   86     23.336          27.272          4.784          1.790
-chan0_smp    2180   24.239          27.634          2.630          0.928
-chan1_smp    2180   24.435          27.682          2.461          0.887
-chan2_smp    2180   21.751          26.480          4.880          1.971
-chan3_smp    2180   20.838          26.293          5.710          2.142
+core         2880   21.431          26.364          3.147          1.257
+cfg          603    20.824          26.122          0.726          0.276
+gate0        2      27.229          28.712          1.883          0.716
+gate1        2      25.784          28.124          3.195          1.252
+gate2        2      24.649          27.658          4.213          1.669
+gate3        2      22.992          27.029          5.716          2.241
+chan0_core   86     26.961          28.691          1.504          0.507
+chan1_core   86     25.081          27.905          3.183          1.209
+chan2_core   86     24.391          27.622          3.826          1.473
+chan3_core   86     23.470          27.327          4.639          1.730
+chan0_smp    2180   24.112          27.593          2.746          0.965
+chan1_smp    2180   24.204          27.609          2.670          0.953
+chan2_smp    2180   21.608          26.437          5.010          2.010
+chan3_smp    2180   20.883          26.307          5.670          2.129
 ===========  =====  ==============  ==============  =============  =============
 
 In func the four sample networks read the same, because each lies wholly
@@ -310,7 +310,7 @@ Some figures rest on typical-only or abstract models and are estimates:
 - The kit's SRAM models at the fast corner are at 1.32 V and -55 C, against
   -40 C for the cells.
 - The top's sign-off times each partition through its timing model. Flat
-  timing across the hierarchy in func gives setup +0.646 ns and hold
+  timing across the hierarchy in func gives setup +0.665 ns and hold
   +0.050 ns (``build/checks/flat_timing_func.log``).
 - The timing models leave out path exceptions that name ``-through`` or
   ``-to``, so their arcs can be tighter than the block's own timing. They
@@ -321,8 +321,8 @@ Hand-off views
 
 ``make handoff`` collects the views of the last build in
 ``build/handoff/LEVEL/``, one folder for the top and one for the partition,
-whose views the top's netlist and parasitics need. Run 10 built every view
-with ``make signoff``.
+whose views the top's netlist and parasitics need. Run 13 built every view
+with ``make signoff`` and read them back with ``make checks``.
 
 =====================  ============================  ========================  ========================
 file                   made by                       checked, partition        checked, top
@@ -331,42 +331,78 @@ file                   made by                       checked, partition        c
                        the kit's cells and SRAMs,                              rules) and LVS, with the
                        and the top with the                                    partition as a black box
                        partition's GDS
-``LEVEL.lef``          ``make views-LEVEL``, in the  read by the top's layout  not read by any run
-                       slow corner's session         and compared by the
-                                                     top's sign-off
-``LEVEL_CORNER.lib``   ``make views-LEVEL``, one     the top's sign-off times  not read by any run
-                       session a corner, in func,    the top through them
-                       without input drivers
+``LEVEL.lef``          ``make views-LEVEL``, in the  read by the top's layout  read back on the
+                       slow corner's session         and sign-off; read back   technology LEF
+                                                     on the technology LEF     (``check-views``)
+                                                     (``check-views``)
+``LEVEL_CORNER.lib``   ``make views-LEVEL``, one     the top's sign-off times  timed in a context
+                       session a corner, in func,    the top through them;     netlist against the
+                       without input drivers         timed in a context        flat run
+                                                     netlist against the       (``check-views``)
+                                                     routed partition
+                                                     (``check-views``)
 ``LEVEL.v``            ``make gds`` (final stage)    flat timing and scan      flat timing and scan
                                                      shift checks              shift checks
 ``LEVEL_CORNER.spef``  ``make gds`` (final stage)    flat timing, clock and    flat timing, clock and
                                                      reset reports             reset reports
-``LEVEL*.sdc``         ``constraints/``, with        sign-off in both modes    sign-off in both modes
-                       ``scan_chains.tcl``
+``LEVEL.MODE.sdc``     ``make views-LEVEL``,         read alone on the routed  read alone on the routed
+                       written by the timer from     netlist, slack equal to   netlist, slack equal to
+                       the routed level once the     the project's             the project's
+                       project's constraints are     (``check-views``)         (``check-views``)
+                       read
 =====================  ============================  ========================  ========================
 
-The checks are those of runs 10 and 11. Sign-off's equivalence with synthesis (with
-``scan_en`` low) and its LVS read the same netlist as ``LEVEL.v`` from the
-DEF, and the flat timing, clock, reset and scan shift checks are those of
-``make checks``.
+Sign-off's equivalence with synthesis (with ``scan_en`` low) and its LVS read
+the same netlist as ``LEVEL.v`` from the DEF, and the flat timing, clock,
+reset and scan shift checks are those of ``make checks``.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
-(1.32 V, -40 C). The top's timing models are written with the partition's
-model of the same corner and carry the ports' arcs in func. Their 541 signal
-pins agree with the top's DEF and abstract. Both levels' models are written
-from constraints without input drivers. No run reads the top's abstract or
-timing models back.
+(1.32 V, -40 C). Each corner's model is written in a session of its own, so
+that the fast model keeps the fast corner's delays. The top's models are
+written with the partition's model of the same corner and carry the ports'
+arcs in func. Both levels' models are written from constraints without input
+drivers.
 
-The constraints are Tcl. ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` set the
-mode and source ``LEVEL.sdc``, which sources ``scan_chains.tcl`` and the
-sign-off command's SDC helper (``sdc.tcl``). The helper provides
-``at_mean_arrival``, which names a register clock pin as each budget's
-reference. The constraints therefore need the routed netlist and a
-propagated clock tree, and the reading tool must find the helper.
+The project's constraints are Tcl and source the sign-off command's SDC
+helper, which names a register clock pin as each budget's reference. The
+delivered ``LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` are what the timer wrote
+from the routed level once those constraints were read: plain SDC, in which
+each budget names its reference register by ``-reference_pin``. Read alone on
+the routed netlist (the top with the partition's models), they give the same
+slack on every clock as the project's constraints, to 0.1 ps.
+
+Reading the views back
+----------------------
+
+``make check-views`` reads the views as an integrator would, and
+``doc/views_readback.rst`` gives the method and the derivation of its
+tolerances. In run 13:
+
+- Each abstract, read on the kit's technology LEF, is the size of its outline
+  (6,672.48 x 1,130.22 um and 1,588.32 x 604.80 um), all 541 and 162 signal
+  pins lie on the edge and layer stated above, and every layer that the level
+  routes is obstructed over the whole outline.
+- Each model, timed at each corner on a netlist that holds the level alone
+  under the delivered func constraints, gives the worst setup and hold slack
+  of every port group (samples, output bus, ready, ring, power manager, and
+  the partition's stop handshake) within the derived tolerance of the flat
+  routed run. A delivered budget counts from a register inside the level,
+  which a model has not, so the context moves it to the model's clock pin
+  with the model's internal clock latency added.
+- The partition's ``stop_req`` and ``all_stopped`` are bounded only by the
+  9.7 ns crossing bound, which ignores clock latency. The model's setup arcs
+  take off the capture register's internal latency, so the model reads these
+  two ports optimistic by that latency: 0.72 ns of ``clk_smp`` and 0.67 ns of
+  ``clk_cfg`` at the slow corner. The top's sign-off reads the same arcs, so
+  its slack there is as optimistic. Flat timing across the hierarchy meets
+  these paths with more than 5 ns to spare, and a tighter bound on them must
+  be checked flat.
 
 Open items
 ----------
 
 The top is not signed off: its sign-off is open on mutants alone (25 of 30
-caught, against 26), and the README lists the causes. None of them changes
+caught, against 26). The five survivors change nothing that a port shows,
+which the check's own proof leaves undecided and the project's proofs show
+(``make check-survivors``). The README lists the causes. None of them changes
 the views or the timing in these notes.

@@ -5,7 +5,8 @@ Each level is handed off with its abstract, its timing models at three
 corners and two constraint files, one for each mode. ``make check-views``
 reads these views back as the chip's integrator would, and compares what
 they give with the routed level. It runs in about a minute and is part of
-``make checks``. All figures below come from release 1.0's build.
+``make checks``. The figures below come from run 13, the clean rebuild of
+release 1.1, unless a line names another build.
 
 Delivered constraints
 ---------------------
@@ -32,19 +33,19 @@ both modes agree to the printed 0.1 ps.
 
 The top is not read on the flat netlist here, because its constraints carry
 no bound for the partitions' internal crossings, so flat timing under them
-shows ``clk_smpN`` and ``clk_cfg`` at -2.43 and -1.80 ns in func. The flat
+shows negative setup slack on ``clk_smpN`` and ``clk_cfg`` in func. The flat
 timing check adds those bounds in ``constraints/ditchling_sync.flat.sdc``.
 On the top's own netlist both files give, in func at the slow corner:
 
 ========  =============  ===========
 clock     setup, ns      hold, ns
 ========  =============  ===========
-clk_cfg   3.6654         0.5440
-clk_core  0.6455         0.4029
-clk_smp0  3.8711         0.6092
-clk_smp1  3.8692         0.5897
-clk_smp2  3.8708         0.5853
-clk_smp3  3.0591         0.5938
+clk_cfg   3.6874         0.5438
+clk_core  0.6650         0.4080
+clk_smp0  3.8706         0.6093
+clk_smp1  3.8705         0.5897
+clk_smp2  3.8736         0.5847
+clk_smp3  2.9313         0.5938
 ========  =============  ===========
 
 Abstract
@@ -127,7 +128,7 @@ The tolerance follows from what a model cannot know:
   lies between the model's earliest and latest. Taken midway, the error is at
   most half that spread, scaled by the late derate. This counts both ways. At
   the slow corner it is 0.005 ns on the partition's ``clk_core``, 0.076 ns on
-  ``clk_smp``, and 0.14 to 0.15 ns on the top's clocks, whose models span the
+  ``clk_smp``, and 0.07 to 0.15 ns on the top's clocks, whose models span the
   gate registers, the banks and the partitions' pins.
 - Interpolation. Between the table points 0.039 and 0.174 ns, where the
   context's clock pin slews lie, the clock-tree-path and check tables bend
@@ -185,7 +186,7 @@ Integrators must note that the top's sign-off reads the same arcs. The power
 manager's ``stop_req`` and the top's ``all_stopped`` into each partition are
 timed on the model, where they come out 0.69 and 0.64 ns more optimistic
 than on the flat netlist at the slow corner (8.210 against 7.521 ns on
-``u_channel0/stop_req``). Both still meet with more than 5.5 ns on the flat
+``u_channel0/stop_req`` in release 1.0's build). Both still meet with more than 5.5 ns on the flat
 netlist. Any bound tightened on these ports must be checked flat.
 
 Results
@@ -203,11 +204,11 @@ sync_channel    output bus  3.416 / 3.441      0.437 / 0.462     -0.040 of -0.04
 sync_channel    ready       2.230 / 2.231      0.682 / 0.682     -0.001 of 0.007
 sync_channel    ring        16.064 / 16.059    0.475 / 0.523     -0.060 of -0.090
 sync_channel    stop        3.775 / 3.544      0.620 / 0.652     -0.034 of -0.046
-ditchling_sync  samples     4.023 / 4.093      0.474 / 0.412     -0.073 of 0.158
-ditchling_sync  output bus  2.961 / 3.134      0.545 / 0.553     -0.174 of -0.343
-ditchling_sync  ready       0.783 / 0.760      0.697 / 0.718     +0.023 of 0.141
-ditchling_sync  ring        15.965 / 15.884    0.298 / 0.247     +0.081 of 0.151
-ditchling_sync  power       3.224 / 3.201      0.534 / 0.542     +0.023 of 0.141
+ditchling_sync  samples     4.024 / 4.093      0.473 / 0.412     -0.073 of 0.157
+ditchling_sync  output bus  2.972 / 3.111      0.542 / 0.549     -0.197 of -0.348
+ditchling_sync  ready       0.790 / 0.766      0.695 / 0.718     +0.024 of 0.145
+ditchling_sync  ring        16.173 / 16.179    0.447 / 0.517     -0.070 of -0.262
+ditchling_sync  power       3.211 / 3.187      0.503 / 0.510     +0.025 of 0.145
 ==============  ==========  =================  ================  ==================
 
 The widest difference is the largest share of its own limit over the ports
@@ -220,10 +221,11 @@ On the flat netlist, the project's constraints pick the top's references
 from the partitions' registers too (``u_channelN/u_fifo.storage[3][12]`` for
 ``clk_smpN``, ``u_channel3/u_ring_node.u_all_stopped_sync.meta`` for
 ``clk_cfg``), where the top's own run and the delivered file name top
-registers (``u_gate0.u_run_sync.meta``, ``u_ring_node.drops[43]``). The flat
-run uses the project's constraints, so the top's samples and ring groups are
-compared against those references. With the delivered references on the flat
-netlist, the top's samples read 3.866 / 0.616 ns and the ring 16.092 /
+registers (``u_gate0.u_run_sync.meta``, ``u_ring_node.drops[43]`` in release
+1.0's build). The flat run uses the project's constraints, so the top's
+samples and ring groups are compared against those references. On release
+1.0's build, with the delivered references on the flat netlist, the top's
+samples read 3.866 / 0.616 ns and the ring 16.092 /
 0.544 ns (setup / hold, slow), against the context's 4.023 / 0.474 and
 15.965 / 0.298 ns.
 
