@@ -24,19 +24,24 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 7    ed94e2a     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
 8    351cb32     sync_channel    sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
 8    351cb32     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
-9    786c4ab     ditchling_sync  GDS, two places +0.65    0        +0.138   0         0      7.54 mm2      `closure`_
+9    786c4ab     ditchling_sync  GDS, 2 places   +0.65    0        +0.138   0         0      7.54 mm2      `closure`_
 10   abda1d4     sync_channel    sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `closure`_
 10   abda1d4     ditchling_sync  sign-off OPEN   +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
 11   abda1d4     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.2 %        `closure`_
 11   abda1d4     ditchling_sync  release FAIL    +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
+12   5533e57     ditchling_sync  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
+13   1e33e3a     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.2 %        `release 1.1`_
+13   1e33e3a     ditchling_sync  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
 Runs 4 to 8 are the sign-off command's, whose slack counts the worst mode and
 corner and whose DRC count is the kit's deck; run 5 is the top's crossings
-check alone, after its list was written, and it passes. Runs 8 and 11 are
+check alone, after its list was written, and it passes. Runs 8, 11 and 13 are
 clean ``make signoff`` runs from a fresh clone; run 11 is release 1.0
-(commit abda1d4), whose stage column gives the release bars' verdict. From run 7 the top's
+(commit abda1d4) and run 13 release 1.1 (commit 1e33e3a), whose stage column
+gives the release bars' verdict. Run 12 is the top rebuilt with the new clock
+plan, with its whole sign-off and a second placement. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -49,3 +54,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _clean signoff: 005_clean_signoff.rst
 .. _reset and trunks: 006_reset_trunks_mutants.rst
 .. _closure: 007_closure.rst
+.. _release 1.1: 008_release_1_1.rst

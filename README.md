@@ -8,23 +8,36 @@ of 1,024 samples on a 256-bit valid/ready bus at 100 MHz. The top,
 `ditchling_sync`, holds four copies of the hardened partition `sync_channel`
 and eight SRAM banks; each partition holds two more SRAMs.
 
-![Routed top level of release 1.0](doc/images/ditchling_sync.png)
+![Routed top level of release 1.1](doc/images/ditchling_sync.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
 [doc/design_review.rst](doc/design_review.rst), and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst). Runs and their
-records are in [runs/](runs/runs.rst).
+integration in [doc/integration.rst](doc/integration.rst), with the read-back
+of the hand-off views in [doc/views_readback.rst](doc/views_readback.rst).
+Runs and their records are in [runs/](runs/runs.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit abda1d4 (tag `release-1.0`). Later commits change no
+Release 1.1 is commit 1e33e3a (tag `release-1.1`). Later commits change no
 input of the build: they add its records (this README, the runs table and
-record, the pictures), and the specification's false-detection table with
-the model that measured it (`scripts/false_detection.py`).
+record, the integration notes, the pictures, the tools' table) and reword a
+reason in the pending list. Against release 1.0 it changes
+the top's clock plan, the hand-off constraints and the checks, and no RTL:
 
-From a fresh clone of abda1d4, `make signoff` rebuilt both levels (run 11),
-with layouts byte-identical to run 10's, and gave:
+- The tap padding reads the partition's insertion from the clock report
+  written with its timing views, and `clk_cfg`'s partition drops and its
+  west tap are padded against each other. `clk_cfg` skew fell from 0.45 to
+  0.32 ns, and to 0.38 ns at a second placement (0.55 ns before).
+- `make handoff` delivers each level's constraints as the timer writes them
+  from the routed level, with each budget's reference register named, so no
+  procedure of the sign-off command is needed to read them.
+- `make check-views` reads both levels' abstracts and timing models back, and
+  `make check-survivors` proves that the top's five surviving mutants change
+  nothing that a port shows.
+
+From a fresh clone of 1e33e3a, `make signoff` rebuilt both levels (run 13)
+and gave:
 
 | level | `make signoff` | `signoff run --release` |
 |---|---|---|
@@ -33,45 +46,51 @@ with layouts byte-identical to run 10's, and gave:
 
 Every project check passed in the same run, and both exit criteria hold. The
 top is not signed off at this release: the bench catches 25 of its 30
-mutants against a bar of 26, and a release allows nothing open. The causes of
-the five survivors are under Status; each changes nothing that a port shows.
+mutants against a bar of 26, and a release allows nothing open. The
+sign-off command's own proof would replace a mutant that changes no output,
+but it stops each of the five at a CPU limit of 20 s, which the
+configuration's `patience` does not raise. The project's proofs show all
+five harmless (see Status).
+
+Release 1.0 (commit abda1d4, tag `release-1.0`) signed off the partition with
+the same verdicts. It was rebuilt in full in run 11, and its tag still gives
+a complete build (`make -n signoff` in a clone of the tag).
 
 ## Targets and results
 
-Figures come from the whole sign-off of both levels on the build of commit
-abda1d4 (run 10 in the runs table), and from `make checks` on that build. The
-clean `make signoff` of run 11, from a fresh clone of the release commit,
-rebuilt the same layouts and gave the same verdicts. Timing is at the slow
-corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, and hold at
-the fast corner as well.
+Figures come from run 13 in the runs table: the whole sign-off of both levels
+and `make checks` on the clean rebuild of commit 1e33e3a. Timing is at the
+slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, and
+hold at the fast corner as well.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| setup slack, every mode and corner | >= 0 | +1.31 ns partition, +0.68 ns top | sign-off slack, run 10 |
-| hold slack, every mode and corner | >= 0 | +0.056 ns partition, +0.139 ns top | sign-off slack, run 10 |
-| flat setup and hold across the hierarchy | >= 0 | +0.65 / +0.050 ns (func), +0.95 / +0.050 ns (shift) | `make checks`, run 10 |
-| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.07 ns, removal +0.27 ns worst | `make checks`, run 10 |
-| recovery and removal, 14 reset networks, shift | >= 0 | recovery +20.8 ns, removal +0.38 ns worst | `make checks`, run 10 |
-| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.57 to 1.62 ns, 1.87 ns | `make checks`, run 10 |
-| insertion, `clk_core` | <= 2.7 ns (aim 2.5) | 2.12 ns | `make checks`, run 10 |
-| skew in every domain, both levels | <= 0.6 ns (aim 0.5 for `clk_core`) | 0.45 ns `clk_core`, 0.45 ns `clk_cfg`, 0.44 ns `clk_smpN` | `make checks`, run 10 |
-| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc, run 10 |
-| outline | <= 975,000 and 7,650,000 um2 | 960,620 and 7,541,400 um2 | sign-off goals, run 10 |
-| partition utilization | 54% | 53.2% | `make checks`, run 10 |
-| plain channels between partitions | <= 40 um | 39.84 um | `make checks`, run 10 |
-| static IR drop, partition | <= 2.0% | 0.068% | sign-off ir, run 10 |
-| static IR drop, top | <= 1.0% | 0.106% | sign-off ir, run 10 |
-| static IR drop, both levels | <= 3% | 0.171% | `make checks`, run 10 |
-| readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlists) | bench, exit run, run 10 |
-| restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run, run 10 |
-| sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds |
-| stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make check-exit-restart`, run 10 |
-| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs, run 10 |
-| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks`, run 10 |
-| mutants caught, all modules | >= 85% (26 of 30) | 26 partition, 25 top | sign-off mutants, run 10 |
-| mutants caught, control logic | >= 70% (14 of 20) | 16 partition, 16 top | sign-off mutants, run 10 |
-| line and branch coverage | >= 90% | 99.1% and 96.8% partition, 99.3% and 98.0% top | sign-off coverage, run 10 |
-| cells, partition and top (synthesis) | about 16,000 and 11,500 | 15,933 and 12,337 | synthesis, run 10 |
+| setup slack, every mode and corner | >= 0 | +1.31 ns partition, +0.69 ns top | sign-off slack |
+| hold slack, every mode and corner | >= 0 | +0.056 ns partition, +0.119 ns top | sign-off slack |
+| flat setup and hold across the hierarchy | >= 0 | +0.67 / +0.050 ns (func), +1.00 / +0.050 ns (shift) | `make checks` |
+| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.03 ns, removal +0.27 ns worst | `make checks` |
+| recovery and removal, 14 reset networks, shift | >= 0 | recovery +20.8 ns, removal +0.28 ns worst | `make checks` |
+| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.57 to 1.62 ns, 1.95 ns | `make checks` |
+| insertion, `clk_core` | <= 2.7 ns (aim 2.5) | 2.13 ns | `make checks` |
+| skew in every domain, both levels | <= 0.6 ns (aim 0.5 for `clk_core`) | 0.46 ns `clk_core`, 0.32 ns `clk_cfg`, 0.43 ns `clk_smpN` | `make checks` |
+| sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc |
+| hand-off views read back | as stated in the integration notes | both abstracts, both levels' models at three corners, delivered constraints | `make check-views` |
+| outline | <= 975,000 and 7,650,000 um2 | 960,620 and 7,541,370 um2 | sign-off goals |
+| partition utilization | 54% | 53.2% | `make checks` |
+| plain channels between partitions | <= 40 um | 39.84 um | `make checks` |
+| static IR drop, partition | <= 2.0% | 0.068% | sign-off ir |
+| static IR drop, top | <= 1.0% | 0.107% | sign-off ir |
+| static IR drop, both levels | <= 3% | 0.171% | `make checks` |
+| readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlists) | bench, exit run |
+| restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run |
+| sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds (run 10) |
+| stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make check-exit-restart` |
+| DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs |
+| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks` |
+| mutants caught, all modules | >= 85% (26 of 30) | 26 partition, 25 top | sign-off mutants |
+| mutants caught, control logic | >= 70% (14 of 20) | 16 partition, 16 top | sign-off mutants |
+| line and branch coverage | >= 90% | 99.1% and 96.8% partition, 99.3% and 98.0% top | sign-off coverage |
+| cells, partition and top (synthesis) | about 16,000 and 11,500 | 15,933 and 12,337 | synthesis |
 
 The exit run stops and restarts each channel once during the sustained
 workload (seed 1), on the RTL and on the routed netlists of both levels, and
@@ -91,21 +110,25 @@ What is closed and open at this commit:
 - Closed: the specification, interface and review tables; the reference
   model, the RTL and the self-checking bench, with exact checks of every
   readout's start and of the sample-to-bank latency; constraints by level and
-  mode; the flow to GDS at both levels, with the top's `clk_core` and
-  `clk_cfg` trunks built by script before placement; the views of both
-  levels; the CI checks; the project's own checks, which all pass; both exit
-  criteria (stop and restart under traffic, and recovery and removal on all
-  14 reset networks).
+  mode, and the delivered constraints written from the routed levels; the
+  flow to GDS at both levels, with the top's `clk_core` and `clk_cfg` trunks
+  built by script before placement and their taps, drops and macro pins
+  padded against each other; the views of both levels, read back by
+  `make check-views`; the CI checks; the project's own checks, which all
+  pass; both exit criteria (stop and restart under traffic, and recovery and
+  removal on all 14 reset networks).
 - `sync_channel` is signed off: its whole sign-off gives `SIGNOFF PASS`
-  (runs 10 and 11).
+  (runs 11 and 13).
 - `ditchling_sync` is not signed off: `SIGNOFF OPEN`, with every check passed
   but mutants, where the bench catches 25 of 30 against the bar of 26. The
   five left change nothing that a port shows: three reset values read only
   after a reset register or synchronizer has let a later value in, a root gate
   held open while its partition is in reset, and a flywheel bit that no legal
-  stimulus sets. A probe on the root gate's output, which would catch the
-  fourth, is outside the bench's rules and names different nets in the RTL and
-  the flat netlists. [signoff/pending](signoff/pending) gives each cause.
+  stimulus sets. The check's own proof leaves each undecided at a fixed CPU
+  limit of 20 s, with `patience` at 1, 10 or 40, so the row in
+  [signoff/pending](signoff/pending) is a tool item. `make check-survivors`
+  stands in: an unbounded proof, for each survivor, of the property that keeps
+  it from the ports. All five prove.
 - Open as a tool limit: sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
   stands in and finds no marker (`strict-antenna` in signoff/pending).
@@ -117,12 +140,21 @@ noise about once in 31,600 samples; it now resets to 12/16 (297871f).
 
 Known weaknesses:
 
-- `clk_cfg` keeps its skew margin only at the flow's placement: at another
-  placement density its skew was 0.55 ns of 0.6, because its partitions'
-  drops and its west tap are not padded against each other.
-- The tap padding counts the partition's own `clk_core` insertion as 0.36 ns,
-  a figure read from the partition's clock report and held in the settings; a
-  change of the partition's tree needs it read again.
+- The timing models read the partition's `stop_req` and `all_stopped` 0.72
+  and 0.67 ns optimistic at the slow corner, since these ports are bounded
+  only by a crossing bound that ignores clock latency and the models' arcs
+  count the capture register's. The top's sign-off reads the same arcs; flat
+  timing meets those paths by more than 5 ns.
+- The partition's insertion behind its pins comes from its views' session,
+  where the pins have no driver. At the top the `clk_core` pins' slew
+  (0.10 ns) adds about 0.05 ns to it by the model, and the `clk_cfg` pins'
+  (0.045 ns) about 0.015 ns, so the partitions' registers end that much after
+  the padding's aim.
+- The proofs of the reset-value survivors follow the RTL's write and read
+  conditions in their harnesses, which must change with them. The gate
+  survivor's proof covers the reset that holds the partition, not the extra
+  clock edges inside it; the offer survivor's needs the ring reset to come
+  only with the chip reset, as the interface specification states.
 - The partition's hold slack is +0.056 ns, and flat hold across the hierarchy
   +0.050 ns at the fast corner.
 - The readout start check is wide in the rate, unlocked and long-prefix runs,
@@ -132,14 +164,13 @@ Known weaknesses:
   assertion, not at the ports.
 - The partition's assertions start only once their domain has been in reset
   at a clock edge, through a flag that exists in simulation only.
-- No run reads the top's abstract and timing models back.
 
 ## Building
 
 The tools are the machine's synthesis, place-and-route, simulation and
 equivalence tools, named in [tools/](tools/README.rst) with their versions,
 the OpenROAD and KLayout open tools for pictures, the GDS merge and the strict
-antenna check, Verilator,
+antenna check, Verilator, SymbiYosys for the proofs of the surviving mutants,
 and the installed `signoff` command, which is the project's sign-off.
 
 | command | does |
@@ -148,8 +179,9 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
-| `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, constraints |
-| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS (about 20 minutes) |
+| `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
+| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants (about 25 minutes) |
+| `make second-placement` | the top placed again at another density and routed, with its clock report |
 | `make signoff` | every level from a clean build to GDS, then the whole sign-off of each level and the checks |
 
 A release is rebuilt from a clean clone with `make signoff`, then
