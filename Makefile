@@ -1,5 +1,6 @@
 include tools/tools.mk
 -include flow/flow.mk
+include flow/eco.mk
 include scripts/checks.mk
 
 .SECONDEXPANSION:
