@@ -26,16 +26,19 @@ build/%/synth/synth.v: $$(call design_files,$$*) designs/%.json constraints/%.sd
 	  || (tail -20 $(@D)/ref_layout.log; false)
 
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off, the partition's flow through global placement with its equivalence proof and
-# floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
+# The function checks of the sign-off, ECO 1's on its patched sources too, the partition's flow through global
+# placement with its equivalence proof and floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
 # no routed partition views exist yet, paths into the partitions are left out of that run.
 .PHONY: ci ci-function ci-layout ci-early
 
 ci: ci-function ci-layout ci-early
 
-ci-function:
+ci-function: eco1-sources
 	signoff run signoff/ditchling_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.ditchling_sync
 	signoff run signoff/sync_channel.toml --only lock,design --out build/signoff/ci.sync_channel
+	signoff run signoff/sync_channel_eco1.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci.sync_channel_eco1
+	signoff run signoff/ditchling_sync_eco1.toml --only lock,design --out build/signoff/ci.ditchling_sync_eco1
 
 ci-layout: place-sync_channel equiv-place-sync_channel check-floorplan-sync_channel check-floorplan-cases
 
@@ -44,29 +47,36 @@ ci-early: place-sync_channel synth-ditchling_sync
 	signoff run signoff/ditchling_sync.toml --early build/ditchling_sync/synth/synth.v
 
 # SIGN-OFF
-# Every level from its sources to GDS, then the whole sign-off of the partition and of the top, one at a time, and
-# the project's own checks.
+# Every level of release 1.1 from its sources to GDS, and ECO 1 on it, then the whole sign-off of the four
+# configurations, one at a time, and the project's own checks on both builds.
 .PHONY: signoff
 
-signoff: gds views-sync_channel views-ditchling_sync pictures
+signoff: gds views-sync_channel views-ditchling_sync pictures eco1
 	signoff run signoff/sync_channel.toml --out build/signoff/sync_channel
 	signoff run signoff/ditchling_sync.toml --out build/signoff/ditchling_sync
+	signoff run signoff/sync_channel_eco1.toml --out build/signoff/sync_channel_eco1
+	signoff run signoff/ditchling_sync_eco1.toml --out build/signoff/ditchling_sync_eco1
 	$(MAKE) checks
+	$(MAKE) checks-eco1
 
 # HAND-OFF VIEWS
-# GDS, abstract, timing models, netlist, parasitics and constraints of each level, collected in build/handoff. The
-# constraints are those that the timer wrote for each mode, which need no sdc.tcl from the sign-off command.
+# GDS, abstract, timing models, netlist, parasitics and constraints of each level of the delivered design, release
+# 1.2 (ECO 1's build), collected in build/handoff. The constraints are those that the timer wrote for each mode,
+# which need no sdc.tcl from the sign-off command.
 .PHONY: handoff
 
-handoff: gds views-sync_channel views-ditchling_sync
-	for level in sync_channel ditchling_sync; do \
+HANDOFF_BUILDS := sync_channel:sync_channel_eco1 ditchling_sync:ditchling_sync_eco1
+
+handoff: eco1
+	for pair in $(HANDOFF_BUILDS); do \
+	  level=$${pair%%:*} && build=build/$${pair#*:} && \
 	  mkdir -p build/handoff/$$level && \
-	  cp build/$$level/final/final.gds build/handoff/$$level/$$level.gds && \
-	  cp build/$$level/final/final.v build/handoff/$$level/$$level.v && \
-	  cp build/$$level/views/$$level.lef build/handoff/$$level/ && \
+	  cp $$build/final/final.gds build/handoff/$$level/$$level.gds && \
+	  cp $$build/final/final.v build/handoff/$$level/$$level.v && \
+	  cp $$build/views/$$level.lef build/handoff/$$level/ && \
 	  for corner in slow typ fast; do \
-	    cp build/$$level/views/$${level}_$$corner.lib build/handoff/$$level/ && \
-	    cp build/$$level/final/$$corner.spef build/handoff/$$level/$${level}_$$corner.spef || exit 1; \
+	    cp $$build/views/$${level}_$$corner.lib build/handoff/$$level/ && \
+	    cp $$build/final/$$corner.spef build/handoff/$$level/$${level}_$$corner.spef || exit 1; \
 	  done && \
-	  cp build/$$level/views/$$level.func.sdc build/$$level/views/$$level.shift.sdc build/handoff/$$level/ || exit 1; \
+	  cp $$build/views/$$level.func.sdc $$build/views/$$level.shift.sdc build/handoff/$$level/ || exit 1; \
 	done

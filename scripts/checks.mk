@@ -33,6 +33,8 @@ PARTITION_ABSTRACT ?= build/sync_channel/views/sync_channel.lef
 TOP_SYNTH ?= build/ditchling_sync/synth/synth.v
 PARTITION_SYNTH ?= build/sync_channel/synth/synth.v
 SIGNOFF_DIR ?= build/signoff
+PARTITION_LEVEL ?= sync_channel
+TOP_LEVEL ?= ditchling_sync
 XCHECK_RTL ?= $(call design_files,ditchling_sync)
 FLAT_MODES ?= func shift
 
@@ -111,10 +113,11 @@ check-reset-xcheck-rtl check-reset-xcheck-netlist: check-reset-xcheck-%:
 # the run if any of them misses its bound.
 EXIT_SEED ?= 1
 EXIT_RTL ?= $(call design_files,ditchling_sync)
-EXIT_BENCH := tb/sample_source.sv tb/channel_model.sv tb/ditchling_tb.sv
+EXIT_BENCH ?= tb/sample_source.sv tb/channel_model.sv tb/ditchling_tb.sv
+EXIT_PACKAGE ?= rtl/ditchling_pkg.sv
 
 exit_files_rtl = $(CELL_MODELS) $(MEMORY_MODELS) $(EXIT_RTL) $(EXIT_BENCH)
-exit_files_netlist = $(CELL_MODELS) $(MEMORY_MODELS) $(PARTITION_FINAL)/final.v $(TOP_FINAL)/final.v rtl/ditchling_pkg.sv \
+exit_files_netlist = $(CELL_MODELS) $(MEMORY_MODELS) $(PARTITION_FINAL)/final.v $(TOP_FINAL)/final.v $(EXIT_PACKAGE) \
                      $(EXIT_BENCH)
 
 check-exit-restart:
@@ -143,8 +146,8 @@ check-exit-restart-rtl check-exit-restart-netlist: check-exit-restart-%:
 # IR DROP SHARES
 check-ir-split:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_check,python3 scripts/ir_split.py --signoff $(SIGNOFF_DIR) --level sync_channel:2.0 \
-	  --level ditchling_sync:1.0 --total 3.0,$(CHECKS_DIR)/ir_split.log)
+	@$(call run_check,python3 scripts/ir_split.py --signoff $(SIGNOFF_DIR) --level $(PARTITION_LEVEL):2.0 \
+	  --level $(TOP_LEVEL):1.0 --total 3.0,$(CHECKS_DIR)/ir_split.log)
 
 # STRICT ANTENNA RULES
 # The merged top GDS under a stricter copy of the kit's antenna deck, written into the check's folder at run time.
@@ -209,10 +212,11 @@ check-views:
 # the property that keeps it from the ports, on the smallest RTL that holds it.
 # An undecided proof fails the check. The five take about a minute.
 SURVIVORS_RTL ?= $(call design_files,ditchling_sync)
+SURVIVORS_PROOFS ?= tests/formal
 
 check-survivors:
 	@mkdir -p $(CHECKS_DIR)
-	@$(call run_check,python3 tests/formal/survivors.py --output $(CHECKS_DIR)/survivors \
+	@$(call run_check,python3 $(SURVIVORS_PROOFS)/survivors.py --output $(CHECKS_DIR)/survivors \
 	  $(addprefix --rtl ,$(SURVIVORS_RTL)),$(CHECKS_DIR)/survivors.log)
 
 # BAD INPUTS
