@@ -105,7 +105,7 @@ diff -ruN a/rtl/ditchling_pkg.sv b/rtl/ditchling_pkg.sv
 diff -ruN a/rtl/loss_mark.sv b/rtl/loss_mark.sv
 --- a/rtl/loss_mark.sv
 +++ b/rtl/loss_mark.sv
-@@ -0,0 +1,41 @@
+@@ -0,0 +1,42 @@
 +// Lock-loss mark of a channel, with its four-phase request to the ring node.
 +module loss_mark (
 +  input  logic clk,
@@ -116,8 +116,8 @@ diff -ruN a/rtl/loss_mark.sv b/rtl/loss_mark.sv
 +);
 +
 +  logic locked_last;
++  logic loss_marked;
 +  logic ack_smp;
-+  logic loss;
 +
 +  sync_bit u_ack_sync (
 +    .clk   (clk),
@@ -126,21 +126,22 @@ diff -ruN a/rtl/loss_mark.sv b/rtl/loss_mark.sv
 +    .q     (ack_smp)
 +  );
 +
-+  // A fall of locked is a loss. A reset clears locked and locked_last together, so it never marks.
-+  assign loss = locked_last && !locked;
-+
 +  // LOSS REQUEST
++  // A fall of locked is a loss. The mark is registered before it sets the request: a reset whose assertion reaches
++  // locked before locked_last can mark at one clock edge, and by the next edge it has reset the mark as well.
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      locked_last <= 1'b0;
++      loss_marked <= 1'b0;
 +      request <= 1'b0;
 +    end else begin
 +      locked_last <= locked;
++      loss_marked <= locked_last && !locked;
 +      if (request) begin
 +        if (ack_smp) begin
 +          request <= 1'b0;
 +        end
-+      end else if (loss && !ack_smp) begin
++      end else if (loss_marked && !ack_smp) begin
 +        request <= 1'b1;
 +      end
 +    end
