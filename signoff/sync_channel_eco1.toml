@@ -121,7 +121,12 @@ from = ["u_fifo.storage"]
 reason = "FIFO words, read only behind the synchronized write pointer"
 
 # ECO 1 ON THE RELEASED LAYOUT
+# The new registers are new sinks of their trees, and new leaf buffers, each a copy of a neighbouring leaf on the
+# same parent, drive those that no leaf with room lies near. The ECO routes its nets on Metal1 to Metal5 and leaves
+# the supply layer as it is.
 [frozen]
 start = "build/sync_channel/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the lock-loss counter to the released partition"
+layers = ["TopMetal1", "TopMetal2"]
+except = ["clkbuf_eco1_leaf_*", "u_loss_mark.*", "u_ring_node.loss*", "u_ring_node.u_loss_sync.*"]
+reason = "ECO 1 adds the lock-loss counter: its 23 registers join the clk_smp and clk_cfg trees, with new leaf buffers where the leaves nearby are full"
