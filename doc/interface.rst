@@ -41,35 +41,35 @@ Within each channel's 64 bits, bits [31:0] hold the earlier sample and bits
 Partition ports
 ---------------
 
-=================  =====  =====  =========  =============================================
-port               dir    width  clock      function
-=================  =====  =====  =========  =============================================
-``clk_smp``        in     1                 sample clock, after the top's root gate
-``rst_smp_n``      in     1      async      sample domain reset
-``smp_i``          in     16     clk_smp    in-phase sample
-``smp_q``          in     16     clk_smp    quadrature sample
-``smp_valid``      in     1      clk_smp    sample present
-``clk_core``       in     1                 core clock
-``rst_core_n``     in     1      clk_core   read-side reset, released synchronously
-``pair_valid``     out    1      clk_core   pair present
-``pair_ready``     in     1      clk_core   pair taken
-``pair_data``      out    64     clk_core   two samples
-``pair_first``     out    1      clk_core   first pair of a symbol
-``stop_req``       in     1      clk_core   stop at the end of the symbol
-``stop_done``      out    1      clk_core   no more pairs will be written
-``locked``         out    1      clk_core   flywheel locked
-``all_stopped``    in     1      clk_core   every channel stopped
-``clk_cfg``        in     1                 ring clock
-``rst_cfg_n``      in     1      clk_cfg    ring reset, released synchronously
-``ring_in_valid``  in     1      clk_cfg    ring word present
-``ring_in_data``   in     16     clk_cfg    ring word
-``ring_out_valid`` out    1      clk_cfg    ring word present
-``ring_out_data``  out    16     clk_cfg    ring word
-``test_mode``      in     1      static     scan test
-``scan_en``        in     1      shift      scan shift enable
-``scan_in``        in     8                 chains
-``scan_out``       out    8                 chains
-=================  =====  =====  =========  =============================================
+==================  =====  =====  =========  =============================================
+port                dir    width  clock      function
+==================  =====  =====  =========  =============================================
+``clk_smp``         in     1                 sample clock, after the top's root gate
+``rst_smp_n``       in     1      async      sample domain reset
+``smp_i``           in     16     clk_smp    in-phase sample
+``smp_q``           in     16     clk_smp    quadrature sample
+``smp_valid``       in     1      clk_smp    sample present
+``clk_core``        in     1                 core clock
+``rst_core_n``      in     1      clk_core   read-side reset, released synchronously
+``pair_valid``      out    1      clk_core   pair present
+``pair_ready``      in     1      clk_core   pair taken
+``pair_data``       out    64     clk_core   two samples
+``pair_first``      out    1      clk_core   first pair of a symbol
+``stop_req``        in     1      clk_core   stop at the end of the symbol
+``stop_done``       out    1      clk_core   no more pairs will be written
+``locked``          out    1      clk_core   flywheel locked
+``all_stopped``     in     1      clk_core   every channel stopped
+``clk_cfg``         in     1                 ring clock
+``rst_cfg_n``       in     1      clk_cfg    ring reset, released synchronously
+``ring_in_valid``   in     1      clk_cfg    ring word present
+``ring_in_data``    in     16     clk_cfg    ring word
+``ring_out_valid``  out    1      clk_cfg    ring word present
+``ring_out_data``   out    16     clk_cfg    ring word
+``test_mode``       in     1      static     scan test
+``scan_en``         in     1      shift      scan shift enable
+``scan_in``         in     8                 chains
+``scan_out``        out    8                 chains
+==================  =====  =====  =========  =============================================
 
 Register ring
 -------------
@@ -119,14 +119,28 @@ Channel registers (nodes 1 to 4)
 =======  =================  ====  ======  =============================================
 address  name               kind  reset   function
 =======  =================  ====  ======  =============================================
-0x00     ``id``             RO    0x5C01  identification
+0x00     ``id``             RO    0x5C02  identification (release 1.2)
 0x01     ``prefix_len``     RW    64      as at the top
 0x02     ``prefix_active``  RO    64      as at the top
 0x03     ``thr``            RW    12      [3:0] autocorrelator threshold, thr/16
 0x04     ``xthr``           RW    3T/4    [7:0] preamble threshold
 0x05     ``gains``          RW    0xE2    [3:0] kp, [7:4] ki
 0x06     ``status``         RO    0       [0] locked, [1] settings loaded
+0x07     ``losses``         RO    0       lock losses (release 1.2); saturates at
+                                          0xFFFF; a write clears
 =======  =================  ====  ======  =============================================
+
+The rows marked release 1.2 are new or changed in that release. Release 1.1
+reads 0x5C01 as the channel ``id`` and 0 at 0x07.
+
+``losses`` counts every return of the channel's flywheel from LOCKED to
+SEARCH on its fourth miss. A false lock on noise ends the same way and is
+counted too. A loss is in the count within two ``clk_smp`` cycles and four
+``clk_cfg`` cycles of the flywheel leaving LOCKED. A write to 0x07 clears the
+count whatever its data, whether its header names the node itself or node 7,
+and the ring reset clears it as well. A stop, a restart and a reset of the
+channel's sample domain neither count nor clear it, so the count runs on
+across stops.
 
 Settings written to a channel node take effect in the sample domain through
 the settings handshake, within about 12 ``clk_cfg`` cycles. ``thr``,
@@ -160,8 +174,8 @@ stop during a symbol, channel locked        the symbol is finished and read out 
 stop during acquisition or while unlocked   the channel stops at once; a partial symbol is
                                             discarded by the aligner and never read out
 stop of a channel carrying only noise       as above; ``pm_ack`` falls within 60 core cycles
-stop just after a symbol start, before      the symbol has begun, so it is finished
-its first pair
+stop just after a symbol start              the symbol has begun, even before its first pair,
+                                            so it is finished
 restart at any point of the bond's symbol   the channel joins at the bond index whose
                                             boundary is nearest to its first whole symbol
 request withdrawn before its acknowledge    the transition under way completes, then the
@@ -192,6 +206,29 @@ channel outside its offset window           its symbol is dropped and it leaves 
                                             nearest boundary's index
 all channels out of the bond                the next locked channel's first symbol places the
                                             boundary and joins with offset zero
+loss of lock meeting a clear of ``losses``  the count rises at the third or fourth
+                                            ``clk_cfg`` edge after the loss's request rises,
+                                            as its synchronizer resolves. A clear whose data word passes the node
+                                            in the cycle of that rise comes first, so
+                                            ``losses`` reads 1. A clear in an earlier cycle
+                                            leaves 1 and a later one leaves 0, so relative to
+                                            the loss itself the order is free within that
+                                            window
+read in the cycle the count rises           returns the count before the rise
+loss crossing at a sample-domain reset      a loss whose request is still crossing into
+                                            ``clk_cfg`` when the channel's sample domain is
+                                            reset is counted once if the request has passed
+                                            the synchronizer before the reset lowers it, else
+                                            not at all, and never twice. The reset itself is
+                                            never counted
+read just after the ring reset              in functional mode, a read in the first ``clk_cfg`` cycle after the
+                                            release returns 0 at 0x07, as every register
+                                            returns its reset value, and leaves ``ring_out``
+                                            after the ring's usual 6 cycles
+loss during the previous loss's handshake   the new loss is dropped and not counted. This
+                                            cannot happen in operation, since the handshake
+                                            ends within about 0.3 us and losses come about
+                                            four symbols (40 us) apart at the least
 ==========================================  ==================================================
 
 Resets by domain

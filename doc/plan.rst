@@ -528,3 +528,95 @@ locked is outside the +-16 samples of the loop 97% of the time, so it only
 matters during acquisition, where it costs at most four symbols of false lock.
 Signals with a lower SNR at the apex need a lower ``thr``, written before
 traffic, at the cost of the false rate above.
+
+Lock-loss count (ECO 1, release 1.2)
+------------------------------------
+
+Release 1.2 adds a count of lock losses to each channel, read at channel
+address 0x07, and changes the channel ``id`` to 0x5C02. It is made as a
+functional ECO on release 1.1. The released RTL stays as it is, and the change
+is a patch applied to copies of it. No port, no other register and no ring
+latency changes.
+
+Loss mark (``loss_mark``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new module on ``clk_smp``, on the partition's sample reset, keeps the
+previous value of the flywheel's ``locked`` in a register. A fall of
+``locked`` is a loss, so the mark comes from registers only. The flywheel's
+next state would give it one cycle earlier, but its cone holds the whole phase
+update with its drift correction and terminal compare. The ECO would copy that
+cone and load the one-cycle phase path for a cycle that nothing needs.
+``locked`` is a register, and one more load on its net is all that the
+flywheel sees.
+
+The mark is registered once more before it sets the request. A reset asserts
+asynchronously, and where it reaches ``locked`` before its copy, a clock edge
+in between marks a loss. By the next edge the reset has reached the mark's
+register too, since the reset tree's spread is held within one period by the
+recovery and removal targets, so no request follows. At the release every
+register leaves reset in the same cycle with ``locked`` and its copy low, so a
+reset never marks a loss.
+
+A loss needs a lock and then four missed symbol starts, so two losses are
+about four symbols (40 us at L = 64) apart at the least.
+
+Loss handshake
+~~~~~~~~~~~~~~
+
+The loss crosses into ``clk_cfg`` by a four-phase level handshake. The
+request rises on a loss while the synchronized acknowledge is low, and falls
+when the synchronized acknowledge is high. The ring node's synchronized
+request is the acknowledge, and it returns through a two-stage synchronizer
+on ``clk_smp``. The handshake takes about four ``clk_cfg`` and four
+``clk_smp`` cycles. A loss that comes while it is busy is dropped, which the
+spacing of losses rules out in operation.
+
+A toggle would carry a loss with one change, but every stop resets the sample
+domain and returns the toggle to 0. A toggle left at 1 would then read as a
+loss. A reset can only lower the four-phase request, and only the rising edge
+of the synchronized request is counted, so a reset is never counted. A
+request that a reset lowers before it has passed the synchronizer may be
+missed, which costs at most one loss at a reset.
+
+Counter (``chan_ring_node``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 16-bit ``losses`` sits in the channel's ring node on ``clk_cfg``, under
+the ring reset, which a stop does not assert. The count therefore survives
+stops and restarts, and its read needs no crossing. It counts each rising
+edge of the synchronized request and saturates at 0xFFFF. A write to 0x07
+clears it, and when a loss meets that write the clear comes first, so the
+count reads 1.
+
+The read adds ``losses`` at address 0x07, which read 0 before, and the new
+``id``, which differs from 0x5C01 in its two low bits. Both are added in
+front of the 16 ``ring_out_data`` registers as terms that flip the released
+next state: ``losses`` on a read of 0x07 and bits 0 and 1 on a read of 0x00.
+The released read logic ahead of the registers stays as it is, so the ECO
+removes no cell.
+
+The ECO adds 24 flops.
+
+=========  =====  =========================================================
+domain     flops  registers
+=========  =====  =========================================================
+clk_smp    5      ``locked`` copy, mark, request, acknowledge synchronizer (2)
+clk_cfg    19     request synchronizer (2), previous synchronized request,
+                  ``losses`` (16)
+=========  =====  =========================================================
+
+Physical ECO
+~~~~~~~~~~~~
+
+The ECO is made on the released partition's routed layout. The new
+registers' fan-in cones are copied in from the synthesis of the patched RTL,
+which is also the reference for equivalence, and the read terms from a
+synthesis of their own. Every released cell is locked in place, and the
+ports, pins, outline and clock tree are kept. The new flops join the scan
+chains of their domain and take their clock from free pins of the leaf nets
+near them, or from new leaf buffers at the same depth. Only the nets whose
+pins changed are routed again, and the partition's views are written again.
+The limits allow at most 600 added cells and no moved one. The top's own
+layout is unchanged, with no cell added, removed or moved, and it takes the
+partition's new views.
