@@ -201,6 +201,7 @@ module ditchling_tb;
   bit split_on_start [4];                 // or the threshold, tied on the next sample
   int preamble_symbol [4];                // symbol that carries the start preamble
   bit early_match_on_start [4];
+  bit dim_on_start [4];                   // prefixes whose apex lies just below the threshold
   int valid_from [4];                     // stream sample from which valid may rise
   bit arm_on_slope [4];
 
@@ -1454,6 +1455,10 @@ module ditchling_tb;
         source[c].add_early_match();
         early_match_on_start[c] = 0;
       end
+      if (dim_on_start[c]) begin
+        start_dim_prefixes(c);
+        dim_on_start[c] = 0;
+      end
       if (preamble_on_start[c]) begin
         first = source[c].symbol_after(stream_count[c] + 2);
         source[c].rewind(first);
@@ -2036,7 +2041,101 @@ module ditchling_tb;
     wait_bond(4'b1011, 8);
     wait_symbols(1);
 
+    // PREFIXES JUST BELOW THE THRESHOLD
+    dim_prefixes(2);
     finish_run("");
+  endtask
+
+  // PREFIXES JUST BELOW THE THRESHOLD
+  // A burst of stronger samples makes the moving energy settle from above, at 64 e + 63 rather than 64 e,
+  // which sets bit 5 of the threshold. Two samples of every prefix are then negated and one is turned until
+  // 16 M at the apex lies less than 32 below the threshold, so the channel must never lock.
+  localparam int BURST_SAMPLES = 192;
+  localparam int DIM_SYMBOLS = 6;
+  localparam int DIM_THR = 15;
+
+  function automatic int unsigned stronger(int unsigned word);
+    return {16'(int'(signed'(word[31:16])) * 9 / 8), 16'(int'(signed'(word[15:0])) * 9 / 8)};
+  endfunction
+
+  // M on the last sample of the symbol that starts at stream sample start
+  function automatic longint apex_metric(int c, int start);
+    longint sum_r;
+    longint sum_i;
+    longint x_i;
+    longint x_q;
+    longint d_i;
+    longint d_q;
+    int unsigned x;
+    int unsigned d;
+    sum_r = 0;
+    sum_i = 0;
+    for (int p = 0; p < active_prefix; p++) begin
+      x = source[c].value[start + 1024 + p];
+      d = source[c].value[start + p];
+      x_i = signed'(x[15:0]);
+      x_q = signed'(x[31:16]);
+      d_i = signed'(d[15:0]);
+      d_q = signed'(d[31:16]);
+      sum_r += channel_model::sat16((x_i * d_i + x_q * d_q) >>> 16);
+      sum_i += channel_model::sat16((x_q * d_i - x_i * d_q) >>> 16);
+    end
+    return channel_model::magnitude(sum_r) + channel_model::magnitude(sum_i);
+  endfunction
+
+  // The changed samples lie between prefix samples 8 and 56, so every window within 8 samples of the apex
+  // still ends on the straight negated edges and stays below the apex.
+  function automatic void dim_prefix(int c, int j, longint threshold);
+    int start;
+    longint metric;
+    start = source[c].symbol_start[j];
+    source[c].value[start + 20] = source[c].turned(start + 1044, sample_source::POINTS / 2);
+    source[c].value[start + 40] = source[c].turned(start + 1064, sample_source::POINTS / 2);
+    for (int p = 24; p < 36; p++) begin
+      for (int steps = -200; steps <= 200; steps++) begin
+        source[c].value[start + p] = source[c].turned(start + 1024 + p, steps);
+        metric = apex_metric(c, start);
+        if (16 * metric < threshold && 16 * metric >= threshold - 32)
+          return;
+      end
+      source[c].value[start + p] = source[c].value[start + 1024 + p];
+    end
+    $fatal(1, "channel %0d: no prefix of symbol %0d brings its apex just below the threshold", c, j);
+  endfunction
+
+  function automatic void start_dim_prefixes(int c);
+    int first;
+    bit noise;
+    longint threshold;
+    threshold = longint'(setting_thr[c]) * (((64 * sample_source::point_energy + 63) * active_prefix) >> 6);
+    first = source[c].symbol_after(stream_count[c] + 2);
+    source[c].rewind(first);
+    valid_from[c] = source[c].length;
+    for (int k = 0; k < BURST_SAMPLES; k++)
+      source[c].push(stronger(source[c].random_point()), -1, 0);
+    // keeps the burst out of the negated edge ahead of the first apex
+    source[c].add_noise(16);
+    noise = source[c].noise_only;
+    source[c].noise_only = 0;
+    for (int k = 0; k < DIM_SYMBOLS; k++) begin
+      source[c].add_symbol();
+      dim_prefix(c, source[c].next_symbol - 1, threshold);
+    end
+    source[c].noise_only = noise;
+  endfunction
+
+  task automatic dim_prefixes(input int c);
+    int taken;
+    ring_write(c + 1, 8'h03, DIM_THR);
+    setting_thr[c] = DIM_THR;
+    dim_on_start[c] = 1;
+    start_channel(c, 1);
+    while (model[c] == null || model[c].n < BURST_SAMPLES + 4 * (1024 + active_prefix))
+      wait_cycles(64);
+    if (model[c].peaks.size() != 0)
+      error($sformatf("channel %0d: the model declared a peak on prefixes set just below the threshold", c));
+    check_channel_status(c, "with every prefix apex just below the threshold");
+    stop_channel(c, UNLOCKED_STOP, 1, taken);
   endtask
 
   task automatic stall_at_readout(input int cycles);
