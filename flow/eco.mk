@@ -105,7 +105,7 @@ $(ECO1_PARTITION)/views/sync_channel.%.sdc: $(ECO1_PARTITION)/final/final.odb co
 	  $(call run_layout,flow/handoff_sdc.tcl,$(@D)/sdc_$*.log)
 
 # TOP ECO
-# The released top read again over the ECO partition's views, with its cells, places and wires as they stand, then
+# The released top's database read over the ECO partition's views, with its cells, places and wires as they stand, then
 # the released final stage. Its GDS takes the ECO partition's. The released top's DEF is the sign-off's frozen start,
 # so the ECO's layout goes to the sign-off as a database, which the open tools write from its DEF.
 ECO1_TOP := build/ditchling_sync_eco1
@@ -131,10 +131,12 @@ $(ECO1_TOP)/synth/synth.v: $(ECO1_SOURCES) designs/ditchling_sync_eco1.json cons
 	$(SYNTHESIZE) ditchling_sync constraints/ditchling_sync.func.sdc $(@D) $(call design_files,ditchling_sync_eco1) \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 
-$(ECO1_TOP)/route/ditchling_sync.odb: build/ditchling_sync/final/final.def $(ECO1_PARTITION_VIEWS) \
+$(ECO1_TOP)/route/ditchling_sync.odb: build/ditchling_sync/final/final.odb $(ECO1_PARTITION_VIEWS) \
                                       $(ECO1_PARTITION)/views/sync_channel_slow.clocks.rpt flow/eco_top.tcl $(LAYOUT_COMMON)
+	cmp build/sync_channel/views/sync_channel.lef $(ECO1_PARTITION)/views/sync_channel.lef \
+	  || (echo "the ECO partition's abstract differs from the released one"; false)
 	mkdir -p $(@D)
-	$(eco1_top_env) RELEASED_DEF=build/ditchling_sync/final/final.def \
+	$(eco1_top_env) RELEASED_DB=build/ditchling_sync/final/final.odb \
 	  $(call run_layout,flow/eco_top.tcl,$(@D)/eco_top.log)
 
 $(ECO1_TOP)/final/final.odb: $(ECO1_TOP)/route/ditchling_sync.odb flow/final.tcl constraints/ditchling_sync.shift.sdc \

@@ -6,9 +6,11 @@ set stage_dir $::env(BUILD_DIR)/route
 file mkdir $stage_dir
 set_thread_count $thread_count
 
-# The released top, every cell, place and wire as it stands, over the ECO partition's abstract and timing views.
+# The released top's database, every cell, place and wire as it stands, over the ECO partition's timing views. The
+# database is read rather than its DEF, whose reading here drops the trunks' double width from extraction. Its
+# partition abstract is the released one, which the make rule holds equal to the ECO partition's.
 read_libraries [list $::env(PARTITION_LEF)] [list $::env(PARTITION_LIB)] $repair_corners
-read_def $::env(RELEASED_DEF)
+read_db $::env(RELEASED_DB)
 set ::clock_tree_built 1
 read_checked_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
