@@ -168,8 +168,8 @@ $(ECO1_TOP)/views/ditchling_sync.%.sdc: $(ECO1_TOP)/final/final.odb $(ECO1_PARTI
 	  $(call run_layout,flow/handoff_sdc.tcl,$(@D)/sdc_$*.log)
 
 # PROJECT CHECKS OF THE ECO BUILD
-# Every project check on ECO 1's layouts, netlists, views, sign-off runs and patched sources. The top's chains are
-# the released ones.
+# Every project check on ECO 1's layouts, netlists, views, sign-off runs and patched sources, and the proof of the
+# count's saturation. The top's chains are the released ones.
 ECO1_CHECKS := CHECKS_DIR=build/checks_eco1 TOP_FINAL=$(ECO1_TOP)/final PARTITION_FINAL=$(ECO1_PARTITION)/final \
                PARTITION_CHAINS=$(ECO1_PARTITION)/eco/scan_chains.txt \
                PARTITION_ABSTRACT=$(ECO1_PARTITION)/views/sync_channel.lef TOP_SYNTH=$(ECO1_TOP)/synth/synth.v \
@@ -183,7 +183,12 @@ ECO1_CHECKS := CHECKS_DIR=build/checks_eco1 TOP_FINAL=$(ECO1_TOP)/final PARTITIO
 .PHONY: checks-eco1
 
 checks-eco1: $(ECO1_SOURCES)
-	$(MAKE) --no-print-directory checks $(ECO1_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO1_CHECKS) || status=1; \
+	echo "== eco1-saturation"; \
+	$(MAKE) --no-print-directory check-eco1-saturation CHECKS_DIR=build/checks_eco1 || status=1; \
+	$(MAKE) --no-print-directory check-eco1-saturation-case CHECKS_DIR=build/checks_eco1 || status=1; \
+	test $$status -eq 0
 
 # ECO 1, ALL OF IT
 .PHONY: eco1
@@ -194,3 +199,34 @@ eco1: eco1-partition-final eco1-partition-views eco1-top eco1-top-views synth-di
 # The ECO partition's picture, for the run record.
 $(ECO1_PARTITION)/final/sync_channel.png: $(ECO1_PARTITION)/final/final.odb flow/picture.tcl
 	DEF=$(ECO1_PARTITION)/final/final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+
+# ECO 1 PROOFS
+# The saturation of the loss count is proved on the patched channel node, and the proof must fail on a copy whose
+# count wraps.
+ECO1_PROOF_DIR = $(CHECKS_DIR)/eco1
+ECO1_PROOF_TREE ?= $(ECO1)
+
+.PHONY: check-eco1-saturation check-eco1-saturation-case
+
+check-eco1-saturation: $(ECO1_SOURCES)
+	@mkdir -p $(ECO1_PROOF_DIR)
+	@cd $(ECO1_PROOF_TREE)/tests/formal && sby -f -d $(abspath $(ECO1_PROOF_DIR))/loss_saturation loss_saturation.sby \
+	  > $(abspath $(ECO1_PROOF_DIR))/loss_saturation.log 2>&1; \
+	if [ $$? -eq 0 ]; then \
+	  echo "ok    losses stops at 0xFFFF and never falls between clears (k-induction)"; \
+	else \
+	  echo "FAIL  losses does not stop at 0xFFFF:" $$(grep -o "failed assertion [^ ]* at [^ ]* step [0-9]*" \
+	    $(abspath $(ECO1_PROOF_DIR))/loss_saturation.log | sort -u); \
+	  false; \
+	fi
+
+check-eco1-saturation-case: $(ECO1_SOURCES)
+	@rm -rf $(CASES_DIR)/eco1_wrapping
+	@mkdir -p $(CASES_DIR)/eco1_wrapping/tests
+	@cp -r $(ECO1)/rtl $(CASES_DIR)/eco1_wrapping/
+	@cp -r $(ECO1)/tests/formal $(CASES_DIR)/eco1_wrapping/tests/
+	tclsh $(ECO1)/tests/formal/damage_losses.tcl $(ECO1)/rtl/chan_ring_node.sv \
+	  $(CASES_DIR)/eco1_wrapping/rtl/chan_ring_node.sv
+	@$(call case_run,check-eco1-saturation ECO1_PROOF_TREE=$(CASES_DIR)/eco1_wrapping,eco1_saturation, \
+	  "^FAIL  losses does not stop at 0xFFFF: .*stays_full")
+	@echo "the saturation proof failed on a wrapping count"
