@@ -135,6 +135,70 @@ C7    The timing models read     low       None in the views; the integration no
       and the arcs count it
 ====  =========================  ========  ==============================================  ==========================
 
+ECO 1 findings
+--------------
+
+The plan of ECO 1 (release 1.2) was reviewed as the plan was, rows E1 to E8.
+The changed specification was then read by a reviewer who had no part in it,
+with only the requirements, rows E9 to E12.
+
+====  =========================  ========  ==============================================  ==========================
+id    failing case               severity  fix                                             covered by
+====  =========================  ========  ==============================================  ==========================
+E1    A loss mark from the       high      The mark from registers only: a flop of the     ECO stage: 143 cells added,
+      flywheel's next state                previous ``locked``, and a loss is its fall     none moved; partition
+      copies the phase-update                                                              setup slack on ``clk_smp``
+      cone (300 to 400 cells)                                                              before and after (run 14)
+      and loads the one-cycle
+      phase path
+E2    A toggle crossing counts   high      Four-phase level handshake; only the rising     ``unlocked``: losses read
+      a stop: the reset                    edge of the synchronized request counts, and    before, during and after
+      returns the toggle to 0              a reset can only lower it                       a stop and restart;
+                                                                                           ``stall``: a stop whose
+                                                                                           reset follows a loss by
+                                                                                           80 ns counts it once
+E3    No room for a thirteenth   medium    The loss tests go into existing runs, not the   sign-off ``design`` and
+      bench run: sign-off                  workload                                        ``bench`` at both ECO
+      allows twelve                                                                        levels
+E4    Replacing the read path    medium    Additive terms in front of the 16               sign-off ``frozen``
+      removes released cells               ``ring_out_data`` registers                     placement: no cell removed
+                                                                                           or moved; utilization
+                                                                                           53.7%
+E5    No free clock leaf pins    low       New leaf buffers, copies of a nearby leaf on    sign-off ``clocks`` and
+      for about 20 new                     the same parent, where no leaf with room lies   ``electrical``;
+      ``clk_cfg`` flops                    near; listed under the frozen tree's            ``check-clock-report``
+                                           exceptions
+E6    No mutant margin at the    medium    Better tests for the released survivors first   sign-off ``mutants``: 27
+      partition (26 of 30)                                                                 of 30 on release 1.1 and
+                                                                                           on the ECO partition
+E7    Incremental routing        medium    Only nets whose pins changed lose their         partition clock report
+      reroutes clock nets and              wires; the partition's insertion is compared    before and after;
+      moves the top's padding              before and after                                ``check-flat-timing`` on
+                                                                                           the ECO build
+E8    Released settings do not   low       ECO configurations with their own pending       ECO sign-off of both
+      carry over to the ECO                rows, macro entry and patched proof harness     levels;
+      levels                                                                               ``make checks-eco1``
+E9    A reset whose assertion    medium    The mark is registered once more before it      reasoning; no simulation
+      reaches ``locked`` before            sets the request, so a mark taken in the        with cell delays covers
+      its copy marks a loss at             reset's spread is reset before the next edge    the window
+      an edge in between, and
+      the request's pulse can
+      be counted
+E10   The outcome of a clear     medium    The meeting is stated at the count's rise, and  ``backpressure``: clears
+      meeting a loss was given             the clear at its data word's cycle; a read in   one cycle before, in and
+      from the loss, which the             the rise's cycle returns the old count          after the rise read 1, 1
+      synchronizer moves by a                                                              and 0
+      cycle
+E11   Saturation and a loss in   low       Saturation proved on the node; the dropped      ``check-eco1-saturation``
+      a busy handshake cannot              loss is listed as unreachable                   (k-induction), which fails
+      be reached from the                                                                  on a wrapping count
+      ports
+E12   A read in the first        low       The row is limited to functional mode           none needed
+      cycle after the ring
+      reset is not taken in
+      test mode
+====  =========================  ========  ==============================================  ==========================
+
 Notes
 -----
 
@@ -160,3 +224,22 @@ Notes
   hierarchy is 1.87 ns against 4.6 ns (run 10).
 - C1 to C4: every bench run passes on the RTL of run 10, and the flat clock
   report of run 10 meets every insertion and skew limit.
+- E2: the bench does not see the request itself. A probe outside the bench
+  saw the request rise 79.6 ns before the stop's sample reset in the
+  ``stall`` case, so that case stops with the request high, but at other
+  clock phases the acknowledge may come first. The outcome "not counted at
+  all" is never produced by a bench run.
+- E6: the partition's three survivors are reached by no legal stimulus.
+  ``u_xcorr.score_armed`` without reset is read only while ``score_valid``,
+  which leaves reset low, and follows ``term_armed`` from the first edge.
+  ``u_strip.write_valid`` without reset loads 0 at every edge in reset, and
+  the reset synchronizer gives two edges before release. Bit 0 of the FIFO's
+  synchronized read pointer feeds only ``full``, which the FIFO never reaches
+  in functional mode. The ECO partition's draw also holds ``loss_mark``'s
+  ``!ack_smp`` stuck at 1, which matters only for a loss during the previous
+  loss's handshake (E11).
+- E9: the window is the spread of the reset's assertion over the sample
+  domain's tree. No simulation with cell delays covers it, so the fix rests
+  on the reasoning in the row.
+- E11: the proof starts from any state, so it covers 0xFFFF without 65,535
+  losses, and reads the node's clear decode, which the bench checks.
