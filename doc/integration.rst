@@ -316,6 +316,30 @@ Some figures rest on typical-only or abstract models and are estimates:
   ``-to``, so their arcs can be tighter than the block's own timing. They
   carry no supply pins.
 
+Release 1.2
+-----------
+
+Release 1.2 adds a count of lock losses to each channel (channel address
+0x07) and changes the channel ``id`` to 0x5C02, by ECO 1 on the release 1.1
+layout. ``make handoff`` delivers release 1.2. For the chip, against release
+1.1 (runs 13 and 14):
+
+- The abstracts of both levels are the same files: outline, pins and
+  obstructions are unchanged. The top's own cells, places and wires are
+  unchanged, and only the partition's GDS inside it differs.
+- The top's Liberty moves by at most 0.061 ns at the slow corner: the
+  ``clk_cfg`` minimum period (14.45 to 14.51 ns, against 40 ns) and the scan
+  outputs of the partitions' chains (0.017 ns later). No functional port arc
+  moves by more than that.
+- Inside the top, the partition's model reads ``ring_in_valid`` 0.41 ns and
+  ``rst_cfg_n`` 0.44 ns later at the slow corner, as the new read terms and
+  registers load them. The ring keeps 20 ns each way.
+- The top's delivered constraints are the same files. The partition's name
+  other reference registers for some of the ring's budgets, with the same
+  budgets.
+- Software reads the channel ``id`` to find ``losses``: 0x5C01 in release 1.1
+  (where 0x07 reads 0), 0x5C02 in release 1.2.
+
 Hand-off views
 --------------
 
