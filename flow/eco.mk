@@ -65,6 +65,9 @@ $(ECO1_PARTITION)/eco/eco_cells.tcl: build/sync_channel/synth/synth.v $(ECO1_PAR
 	  --terms $(ECO1_PARTITION)/terms/synth.v --terms-register 'u_ring_node.ring_out_data[%d]$$_DFF_PN0_' \
 	  $(addprefix --bind ,$(ECO1_TERMS_BINDING)) --output $@
 
+# The released chains are written with the placed partition.
+build/sync_channel/place/scan_chains.txt: build/sync_channel/place/sync_channel.odb ;
+
 $(ECO1_PARTITION)/route/sync_channel.odb: build/sync_channel/final/final.odb build/sync_channel/place/scan_chains.txt \
                                           $(ECO1_PARTITION)/eco/eco_cells.tcl flow/eco.tcl $(LAYOUT_COMMON)
 	mkdir -p $(@D)
@@ -131,7 +134,8 @@ $(ECO1_TOP)/synth/synth.v: $(ECO1_SOURCES) designs/ditchling_sync_eco1.json cons
 	$(SYNTHESIZE) ditchling_sync constraints/ditchling_sync.func.sdc $(@D) $(call design_files,ditchling_sync_eco1) \
 	  > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; false)
 
-$(ECO1_TOP)/route/ditchling_sync.odb: build/ditchling_sync/final/final.odb $(ECO1_PARTITION_VIEWS) \
+$(ECO1_TOP)/route/ditchling_sync.odb: build/ditchling_sync/final/final.odb build/sync_channel/views/sync_channel.lef \
+                                      $(ECO1_PARTITION_VIEWS) \
                                       $(ECO1_PARTITION)/views/sync_channel_slow.clocks.rpt flow/eco_top.tcl $(LAYOUT_COMMON)
 	cmp build/sync_channel/views/sync_channel.lef $(ECO1_PARTITION)/views/sync_channel.lef \
 	  || (echo "the ECO partition's abstract differs from the released one"; false)
