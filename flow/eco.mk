@@ -174,7 +174,7 @@ $(ECO1_TOP)/views/ditchling_sync.%.sdc: $(ECO1_TOP)/final/final.odb $(ECO1_PARTI
 # PROJECT CHECKS OF THE ECO BUILD
 # Every project check on ECO 1's layouts, netlists, views, sign-off runs and patched sources, and the proof of the
 # count's saturation. The top's chains are the released ones.
-ECO1_CHECKS := CHECKS_DIR=build/checks_eco1 TOP_FINAL=$(ECO1_TOP)/final PARTITION_FINAL=$(ECO1_PARTITION)/final \
+ECO1_CHECKS = CHECKS_DIR=build/checks_eco1 TOP_FINAL=$(ECO1_TOP)/final PARTITION_FINAL=$(ECO1_PARTITION)/final \
                PARTITION_CHAINS=$(ECO1_PARTITION)/eco/scan_chains.txt \
                PARTITION_ABSTRACT=$(ECO1_PARTITION)/views/sync_channel.lef TOP_SYNTH=$(ECO1_TOP)/synth/synth.v \
                PARTITION_SYNTH=$(ECO1_PARTITION)/synth/synth.v TOP_VIEW_DIR=$(ECO1_TOP)/views \
