@@ -425,8 +425,8 @@ tolerances. In run 13:
 Open items
 ----------
 
-The top is not signed off: its sign-off is open on mutants alone (25 of 30
-caught, against 26). The five survivors change nothing that a port shows,
+The top is not signed off at release 1.1 or 1.2: its sign-off is open on
+mutants alone (25 of 30 caught, against 26). The five survivors change nothing that a port shows,
 which the check's own proof leaves undecided and the project's proofs show
 (``make check-survivors``). The README lists the causes. None of them changes
 the views or the timing in these notes.

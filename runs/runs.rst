@@ -32,6 +32,10 @@ run  commit      level           stage reached   WNS ns   TNS ns   hold ns  over
 12   5533e57     ditchling_sync  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
 13   1e33e3a     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.2 %        `release 1.1`_
 13   1e33e3a     ditchling_sync  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
+14   69a777b     sync_channel    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 1`_
+14   69a777b     ditchling_sync  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `eco 1`_
+15   90b8f4b     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.7 %        `eco 1`_
+15   90b8f4b     ditchling_sync  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `eco 1`_
 ===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -41,7 +45,12 @@ check alone, after its list was written, and it passes. Runs 8, 11 and 13 are
 clean ``make signoff`` runs from a fresh clone; run 11 is release 1.0
 (commit abda1d4) and run 13 release 1.1 (commit 1e33e3a), whose stage column
 gives the release bars' verdict. Run 12 is the top rebuilt with the new clock
-plan, with its whole sign-off and a second placement. From run 7 the top's
+plan, with its whole sign-off and a second placement. Runs 14 and 15 are ECO 1
+(release 1.2) on the release 1.1 layouts, their levels named
+``sync_channel_eco1`` and ``ditchling_sync_eco1`` in the sign-off: run 14 the
+ECO's own build and whole sign-off, and run 15 a clean ``make signoff`` from a
+fresh clone, which rebuilt release 1.1 and ECO 1 and signed off all four
+configurations. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -55,3 +64,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _reset and trunks: 006_reset_trunks_mutants.rst
 .. _closure: 007_closure.rst
 .. _release 1.1: 008_release_1_1.rst
+.. _eco 1: 009_eco1.rst

@@ -8,7 +8,7 @@ of 1,024 samples on a 256-bit valid/ready bus at 100 MHz. The top,
 `ditchling_sync`, holds four copies of the hardened partition `sync_channel`
 and eight SRAM banks; each partition holds two more SRAMs.
 
-![Routed top level of release 1.1](doc/images/ditchling_sync.png)
+![Routed top level of release 1.2, whose own layout is release 1.1's](doc/images/ditchling_sync.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,13 +17,55 @@ integration in [doc/integration.rst](doc/integration.rst), with the read-back
 of the hand-off views in [doc/views_readback.rst](doc/views_readback.rst).
 Runs and their records are in [runs/](runs/runs.rst).
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with ECO 1, a count of lock losses in each
+channel: channel register 0x07 `losses` counts the flywheel's returns from
+LOCKED to SEARCH, saturates at 0xFFFF and clears on a write, and the channel
+`id` reads 0x5C02. It is the delivered design (`make handoff`): commit
+f27fbf8, tag `release-1.2`. Later commits add records only (this README, the
+runs table and record, a picture). The ECO was made on the released layout:
+
+- The released RTL, bench, constraints and flow scripts are as they were, so
+  `make` still builds release 1.1. The RTL and bench changes are patches in
+  [eco/](eco), applied to copies under `build/eco1`.
+- The partition's ECO stage copies the new registers' cones from the patched
+  synthesis into the released routed partition, with every released cell
+  locked, and adds read terms in front of the ring output registers: 143
+  cells added, none removed, resized or moved, 250 nets rerouted,
+  utilization 53.2% to 53.7%.
+- The top keeps every cell, place and wire of release 1.1 and reads the new
+  partition views; its GDS holds the new partition.
+
+From a fresh clone of 90b8f4b, `make signoff` rebuilt release 1.1 and ECO 1
+(run 15) and gave the verdicts below. While its sign-offs ran, the clone was
+moved to f27fbf8, which only fixes how the ECO checks' settings are expanded,
+so the run's last step, `make checks-eco1`, used that fix. The build and
+sign-off inputs of the two commits are the same.
+
+| configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `sync_channel` (release 1.1) | `SIGNOFF PASS`, 30 checks | not run (run 13: PASS) |
+| `ditchling_sync` (release 1.1) | `SIGNOFF OPEN`, 30 passed, open: mutants | not run (run 13: FAIL) |
+| `sync_channel_eco1` | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS` |
+| `ditchling_sync_eco1` | `SIGNOFF OPEN`, 31 passed, open: mutants | `SIGNOFF FAIL`, failed: mutants |
+
+Every project check passed in the same run on both builds (`make checks` and
+`make checks-eco1`, which adds the proof that `losses` saturates and its
+failure on a wrapping count), and both exit criteria hold at both releases.
+The partition is signed off at release 1.2. The top is not: its
+bench catches 25 of its 30 mutants against a bar of 26, the same five
+survivors as at release 1.1, which the project's proofs show harmless and the
+sign-off command's own proof leaves undecided (see Status).
+
+Record: [runs/009_eco1.rst](runs/009_eco1.rst).
+
 ## Release 1.1
 
-Release 1.1 is commit 1e33e3a (tag `release-1.1`). Later commits change no
-input of the build: they add its records (this README, the runs table and
-record, the integration notes, the pictures, the tools' table) and reword a
-reason in the pending list. Against release 1.0 it changes
-the top's clock plan, the hand-off constraints and the checks, and no RTL:
+Release 1.1 is commit 1e33e3a (tag `release-1.1`), and `make` at any later
+commit still builds its databases, on which ECO 1 is made. Against release
+1.0 it changes the top's clock plan, the hand-off constraints and the checks,
+and no RTL:
 
 - The tap padding reads the partition's insertion from the clock report
   written with its timing views, and `clk_cfg`'s partition drops and its
@@ -58,39 +100,44 @@ a complete build (`make -n signoff` in a clone of the tag).
 
 ## Targets and results
 
-Figures come from run 13 in the runs table: the whole sign-off of both levels
-and `make checks` on the clean rebuild of commit 1e33e3a. Timing is at the
+Figures are those of release 1.2 from run 15 in the runs table: the whole
+sign-off of the ECO levels `sync_channel_eco1` and `ditchling_sync_eco1` and
+`make checks-eco1`, on the clean rebuild of commit 90b8f4b. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, and
-hold at the fast corner as well.
+hold at the fast corner as well. Release 1.1's figures, from run 13, differ
+only where the ECO column of the record [runs/009_eco1.rst](runs/009_eco1.rst)
+says so.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | setup slack, every mode and corner | >= 0 | +1.31 ns partition, +0.69 ns top | sign-off slack |
 | hold slack, every mode and corner | >= 0 | +0.056 ns partition, +0.119 ns top | sign-off slack |
-| flat setup and hold across the hierarchy | >= 0 | +0.67 / +0.050 ns (func), +1.00 / +0.050 ns (shift) | `make checks` |
-| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.03 ns, removal +0.27 ns worst | `make checks` |
-| recovery and removal, 14 reset networks, shift | >= 0 | recovery +20.8 ns, removal +0.28 ns worst | `make checks` |
-| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.57 to 1.62 ns, 1.95 ns | `make checks` |
-| insertion, `clk_core` | <= 2.7 ns (aim 2.5) | 2.13 ns | `make checks` |
-| skew in every domain, both levels | <= 0.6 ns (aim 0.5 for `clk_core`) | 0.46 ns `clk_core`, 0.32 ns `clk_cfg`, 0.43 ns `clk_smpN` | `make checks` |
+| flat setup and hold across the hierarchy | >= 0 | +0.67 / +0.050 ns (func), +0.60 / +0.050 ns (shift) | `make checks-eco1` |
+| recovery and removal, 14 reset networks, func | >= 0 | recovery +4.03 ns, removal +0.27 ns worst | `make checks-eco1` |
+| recovery and removal, 14 reset networks, shift | >= 0 | recovery +20.4 ns, removal +0.28 ns worst | `make checks-eco1` |
+| insertion, `clk_smpN` and `clk_cfg` | <= 4.6 ns | 1.57 to 1.62 ns, 1.95 ns | `make checks-eco1` |
+| insertion, `clk_core` | <= 2.7 ns (aim 2.5) | 2.13 ns | `make checks-eco1` |
+| skew in every domain, both levels | <= 0.6 ns (aim 0.5 for `clk_core`) | 0.46 ns `clk_core`, 0.32 ns `clk_cfg`, 0.43 ns `clk_smpN` | `make checks-eco1` |
 | sample, output, ready, ring, power-manager budgets | as specified | met | sign-off slack and sdc |
-| hand-off views read back | as stated in the integration notes | both abstracts, both levels' models at three corners, delivered constraints | `make check-views` |
+| hand-off views read back | as stated in the integration notes | both abstracts, both levels' models at three corners, delivered constraints | `make checks-eco1` |
+| ECO 1: partition cells added, moved | <= 600, 0 | 143, 0 (none removed or resized) | sign-off frozen |
+| ECO 1: top cells added, removed, moved | 0 | 0, 0, 0 | sign-off frozen |
 | outline | <= 975,000 and 7,650,000 um2 | 960,620 and 7,541,370 um2 | sign-off goals |
-| partition utilization | 54% | 53.2% | `make checks` |
-| plain channels between partitions | <= 40 um | 39.84 um | `make checks` |
+| partition utilization | 54% | 53.7% | `make checks-eco1` |
+| plain channels between partitions | <= 40 um | 39.84 um | `make checks-eco1` |
 | static IR drop, partition | <= 2.0% | 0.068% | sign-off ir |
 | static IR drop, top | <= 1.0% | 0.107% | sign-off ir |
-| static IR drop, both levels | <= 3% | 0.171% | `make checks` |
+| static IR drop, both levels | <= 3% | 0.171% | `make checks-eco1` |
 | readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlists) | bench, exit run |
 | restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run |
 | sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds (run 10) |
-| stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make check-exit-restart` |
+| stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make checks-eco1` |
 | DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs |
-| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks` |
-| mutants caught, all modules | >= 85% (26 of 30) | 26 partition, 25 top | sign-off mutants |
+| antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks-eco1` |
+| mutants caught, all modules | >= 85% (26 of 30) | 27 partition, 25 top (27 on the release 1.1 partition, was 26) | sign-off mutants |
 | mutants caught, control logic | >= 70% (14 of 20) | 16 partition, 16 top | sign-off mutants |
-| line and branch coverage | >= 90% | 99.1% and 96.8% partition, 99.3% and 98.0% top | sign-off coverage |
-| cells, partition and top (synthesis) | about 16,000 and 11,500 | 15,933 and 12,337 | synthesis |
+| line and branch coverage | >= 90% | 99.2% and 97.0% partition, 99.3% and 98.1% top | sign-off coverage |
+| cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,103 and 12,337 | synthesis |
 
 The exit run stops and restarts each channel once during the sustained
 workload (seed 1), on the RTL and on the routed netlists of both levels, and
@@ -107,31 +154,37 @@ the two tables agree:
 
 What is closed and open at this commit:
 
-- Closed: the specification, interface and review tables; the reference
-  model, the RTL and the self-checking bench, with exact checks of every
-  readout's start and of the sample-to-bank latency; constraints by level and
-  mode, and the delivered constraints written from the routed levels; the
-  flow to GDS at both levels, with the top's `clk_core` and `clk_cfg` trunks
-  built by script before placement and their taps, drops and macro pins
-  padded against each other; the views of both levels, read back by
-  `make check-views`; the CI checks; the project's own checks, which all
-  pass; both exit criteria (stop and restart under traffic, and recovery and
-  removal on all 14 reset networks).
-- `sync_channel` is signed off: its whole sign-off gives `SIGNOFF PASS`
-  (runs 11 and 13).
-- `ditchling_sync` is not signed off: `SIGNOFF OPEN`, with every check passed
-  but mutants, where the bench catches 25 of 30 against the bar of 26. The
+- Closed: the specification, interface and review tables, ECO 1 included;
+  the reference model, the RTL and the self-checking bench, with exact checks
+  of every readout's start and of the sample-to-bank latency; constraints by
+  level and mode, and the delivered constraints written from the routed
+  levels; the flow to GDS at both levels, with the top's `clk_core` and
+  `clk_cfg` trunks built by script before placement and their taps, drops
+  and macro pins padded against each other; ECO 1 as a scripted stage on the
+  released layouts, with its RTL and bench patches in `eco/`; the views of
+  both levels, read back by `make check-views`; the CI checks; the project's
+  own checks on both builds, which all pass; both exit criteria (stop and
+  restart under traffic, and recovery and removal on all 14 reset networks)
+  on release 1.1 and on release 1.2.
+- `sync_channel` is signed off at release 1.1 (runs 11 and 13) and
+  `sync_channel_eco1` at release 1.2: `SIGNOFF PASS` in `make signoff` and at
+  the release bars (run 15).
+- The top is not signed off at either release: `ditchling_sync` and
+  `ditchling_sync_eco1` give `SIGNOFF OPEN`, with every check passed but
+  mutants, where the bench catches 25 of 30 against the bar of 26. The
   five left change nothing that a port shows: three reset values read only
-  after a reset register or synchronizer has let a later value in, a root gate
-  held open while its partition is in reset, and a flywheel bit that no legal
-  stimulus sets. The check's own proof leaves each undecided at a fixed CPU
-  limit of 20 s, with `patience` at 1, 10 or 40, so the row in
-  [signoff/pending](signoff/pending) is a tool item. `make check-survivors`
-  stands in: an unbounded proof, for each survivor, of the property that keeps
-  it from the ports. All five prove.
+  after a reset register or synchronizer has let a later value in, a root
+  gate held open while its partition is in reset, and a flywheel bit that no
+  legal stimulus sets. The check's own proof leaves each undecided at a fixed
+  CPU limit of 20 s, with `patience` at 1, 10 or 40, so the rows in
+  [signoff/pending](signoff/pending) are tool items. `make check-survivors`
+  (and `make checks-eco1` on the patched RTL) stands in: an unbounded proof,
+  for each survivor, of the property that keeps it from the ports. All five
+  prove at both releases.
 - Open as a tool limit: sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
-  stands in and finds no marker (`strict-antenna` in signoff/pending).
+  stands in and finds no marker at either release (`strict-antenna` in
+  signoff/pending).
 
 The RTL was frozen at da0d470 and reopened twice for findings: an empty
 free-running readout could hold up the first placed readout by up to 12
@@ -139,6 +192,18 @@ cycles (3465a70), and the detection threshold reset to 8/16, which locked on
 noise about once in 31,600 samples; it now resets to 12/16 (297871f).
 
 Known weaknesses:
+
+- ECO 1: the bench does not observe the loss request itself, so the stop
+  with the request high rests on a probe outside the bench; no bench run
+  produces a loss that a reset keeps from being counted, nor a loss during a
+  busy handshake (unreachable by the flywheel). Saturation at 0xFFFF is
+  proved, not simulated. The fix of review finding E9 (a reset's assertion
+  spread marking a loss) rests on reasoning, since no simulation with cell
+  delays covers it.
+- ECO 1 placed 20 of its cells more than 12 rows from their start, up to
+  105 um, as the ring node's area is full; the flat shift setup slack fell
+  from +1.00 to +0.60 ns, on the chip reset's recovery at the partition's
+  ring output registers.
 
 - The timing models read the partition's `stop_req` and `all_stopped` 0.72
   and 0.67 ns optimistic at the slow corner, since these ports are bounded
@@ -170,21 +235,25 @@ Known weaknesses:
 The tools are the machine's synthesis, place-and-route, simulation and
 equivalence tools, named in [tools/](tools/README.rst) with their versions,
 the OpenROAD and KLayout open tools for pictures, the GDS merge and the strict
-antenna check, Verilator, SymbiYosys for the proofs of the surviving mutants,
+antenna check, Verilator, SymbiYosys for the proofs of the surviving mutants and of the
+loss count's saturation,
 and the installed `signoff` command, which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of the ECO partition's too, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
-| `make handoff` | the hand-off views of both levels in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
+| `make eco1` | ECO 1 on the release 1.1 layouts: the patched sources, the partition's ECO stage, final stage and views, and the top over the new views |
+| `make handoff` | the hand-off views of release 1.2, both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
 | `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants (about 25 minutes) |
+| `make checks-eco1` | the same checks on the ECO build, with the proof that `losses` saturates (about 27 minutes) |
 | `make second-placement` | the top placed again at another density and routed, with its clock report |
-| `make signoff` | every level from a clean build to GDS, then the whole sign-off of each level and the checks |
+| `make signoff` | release 1.1 and ECO 1 from a clean build to GDS, then the whole sign-off of the four configurations and both builds' checks |
 
 A release is rebuilt from a clean clone with `make signoff`, then
-`signoff run signoff/sync_channel.toml --release` and the same for
-`signoff/ditchling_sync.toml`. `build/` holds every result and is never
+`signoff run signoff/sync_channel_eco1.toml --release` and the same for
+`signoff/ditchling_sync_eco1.toml` (release 1.1: the configurations without
+`_eco1`). `build/` holds every result and is never
 committed. Continuous integration runs `.ci/run`, which calls `make ci`.
