@@ -324,6 +324,27 @@ gate stays open through every chip reset and closes two ``clk_smpN`` edges
 after the release. Only the synchronized request returns to ``clk_core``,
 through a two-stage synchronizer, as the gate's open or closed report.
 
+At the partition's ``clk_smp`` pin this gives four rules, which hold for each
+channel:
+
+- While ``rst_n`` is low or ``test_mode`` is high, every rising edge of
+  ``clk_smpN`` reaches the partition, from the first falling edge after the
+  gate was opened so (the gate's latch takes a new enable while the clock is
+  low).
+- A stopped channel's partition sees no rising edge: from ``pm_ack[N]``
+  falling at the end of a stop with ``pm_req[N]`` low, and from the gate's
+  closing two ``clk_smpN`` edges after a chip reset release with ``pm_req[N]``
+  low, until ``pm_req[N]`` rises.
+- A restart releases the sample reset on a running clock: the partition sees
+  at least four rising edges between the start of the restart (the end of the
+  stop, the request or the chip reset release, whichever is last) and
+  ``pm_ack[N]`` rising. The gate opens one edge after the synchronized run
+  request rises, and ``pm_ack[N]`` rises no sooner than the open report's two
+  ``clk_core`` stages and the four cycles between the two resets' releases,
+  about six sample periods later.
+- A running channel's partition sees every rising edge of ``clk_smpN``, from
+  ``pm_ack[N]`` rising until ``pm_req[N]`` falls.
+
 The gate is opened in reset because simulators clear an asynchronous reset
 on its edge alone. A stopped channel whose reset was already low at the start
 of a simulation would otherwise keep an unknown state, where the silicon is

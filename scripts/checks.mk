@@ -3,11 +3,12 @@
 # the stages that they read.
 CHECKS_DIR ?= build/checks
 CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict \
-          views survivors
+          views survivors root-gates root-gates-case
 
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
-        check-exit-restart-netlist check-views check-scripts-cases
+        check-exit-restart-netlist check-views check-scripts-cases check-root-gates check-root-gates-rtl \
+        check-root-gates-netlist check-root-gates-case
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -142,6 +143,49 @@ check-exit-restart-rtl check-exit-restart-netlist: check-exit-restart-%:
 	    echo "FAIL  $*: $${reason:-$$(grep -m1 -E '^(BENCH FAIL|ERROR)' $$log || echo 'no verdict from the bench')}"; \
 	  fi; } > $(CHECKS_DIR)/exit_restart_$*.log; \
 	cat $(CHECKS_DIR)/exit_restart_$*.log; grep -q '^ok ' $(CHECKS_DIR)/exit_restart_$*.log
+
+# ROOT CLOCK GATES
+# Every run of the top's bench, with each channel's partition clock pin watched against the root gates' rules in
+# the specification (Clock gate control), on the RTL and on the routed netlists of both levels. The sign-off's
+# bench sees only the design's ports, and no port shows these edges, so this bench stands around it. A run passes
+# with the bench's pass and the watcher's, and the check needs every run.
+ROOT_GATE_BENCH := tests/root_gates/root_gate_tb.sv
+ROOT_GATE_RUNS ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+                    designs/ditchling_sync.json)
+
+check-root-gates:
+	@mkdir -p $(CHECKS_DIR)
+	@$(SUBMAKE) check-root-gates-rtl; rtl=$$?; \
+	$(SUBMAKE) check-root-gates-netlist; netlist=$$?; \
+	cat $(CHECKS_DIR)/root_gates_rtl.log $(CHECKS_DIR)/root_gates_netlist.log > $(CHECKS_DIR)/root_gates.log; \
+	test $$rtl -eq 0 -a $$netlist -eq 0
+
+check-root-gates-rtl check-root-gates-netlist: check-root-gates-%:
+	@mkdir -p $(CHECKS_DIR)/root_gates_$*
+	@printf '%s\n' $(exit_files_$*) $(ROOT_GATE_BENCH) > $(CHECKS_DIR)/root_gates_$*/files.f
+	@for run in $(ROOT_GATE_RUNS); do \
+	  name=$${run#+test=}; log=$(CHECKS_DIR)/root_gates_$*/$$name.log; \
+	  $(call simulate_list,root_gate_tb,$(CHECKS_DIR)/root_gates_$*/files.f,FUNCTIONAL) $$run +seed=$(EXIT_SEED) \
+	    > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^ROOT GATES PASS' $$log; then \
+	    echo "ok    $* $$name: $$(grep -m1 '^root gates: ' $$log | sed 's/^root gates: //')"; \
+	  else \
+	    echo "FAIL  $* $$name: $$(grep -m1 -E '^(ROOT GATE ERROR|ROOT GATES FAIL|BENCH FAIL|ERROR)' $$log \
+	      || echo 'no verdict from the bench')"; \
+	  fi; \
+	done > $(CHECKS_DIR)/root_gates_$*.log; \
+	cat $(CHECKS_DIR)/root_gates_$*.log; \
+	test $$(grep -c '^ok ' $(CHECKS_DIR)/root_gates_$*.log) -eq $(words $(ROOT_GATE_RUNS))
+
+# The same bench on a bad input: one copy of gate_control whose enable is held at 1, so that a stopped channel's
+# clock runs on. The check passes when the workload run fails with the stopped-clock message.
+ROOT_GATE_CASE_RTL = $(patsubst %rtl/gate_control.sv,tests/cases/gate_held_open/gate_control.sv,$(EXIT_RTL))
+
+check-root-gates-case:
+	@mkdir -p $(CASES_DIR)
+	@$(call case_run,check-root-gates-rtl EXIT_RTL="$(ROOT_GATE_CASE_RTL)" ROOT_GATE_RUNS=+test=workload,gate_held_open, \
+	  "^FAIL  rtl workload: ROOT GATE ERROR .*channel [0-3]: a rising edge reached the partition's clk_smp while the channel is stopped") \
+	  && grep -m1 '^FAIL ' $(CASES_DIR)/gate_held_open.log | sed 's/^FAIL  rtl workload: /ok    gate enable held at 1: /'
 
 # IR DROP SHARES
 check-ir-split:
