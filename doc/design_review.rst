@@ -199,6 +199,49 @@ E12   A read in the first        low       The row is limited to functional mode
       test mode
 ====  =========================  ========  ==============================================  ==========================
 
+Release 1.3 findings
+--------------------
+
+The sign-off's mutants check left a root gate whose enable is held at 1 alive
+at releases 1.1 and 1.2. Read against the requirements (Clocks, and Channel
+stop and restart) and the specification (Channel power, Stop and restart,
+Clock gate control), it breaks a stated behaviour: a stopped channel's clock
+stops at its root gate, and under this fault it runs on.
+
+====  =========================  ========  ==============================================  ==========================
+id    failing case               severity  fix                                             covered by
+====  =========================  ========  ==============================================  ==========================
+G1    A root gate enable held    medium    The specification states four rules at the      ``make check-root-gates``
+      at 1 survives the bench:             partition's clock pin (open in reset and test   on the RTL and the routed
+      a stopped channel's                  mode, no edge while stopped, four edges before  netlists;
+      clock runs on, which no              a restart's ``pm_ack``, every edge while        ``make
+      port shows                           running); a bench around the sign-off bench     check-root-gates-case``
+                                           watches the pin in every run. The sign-off      fails the workload run on
+                                           bench cannot hold it (see notes)                the held gate
+====  =========================  ========  ==============================================  ==========================
+
+Stated behaviour of stop, restart and the root gates that no bench checks
+(from a reading of Channel power, Stop and restart and Clock gate control
+against the sign-off bench and the root gate check):
+
+- The order inside a stop's third step (the aligner's discard, both channel
+  resets asserting, the run request falling) and a restart's second step
+  (``rst_core_n`` releasing four cycles before ``rst_smp_n``). These are
+  internal signals; the benches see only their outcome: the symbols read out,
+  the stop and restart bounds, and the root gate rules.
+- A restart withdrawn before its ``pm_ack`` rises (``pm_req`` falling during a
+  restart). No run produces it; a stop withdrawn a cycle later is checked in
+  the ``rejoin`` run.
+- A chip reset during a stop, which must leave every channel stopped. The
+  ``resets`` run asserts the chip reset with every channel running, not
+  during a stop.
+- That the gate closes exactly two ``clk_smpN`` edges after a chip reset
+  release. The root gate check allows at most two edges there and requires
+  none of them, since an edge that meets the release may fall on either side
+  of it.
+- That the gate's report to ``clk_core`` is the synchronized request alone;
+  the report is internal, and only its effect on ``pm_ack`` is seen.
+
 Notes
 -----
 
@@ -243,3 +286,9 @@ Notes
   on the reasoning in the row.
 - E11: the proof starts from any state, so it covers 0xFFFF without 65,535
   losses, and reads the node's clear decode, which the bench checks.
+- G1: the sign-off's bench may see only the design's ports. A bench that
+  names ``u_channelN.clk_smp`` fails the bench check's item "inside", and the
+  mutants check simulates the top as one flattened module, where that name
+  does not exist (both seen at release 1.3). The root gate check therefore
+  wraps the sign-off bench unchanged, and the sign-off still counts the
+  mutant as a survivor: the top's mutants stay at 25 of 30 (runs 15 and 16).

@@ -340,6 +340,19 @@ layout. ``make handoff`` delivers release 1.2. For the chip, against release
 - Software reads the channel ``id`` to find ``losses``: 0x5C01 in release 1.1
   (where 0x07 reads 0), 0x5C02 in release 1.2.
 
+Release 1.3
+-----------
+
+Release 1.3 is the design, layouts and views of release 1.2, with a check
+added and the specification's root gate rules stated (Clock gate control):
+the chip sees no change, and ``make handoff`` delivers the same files. The
+new check, ``make check-root-gates``, runs every run of the top's bench with
+each partition's clock pin watched: it sees every ``clk_smpN`` edge while the
+chip reset or test mode holds the gate open and while the channel runs, none
+while the channel is stopped, and at least four before a restart's
+``pm_ack``. A chip that relies on a stopped channel's clock power can read
+these rules as the design's.
+
 Hand-off views
 --------------
 
@@ -425,8 +438,14 @@ tolerances. In run 13:
 Open items
 ----------
 
-The top is not signed off at release 1.1 or 1.2: its sign-off is open on
-mutants alone (25 of 30 caught, against 26). The five survivors change nothing that a port shows,
-which the check's own proof leaves undecided and the project's proofs show
-(``make check-survivors``). The README lists the causes. None of them changes
-the views or the timing in these notes.
+The top is not signed off at releases 1.1 to 1.3: its sign-off is open on
+mutants alone (25 of 30 caught, against 26). The five survivors change nothing
+that a port shows, which the check's own proof leaves undecided and the
+project's proofs show (``make check-survivors``): ``readout`` ``start_time``
+without reset, ``chan_input`` ``loaded`` without reset, ``chan_ring_node``
+``offer_ki`` without reset, the ``timing_flywheel`` phase bit 20 held at 0 on
+a wrap, and the root gate enable held at 1. The last one lets a stopped
+channel's clock run on; the sign-off's bench cannot see the partition's clock
+pin, and ``make check-root-gates`` catches it (``make
+check-root-gates-case``). None of them changes the views or the timing in
+these notes.
