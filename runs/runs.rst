@@ -6,37 +6,41 @@ slack over all clocks at the slow corner, by the flow's own timer with its
 parasitics (placement estimate, then extraction after routing), unless the
 row names the sign-off command. Cells count standard cells without fill.
 
-===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
-run  commit      level           stage reached   WNS ns   TNS ns   hold ns  overflow  DRC    cells / area  record
-===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
-1    ec6fd26     sync_channel    synthesis       -1.14    -34.5    n/a      n/a       n/a    16,018        `first synthesis`_
-1    ec6fd26     ditchling_sync  synthesis       -1.79    -19.3    n/a      n/a       n/a    12,289        `first synthesis`_
-2    ec6fd26     sync_channel    placement       +1.21    0        n/a      n/a       n/a    51.1 %        `first placement`_
-2    ec6fd26     ditchling_sync  placement       -8.92    n/a      n/a      n/a       n/a    5.85:1        `first placement`_
-3    5defa23     sync_channel    GDS             +1.22    0        +0.09    0         0      53.5 %        `first routing`_
-3    5defa23     ditchling_sync  GDS             +1.11    0        +0.16    0         0      31.1 %        `first routing`_
-4    c6fe279     sync_channel    sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `whole sign-off`_
-4    c6fe279     ditchling_sync  sign-off FAIL   +1.14    0        +0.103   0         0      31.1 %        `whole sign-off`_
-5    c6fe279     ditchling_sync  crossings only  n/a      n/a      n/a      n/a       n/a    n/a           `whole sign-off`_
-6    4becbe0     sync_channel    sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `clean signoff`_
-6    4becbe0     ditchling_sync  sign-off OPEN   +1.14    0        +0.103   0         0      31.1 %        `clean signoff`_
-7    ed94e2a     sync_channel    sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
-7    ed94e2a     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
-8    351cb32     sync_channel    sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
-8    351cb32     ditchling_sync  sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
-9    786c4ab     ditchling_sync  GDS, 2 places   +0.65    0        +0.138   0         0      7.54 mm2      `closure`_
-10   abda1d4     sync_channel    sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `closure`_
-10   abda1d4     ditchling_sync  sign-off OPEN   +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
-11   abda1d4     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.2 %        `closure`_
-11   abda1d4     ditchling_sync  release FAIL    +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
-12   5533e57     ditchling_sync  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
-13   1e33e3a     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.2 %        `release 1.1`_
-13   1e33e3a     ditchling_sync  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
-14   69a777b     sync_channel    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 1`_
-14   69a777b     ditchling_sync  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `eco 1`_
-15   90b8f4b     sync_channel    release PASS    +1.31    0        +0.056   0         0      53.7 %        `eco 1`_
-15   90b8f4b     ditchling_sync  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `eco 1`_
-===  ==========  ==============  ==============  =======  =======  =======  ========  =====  ============  ==========================
+===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
+run  commit      level                stage reached   WNS ns   TNS ns   hold ns  overflow  DRC    cells / area  record
+===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
+1    ec6fd26     sync_channel         synthesis       -1.14    -34.5    n/a      n/a       n/a    16,018        `first synthesis`_
+1    ec6fd26     ditchling_sync       synthesis       -1.79    -19.3    n/a      n/a       n/a    12,289        `first synthesis`_
+2    ec6fd26     sync_channel         placement       +1.21    0        n/a      n/a       n/a    51.1 %        `first placement`_
+2    ec6fd26     ditchling_sync       placement       -8.92    n/a      n/a      n/a       n/a    5.85:1        `first placement`_
+3    5defa23     sync_channel         GDS             +1.22    0        +0.09    0         0      53.5 %        `first routing`_
+3    5defa23     ditchling_sync       GDS             +1.11    0        +0.16    0         0      31.1 %        `first routing`_
+4    c6fe279     sync_channel         sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `whole sign-off`_
+4    c6fe279     ditchling_sync       sign-off FAIL   +1.14    0        +0.103   0         0      31.1 %        `whole sign-off`_
+5    c6fe279     ditchling_sync       crossings only  n/a      n/a      n/a      n/a       n/a    n/a           `whole sign-off`_
+6    4becbe0     sync_channel         sign-off OPEN   +1.34    0        +0.080   0         0      53.5 %        `clean signoff`_
+6    4becbe0     ditchling_sync       sign-off OPEN   +1.14    0        +0.103   0         0      31.1 %        `clean signoff`_
+7    ed94e2a     sync_channel         sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
+7    ed94e2a     ditchling_sync       sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
+8    351cb32     sync_channel         sign-off PASS   +1.34    0        +0.080   0         0      53.5 %        `reset and trunks`_
+8    351cb32     ditchling_sync       sign-off OPEN   +1.11    0        +0.141   0         0      21,767 cells  `reset and trunks`_
+9    786c4ab     ditchling_sync       GDS, 2 places   +0.65    0        +0.138   0         0      7.54 mm2      `closure`_
+10   abda1d4     sync_channel         sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `closure`_
+10   abda1d4     ditchling_sync       sign-off OPEN   +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
+11   abda1d4     sync_channel         release PASS    +1.31    0        +0.056   0         0      53.2 %        `closure`_
+11   abda1d4     ditchling_sync       release FAIL    +0.68    0        +0.139   0         0      7.54 mm2      `closure`_
+12   5533e57     ditchling_sync       sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
+13   1e33e3a     sync_channel         release PASS    +1.31    0        +0.056   0         0      53.2 %        `release 1.1`_
+13   1e33e3a     ditchling_sync       release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.1`_
+14   69a777b     sync_channel         sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 1`_
+14   69a777b     ditchling_sync       sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `eco 1`_
+15   90b8f4b     sync_channel         release PASS    +1.31    0        +0.056   0         0      53.7 %        `eco 1`_
+15   90b8f4b     ditchling_sync       release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `eco 1`_
+16   e358944     sync_channel         release PASS    +1.31    0        +0.056   0         0      53.2 %        `release 1.3`_
+16   e358944     ditchling_sync       release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.3`_
+16   e358944     sync_channel_eco1    release PASS    +1.31    0        +0.056   0         0      53.7 %        `release 1.3`_
+16   e358944     ditchling_sync_eco1  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.3`_
+===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
 Runs 4 to 8 are the sign-off command's, whose slack counts the worst mode and
@@ -50,7 +54,9 @@ plan, with its whole sign-off and a second placement. Runs 14 and 15 are ECO 1
 ``sync_channel_eco1`` and ``ditchling_sync_eco1`` in the sign-off: run 14 the
 ECO's own build and whole sign-off, and run 15 a clean ``make signoff`` from a
 fresh clone, which rebuilt release 1.1 and ECO 1 and signed off all four
-configurations. From run 7 the top's
+configurations. Run 16 is release 1.3 (commit e358944): a clean ``make
+signoff`` from a fresh clone, byte for byte the layouts of run 15, with the
+release bars on each of the four configurations, whose names its rows give. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -65,3 +71,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _closure: 007_closure.rst
 .. _release 1.1: 008_release_1_1.rst
 .. _eco 1: 009_eco1.rst
+.. _release 1.3: 010_release_1_3.rst

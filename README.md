@@ -8,7 +8,7 @@ of 1,024 samples on a 256-bit valid/ready bus at 100 MHz. The top,
 `ditchling_sync`, holds four copies of the hardened partition `sync_channel`
 and eight SRAM banks; each partition holds two more SRAMs.
 
-![Routed top level of release 1.2, whose own layout is release 1.1's](doc/images/ditchling_sync.png)
+![Routed top level of releases 1.2 and 1.3, whose own layout is release 1.1's](doc/images/ditchling_sync.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -17,14 +17,69 @@ integration in [doc/integration.rst](doc/integration.rst), with the read-back
 of the hand-off views in [doc/views_readback.rst](doc/views_readback.rst).
 Runs and their records are in [runs/](runs/runs.rst).
 
+## Releases
+
+Each release is named by its commit. The commits after release 1.3 add
+records only (this README, the review and integration notes, the runs).
+
+| release | commit | what changed | `signoff run --release` |
+|---|---|---|---|
+| 1.0 | abda1d4 | the design, bench and constraints, and both levels laid out to GDS | partition PASS, top FAIL (mutants 25 of 30), run 11 |
+| 1.1 | 1e33e3a | the top's clock plan, the delivered constraints, the read-back of the views | partition PASS, top FAIL (mutants 25 of 30), run 13 |
+| 1.2 | f27fbf8 | ECO 1: a count of lock losses in each channel | ECO partition PASS, ECO top FAIL (mutants 25 of 30), run 15 |
+| 1.3 | e358944 | the root gate check; the design, layouts and views of release 1.2 | ECO partition PASS, ECO top FAIL (mutants 25 of 30), run 16 |
+
+## Release 1.3
+
+Release 1.3 is release 1.2's design, layouts and hand-off views with a check
+added: `make handoff` delivers the same files. The specification (Clock gate
+control) now states what each channel's partition clock pin sees: every
+`clk_smpN` edge while the chip reset or test mode holds the root gate open
+and while the channel runs, none while it is stopped, and at least four
+before a restart's `pm_ack`, so that the sample reset is released on a
+running clock. `make check-root-gates` runs every run of the top's bench with
+each partition's clock pin watched against these rules, on the RTL and on
+the routed netlists of both levels, and `make check-root-gates-case` shows it
+failing on a root gate enable held at 1.
+
+That fault is one of the top's five surviving mutants. It breaks the stated
+behaviour that a stop stops the channel's clock, but no port shows it, and
+the sign-off's bench may not look inside the design: a bench that names the
+partition's clock pin fails the bench check (item `inside`), and the mutants
+check simulates the top as one flattened module, where the pin has no name.
+The watcher is therefore a bench of its own around the unchanged sign-off
+bench, and the sign-off still counts 25 of 30 against a bar of 26. The top is
+not signed off at release 1.3 either.
+
+From a fresh clone of e358944, `make signoff` rebuilt release 1.1 and ECO 1
+byte for byte as run 15 (run 16), and `signoff run --release` followed on
+each configuration:
+
+| configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `sync_channel` (release 1.1) | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks |
+| `ditchling_sync` (release 1.1) | `SIGNOFF OPEN`, 30 passed, open: mutants | `SIGNOFF FAIL`, 30 passed, failed: mutants |
+| `sync_channel_eco1` (releases 1.2 and 1.3) | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
+| `ditchling_sync_eco1` (releases 1.2 and 1.3) | `SIGNOFF OPEN`, 31 passed, open: mutants | `SIGNOFF FAIL`, 31 passed, failed: mutants |
+
+Every project check passed in the same run on both builds (`make checks` and
+`make checks-eco1`), the root gate check on the RTL and the routed netlists
+of both levels and its failure on the held gate included, and both exit
+criteria hold. The partition is signed off (`sync_channel_eco1` at the
+release bars); the top fails them on mutants alone, 25 of 30 against 26, with
+the same five survivors, which `make check-survivors` proves harmless at the
+ports.
+
+Record: [runs/010_release_1_3.rst](runs/010_release_1_3.rst).
+
 ## Release 1.2
 
 Release 1.2 is release 1.1 with ECO 1, a count of lock losses in each
 channel: channel register 0x07 `losses` counts the flywheel's returns from
 LOCKED to SEARCH, saturates at 0xFFFF and clears on a write, and the channel
-`id` reads 0x5C02. It is the delivered design (`make handoff`): commit
-f27fbf8, tag `release-1.2`. Later commits add records only (this README, the
-runs table and record, a picture). The ECO was made on the released layout:
+`id` reads 0x5C02. It is the delivered design (`make handoff`), and release
+1.3 delivers the same views: commit f27fbf8. The ECO was made on the released
+layout:
 
 - The released RTL, bench, constraints and flow scripts are as they were, so
   `make` still builds release 1.1. The RTL and bench changes are patches in
@@ -62,7 +117,7 @@ Record: [runs/009_eco1.rst](runs/009_eco1.rst).
 
 ## Release 1.1
 
-Release 1.1 is commit 1e33e3a (tag `release-1.1`), and `make` at any later
+Release 1.1 is commit 1e33e3a, and `make` at any later
 commit still builds its databases, on which ECO 1 is made. Against release
 1.0 it changes the top's clock plan, the hand-off constraints and the checks,
 and no RTL:
@@ -94,15 +149,16 @@ but it stops each of the five at a CPU limit of 20 s, which the
 configuration's `patience` does not raise. The project's proofs show all
 five harmless (see Status).
 
-Release 1.0 (commit abda1d4, tag `release-1.0`) signed off the partition with
-the same verdicts. It was rebuilt in full in run 11, and its tag still gives
-a complete build (`make -n signoff` in a clone of the tag).
+Release 1.0 (commit abda1d4) signed off the partition with the same
+verdicts. It was rebuilt in full in run 11, and that commit still gives a
+complete build (`make -n signoff` in a clone checked out at it).
 
 ## Targets and results
 
-Figures are those of release 1.2 from run 15 in the runs table: the whole
-sign-off of the ECO levels `sync_channel_eco1` and `ditchling_sync_eco1` and
-`make checks-eco1`, on the clean rebuild of commit 90b8f4b. Timing is at the
+Figures are those of release 1.3, whose build is release 1.2's, from run 16
+in the runs table: the whole sign-off of the ECO levels `sync_channel_eco1`
+and `ditchling_sync_eco1` and `make checks-eco1`, on the clean rebuild of
+commit e358944. Run 15 gave the same figures on the same layouts. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, and
 hold at the fast corner as well. Release 1.1's figures, from run 13, differ
 only where the ECO column of the record [runs/009_eco1.rst](runs/009_eco1.rst)
@@ -132,9 +188,10 @@ says so.
 | restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run |
 | sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds (run 10) |
 | stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make checks-eco1` |
+| a stopped channel's clock stops at its root gate | as specified (Clock gate control) | every run on RTL and routed netlists, both builds | `make checks-eco1` (root gate check) |
 | DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs |
 | antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks-eco1` |
-| mutants caught, all modules | >= 85% (26 of 30) | 27 partition, 25 top (27 on the release 1.1 partition, was 26) | sign-off mutants |
+| mutants caught, all modules | >= 85% (26 of 30) | 27 partition, 25 top; of the top's five survivors, the root gate held open fails `make check-root-gates` | sign-off mutants |
 | mutants caught, control logic | >= 70% (14 of 20) | 16 partition, 16 top | sign-off mutants |
 | line and branch coverage | >= 90% | 99.2% and 97.0% partition, 99.3% and 98.1% top | sign-off coverage |
 | cells, partition and top (synthesis) | about 16,000 and 11,500 | 16,103 and 12,337 | synthesis |
@@ -162,25 +219,32 @@ What is closed and open at this commit:
   `clk_cfg` trunks built by script before placement and their taps, drops
   and macro pins padded against each other; ECO 1 as a scripted stage on the
   released layouts, with its RTL and bench patches in `eco/`; the views of
-  both levels, read back by `make check-views`; the CI checks; the project's
-  own checks on both builds, which all pass; both exit criteria (stop and
+  both levels, read back by `make check-views`; the root gate rules of the
+  specification and their check around the top's bench (`make
+  check-root-gates`, with its bad input); the CI checks; the project's own
+  checks on both builds, which all pass; both exit criteria (stop and
   restart under traffic, and recovery and removal on all 14 reset networks)
   on release 1.1 and on release 1.2.
 - `sync_channel` is signed off at release 1.1 (runs 11 and 13) and
   `sync_channel_eco1` at release 1.2: `SIGNOFF PASS` in `make signoff` and at
   the release bars (run 15).
-- The top is not signed off at either release: `ditchling_sync` and
+- The top is not signed off at any release: `ditchling_sync` and
   `ditchling_sync_eco1` give `SIGNOFF OPEN`, with every check passed but
   mutants, where the bench catches 25 of 30 against the bar of 26. The
-  five left change nothing that a port shows: three reset values read only
-  after a reset register or synchronizer has let a later value in, a root
-  gate held open while its partition is in reset, and a flywheel bit that no
-  legal stimulus sets. The check's own proof leaves each undecided at a fixed
-  CPU limit of 20 s, with `patience` at 1, 10 or 40, so the rows in
+  five left change nothing that a port shows: `readout` `start_time`,
+  `chan_input` `loaded` and `chan_ring_node` `offer_ki` without their
+  resets (each read only after a reset register or synchronizer has let a
+  later value in), the root gate enable held at 1 (`gate_control.sv:20`), and
+  the flywheel's phase bit 20 held at 0 on a wrap, which no legal stimulus
+  reaches. The check's own proof leaves each undecided at a fixed CPU limit
+  of 20 s, with `patience` at 1, 10 or 40 (still so in run 16), so the rows in
   [signoff/pending](signoff/pending) are tool items. `make check-survivors`
   (and `make checks-eco1` on the patched RTL) stands in: an unbounded proof,
   for each survivor, of the property that keeps it from the ports. All five
-  prove at both releases.
+  prove at every release. The root gate held open also breaks a stated
+  behaviour, a stopped channel's clock stopping, which only the partition's
+  clock pin shows: `make check-root-gates` catches it, but the sign-off's
+  bench may not look inside the design, so its count does not change.
 - Open as a tool limit: sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
   stands in and finds no marker at either release (`strict-antenna` in
@@ -193,6 +257,18 @@ noise about once in 31,600 samples; it now resets to 12/16 (297871f).
 
 Known weaknesses:
 
+- The root gate check stands beside the sign-off, not in it, and runs each
+  bench run once (seed 1, from reset) on the RTL and the routed netlists,
+  not from the sign-off's random starts. Its restart bound (four edges before
+  `pm_ack`) is derived from the specification's sequence, and at a chip
+  reset release it allows up to two edges but requires none. Stated
+  behaviour of stop and restart that no bench checks (a restart withdrawn
+  before its `pm_ack`, a chip reset during a stop, the order of the internal
+  resets) is listed in the design review's release 1.3 findings. With the
+  watcher first placed inside the sign-off bench, the sign-off's simulator
+  also failed that bench's `resets` run and the partition's gate-level runs,
+  which the project's simulator passed; this was not analysed, as the bench
+  could not hold the watcher anyway (runs/010_release_1_3.rst).
 - ECO 1: the bench does not observe the loss request itself, so the stop
   with the request high rests on a probe outside the bench; no bench run
   produces a loss that a reset keeps from being counted, nor a loss during a
@@ -241,19 +317,19 @@ and the installed `signoff` command, which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of the ECO partition's too, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of the ECO partition's too, the root gate check on the RTL with its bad input, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
 | `make eco1` | ECO 1 on the release 1.1 layouts: the patched sources, the partition's ECO stage, final stage and views, and the top over the new views |
 | `make handoff` | the hand-off views of release 1.2, both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
-| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants (about 25 minutes) |
+| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants, the root gate check on RTL and netlists with its bad input (about 30 minutes) |
 | `make checks-eco1` | the same checks on the ECO build, with the proof that `losses` saturates (about 27 minutes) |
 | `make second-placement` | the top placed again at another density and routed, with its clock report |
 | `make signoff` | release 1.1 and ECO 1 from a clean build to GDS, then the whole sign-off of the four configurations and both builds' checks |
 
 A release is rebuilt from a clean clone with `make signoff`, then
-`signoff run signoff/sync_channel_eco1.toml --release` and the same for
-`signoff/ditchling_sync_eco1.toml` (release 1.1: the configurations without
-`_eco1`). `build/` holds every result and is never
+`signoff run signoff/NAME.toml --release` on each of the four
+configurations, one at a time (release 1.1 is judged by the two without
+`_eco1`, releases 1.2 and 1.3 by the two with it). `build/` holds every result and is never
 committed. Continuous integration runs `.ci/run`, which calls `make ci`.
