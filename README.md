@@ -20,7 +20,8 @@ Runs and their records are in [runs/](runs/runs.rst).
 ## Releases
 
 Each release is named by its commit. The commits after release 1.3 add
-records only (this README, the review and integration notes, the runs).
+documents and records only (this README, the tools' README, the review and
+integration notes, the runs).
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
@@ -224,10 +225,10 @@ What is closed and open at this commit:
   check-root-gates`, with its bad input); the CI checks; the project's own
   checks on both builds, which all pass; both exit criteria (stop and
   restart under traffic, and recovery and removal on all 14 reset networks)
-  on release 1.1 and on release 1.2.
-- `sync_channel` is signed off at release 1.1 (runs 11 and 13) and
-  `sync_channel_eco1` at release 1.2: `SIGNOFF PASS` in `make signoff` and at
-  the release bars (run 15).
+  on releases 1.1 to 1.3.
+- `sync_channel` is signed off at release 1.1 (runs 11, 13 and 16) and
+  `sync_channel_eco1` at releases 1.2 and 1.3: `SIGNOFF PASS` in `make
+  signoff` and at the release bars (runs 15 and 16).
 - The top is not signed off at any release: `ditchling_sync` and
   `ditchling_sync_eco1` give `SIGNOFF OPEN`, with every check passed but
   mutants, where the bench catches 25 of 30 against the bar of 26. The
@@ -247,7 +248,7 @@ What is closed and open at this commit:
   bench may not look inside the design, so its count does not change.
 - Open as a tool limit: sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
-  stands in and finds no marker at either release (`strict-antenna` in
+  stands in and finds no marker at any release, run 16 included (`strict-antenna` in
   signoff/pending).
 
 The RTL was frozen at da0d470 and reopened twice for findings: an empty
@@ -322,7 +323,7 @@ and the installed `signoff` command, which is the project's sign-off.
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
 | `make eco1` | ECO 1 on the release 1.1 layouts: the patched sources, the partition's ECO stage, final stage and views, and the top over the new views |
-| `make handoff` | the hand-off views of release 1.2, both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
+| `make handoff` | the hand-off views of releases 1.2 and 1.3 (the same files), both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
 | `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants, the root gate check on RTL and netlists with its bad input (about 30 minutes) |
 | `make checks-eco1` | the same checks on the ECO build, with the proof that `losses` saturates (about 27 minutes) |
 | `make second-placement` | the top placed again at another density and routed, with its clock report |
