@@ -153,6 +153,9 @@ Power-manager handshake
 ``pm_req[N]`` high asks for channel N to run and low asks for it to stop.
 ``pm_ack[N]`` follows once the transition is complete. Both are on
 ``clk_core``. After chip reset every channel is stopped, with ``pm_ack`` low.
+``pm_ack[N]`` rises only if ``pm_req[N]`` has been high at a ``clk_core``
+edge since ``pm_ack[N]`` last fell or the chip reset was released, and falls
+only if ``pm_req[N]`` has been low at an edge since it rose.
 
 A stop finishes the symbol in progress if the channel is locked, so
 ``pm_ack`` falls at most one symbol (about 11 us at L = 64, 13 us at L = 256)
@@ -179,9 +182,17 @@ stop just after a symbol start              the symbol has begun, even before it
 restart at any point of the bond's symbol   the channel joins at the bond index whose
                                             boundary is nearest to its first whole symbol
 request withdrawn before its acknowledge    the transition under way completes, then the
-                                            opposite one runs; ``pm_ack`` shows both
-chip reset during a stop                    every domain resets; every channel is stopped
-                                            after the reset; ``pm_req`` high then restarts it
+                                            opposite one runs; ``pm_ack`` shows both. A
+                                            withdrawn restart is followed by the stop of a
+                                            channel still filling its delay line, so
+                                            ``pm_ack`` falls within 60 core cycles of its
+                                            rise and no symbol of the channel is read out
+chip reset during a stop or a restart       every domain resets and every channel is
+                                            stopped. After the release a channel whose
+                                            ``pm_req`` is low stays stopped with ``pm_ack``
+                                            low. One whose ``pm_req`` is high restarts, and
+                                            with ``clk_smpN`` running its ``pm_ack`` rises
+                                            within 20 core cycles of the release
 two channels stopping in the same cycle     handled independently; the order of their
                                             ``pm_ack`` falls is free
 ring write while channels run               ``thr``, ``xthr`` and ``gains`` apply to the

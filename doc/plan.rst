@@ -300,8 +300,15 @@ Restart, when ``pm_req[N]`` rises:
 ``pm_ack`` always finishes the transition that it has begun. A request that
 changes while a stop or restart is under way is served once that transition
 ends, so a withdrawn request gives a complete stop and a complete restart. A
-chip reset during a stop leaves every channel stopped. Channels are handled
-independently, so two channels may stop in the same cycle.
+chip reset during a stop or a restart leaves every channel stopped, and after
+the release each channel follows its ``pm_req`` as from any stop. A restart
+asked for at the release takes about 12 core cycles. The release reaches the
+core domain at the second ``clk_core`` edge and the gate domain at the second
+``clk_smpN`` edge. The run request then crosses two ``clk_smpN`` stages and
+the open report two ``clk_core`` stages, and the two resets' releases are four
+cycles apart. The interface specification bounds it at 20 core cycles.
+Channels are handled independently, so two channels may stop in the same
+cycle.
 
 Every reset asserts asynchronously and releases through one synchronizer per
 domain. A domain's outputs take their reset values as soon as its reset
