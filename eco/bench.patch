@@ -1,7 +1,7 @@
 diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
 --- a/tb/ditchling_tb.sv
 +++ b/tb/ditchling_tb.sv
-@@ -1584,6 +1584,331 @@
+@@ -1663,6 +1663,331 @@
        ring_expect(0, 8'h08 + c, drops_seen[c], $sformatf("drops of channel %0d", c));
    endtask
  
@@ -333,7 +333,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    int most_rejoin;
  
    // A boundary lies the readout's delay and BEAT_LEAD cycles before the first beat of its index.
-@@ -1651,6 +1976,7 @@
+@@ -1730,6 +2055,7 @@
        if (candidates[c].size() > 0 || window_last[c] >= 0)
          error($sformatf("channel %0d: the start-sample candidates were still open at the end", c));
      check_drop_counters();
@@ -341,7 +341,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      $display("readout starts: %0d checked, at most %0.1f ns after the earliest edge allowed, %0d placements on a free-running boundary",
               starts_checked, start_late_most, placements_inside);
      if (dated_index >= 0)
-@@ -1848,6 +2174,10 @@
+@@ -1927,6 +2253,10 @@
      source[3].noise_only = 0;
      wait_bond(4'hF, 8);
      wait_symbols(1);
@@ -352,7 +352,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      finish_run("");
    endtask
  
-@@ -2040,6 +2370,7 @@
+@@ -2130,6 +2460,7 @@
      source[0].pause_rate = 0;
      wait_bond(4'b1011, 8);
      wait_symbols(1);
@@ -360,7 +360,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
  
      // PREFIXES JUST BELOW THE THRESHOLD
      dim_prefixes(2);
-@@ -2161,6 +2492,7 @@
+@@ -2251,6 +2582,7 @@
      ring_write(0, 8'h08, 0);
      ring_expect(0, 8'h08, 0, "drops of channel 0 after a write");
      drops_seen[0] = 0;
@@ -368,7 +368,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      finish_run("");
    endtask
  
-@@ -2318,14 +2650,14 @@
+@@ -2408,14 +2740,14 @@
      ring_expect(0, 8'h0C, 0, "top unmapped 0C");
      ring_expect(0, 8'hFF, 0, "top unmapped FF");
      for (int c = 0; c < 4; c++) begin
@@ -385,7 +385,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
        ring_expect(c + 1, 8'h08, 0, "channel unmapped 08");
        ring_expect(c + 1, 8'hFF, 0, "channel unmapped FF");
      end
-@@ -2356,9 +2688,9 @@
+@@ -2446,9 +2778,9 @@
      ring_expect(0, 8'h02, 64, "top prefix_active after a write");
      ring_expect(0, 8'h03, 0, "top status after a write");
      ring_expect(0, 8'h05, 0, "top unmapped 05 after a write");
@@ -397,11 +397,11 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
  
      // PREFIX LENGTH
      ring_write(7, 8'h01, 100);
-@@ -2618,6 +2950,7 @@
-     start_channel(2, 0);
-     wait_bond(4'hF, 6);
-     wait_symbols(1);
+@@ -2800,6 +3132,7 @@
+     $display("chip reset at %0.1f ns: channel %0d stopped, pm_ack %b", $realtime, stopped_channel, pm_ack[stopped_channel]);
+     reset_in_traffic($sformatf("with channel %0d stopped", stopped_channel));
+     rejoin_after_reset(stopped_channel);
 +    ring_reset_clears_losses(1);
-     finish_run("");
+     finish_run($sformatf(", pm_ack at most %0.1f cycles after a release, rejoin %0d symbols", release_restart_most, most_rejoin));
    endtask
  

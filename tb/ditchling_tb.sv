@@ -18,6 +18,7 @@ module ditchling_tb;
   localparam int RING_LATENCY = 6;
   localparam int WORKLOAD_CYCLES = 50000;
   localparam int UNLOCKED_STOP = 60;       // cycles from pm_req low to pm_ack low without a symbol to finish
+  localparam int RELEASE_RESTART = 20;     // cycles from a chip reset release to pm_ack high with pm_req high
   localparam real CHAIN_CYCLES = 8.0;      // a readout held up by the one before starts within this
   localparam int WRITE_SAMPLES = 2;        // port edge of a pair's later sample to its FIFO write
   localparam int CORRIDOR_CYCLES = 3;      // pointer capture to the aligner's corridor register
@@ -37,6 +38,11 @@ module ditchling_tb;
   bit clocks_on = 1'b0;
   bit sample_clocks_held = 1'b0;          // clocks stop low and keep their phase
   bit clocks_held = 1'b0;
+  real released_at = 0.0;                 // last rise of rst_n
+  real release_restart_most = 0.0;        // core cycles from a release to a pm_ack that followed it
+
+  always @(posedge rst_n)
+    released_at = $realtime;
 
   for (genvar c = 0; c < 4; c++) begin : g_sample_clock
     initial begin
@@ -1149,6 +1155,37 @@ module ditchling_tb;
     end
   end
 
+  // POWER HANDSHAKE
+  // pm_ack may move only to a level that pm_req has shown at a core edge since its last move or the chip
+  // reset, so a restart or a stop that nobody asked for fails here in every run.
+  bit asked_run [4];
+  bit asked_stop [4];
+  logic [3:0] ack_before;
+
+  always @(posedge clk_core or negedge rst_n) begin
+    if (rst_n !== 1'b1) begin
+      asked_run = '{default: 1'b0};
+      asked_stop = '{default: 1'b0};
+      ack_before = 4'h0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (monitor_on && ack_before[c] !== 1'b1 && pm_ack[c] === 1'b1 && !asked_run[c])
+          error($sformatf("channel %0d: pm_ack rose, but pm_req has been low at every core edge since pm_ack fell or the chip reset released", c));
+        if (monitor_on && ack_before[c] === 1'b1 && pm_ack[c] !== 1'b1 && !asked_stop[c])
+          error($sformatf("channel %0d: pm_ack fell, but pm_req has been high at every core edge since pm_ack rose", c));
+        if (pm_ack[c] !== ack_before[c]) begin
+          asked_run[c] = 0;
+          asked_stop[c] = 0;
+        end
+        if (pm_req[c] === 1'b1)
+          asked_run[c] = 1;
+        else
+          asked_stop[c] = 1;
+      end
+      ack_before = pm_ack;
+    end
+  end
+
   // OUT_READY
   int ready_mode;                         // 0 high, 1 random, 2 held low
   int ready_burst;
@@ -1506,6 +1543,48 @@ module ditchling_tb;
     note_stopped(c, 1);
     note_restart(c, 0);
     await_restart(c, 1);
+  endtask
+
+  // A restart withdrawn before its acknowledge still completes, and the stop follows it. The channel is still
+  // filling its delay line, so the stop ends at once and no symbol of it can reach the bond.
+  task automatic restart_withdrawn(input int c);
+    int waited;
+    int held;
+    int rose;
+    logic [15:0] status;
+    @(negedge clk_core);
+    pm_req[c] = 1'b1;
+    note_restart(c, 0);
+    held = 1 + random_below(7);
+    repeat (held) @(negedge clk_core);
+    if (pm_ack[c] !== 1'b0)
+      error($sformatf("channel %0d: pm_ack rose within %0d cycles of the restart request, before it could be withdrawn", c, held));
+    pm_req[c] = 1'b0;
+    waited = 0;
+    while (pm_ack[c] !== 1'b1 && waited < 300) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pm_ack[c] !== 1'b1) begin
+      error($sformatf("channel %0d: pm_ack did not rise for a restart withdrawn before its acknowledge", c));
+      return;
+    end
+    restarts_done++;
+    note_stop(c);
+    rose = waited + held;
+    waited = 0;
+    while (pm_ack[c] !== 1'b0 && waited < UNLOCKED_STOP) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (pm_ack[c] !== 1'b0)
+      error($sformatf("channel %0d: pm_ack did not fall within %0d cycles of its rise after a withdrawn restart", c, UNLOCKED_STOP));
+    $display("channel %0d: restart withdrawn %0d cycles after its request, pm_ack rose %0d cycles after the request and fell %0d cycles later",
+             c, held, rose, waited);
+    note_stopped(c, 0);
+    ring_read(c + 1, 8'h06, status);
+    if (status !== 16'h0)
+      error($sformatf("channel %0d status reads %h after the stop that follows a withdrawn restart, not 0", c, status));
   endtask
 
   // the last readout carries a symbol of every channel named, written since its last restart
@@ -1886,6 +1965,17 @@ module ditchling_tb;
     wait_symbols(1);
     check_rejoin_limit();
     stop_withdrawn(3);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+
+    // RESTART WITHDRAWN
+    stop_symbol_end(1, 0);
+    wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
+    restart_withdrawn(1);
+    wait_bond(4'b1101, 6);
+    wait_symbols(1);
+    ring_expect(0, 8'h03, 16'h0DDD, "top status with channel 1 stopped after a withdrawn restart");
+    start_channel(1, 0);
     wait_bond(4'hF, 6);
     wait_symbols(1);
 
@@ -2403,7 +2493,7 @@ module ditchling_tb;
   endtask
 
   // Channels left with pm_req high restart by themselves after the chip reset.
-  task automatic follow_restart(input int c);
+  task automatic follow_restart(input int c, input string what);
     int waited;
     waited = 0;
     while (pm_ack[c] !== 1'b1 && waited < 400) begin
@@ -2411,7 +2501,12 @@ module ditchling_tb;
       waited++;
     end
     if (pm_ack[c] !== 1'b1)
-      error($sformatf("channel %0d did not restart after the chip reset with pm_req high", c));
+      error($sformatf("channel %0d did not restart after the chip reset with pm_req high (%s)", c, what));
+    else if ($realtime - released_at > RELEASE_RESTART * CORE_PERIOD)
+      error($sformatf("channel %0d: pm_ack rose %0.1f core cycles after the chip reset release with pm_req high, not within %0d (%s)",
+                      c, ($realtime - released_at) / CORE_PERIOD, RELEASE_RESTART, what));
+    if (($realtime - released_at) / CORE_PERIOD > release_restart_most)
+      release_restart_most = ($realtime - released_at) / CORE_PERIOD;
     stopping[c] = 0;
     generation[c]++;
     window_first[c] = accepted[c] - 4;
@@ -2545,8 +2640,68 @@ module ditchling_tb;
     wait_cycles(10);
   endtask
 
+  // CHIP RESET IN RUNNING TRAFFIC
+  // Every clock runs on through the reset. Channels whose pm_req is high restart after the release and form a
+  // bond, and the others stay stopped with their sample domains in reset.
+  task automatic reset_in_traffic(input string what);
+    logic [3:0] asked;
+    #(random_fraction() * CORE_PERIOD);
+    rst_n = 1'b0;
+    #0.1;
+    check_outputs_in_reset({"at a chip reset ", what});
+    for (int c = 0; c < 4; c++) begin
+      note_stopped(c, 0);
+      for (int i = 0; i < records[c].size(); i++)
+        records[c][i].consumed = 1;
+      drops_seen[c] = 0;
+      setting_thr[c] = THR_RESET;
+      setting_xthr[c] = 3 * PREAMBLE_TAPS / 4;
+      setting_kp[c] = 2;
+      setting_ki[c] = 14;
+    end
+    active_prefix = PREFIX_RESET;
+    wait_cycles(20 + random_below(40));
+    asked = pm_req;
+    while (!((!asked[0] || arming_clear_after(0, -8, 300)) && (!asked[1] || arming_clear_after(1, -8, 300))
+             && (!asked[2] || arming_clear_after(2, -8, 300)) && (!asked[3] || arming_clear_after(3, -8, 300))))
+      @(posedge clk_core);
+    @(negedge clk_cfg);
+    #(random_fraction() * CFG_PERIOD / 4.0);
+    rst_n = 1'b1;
+    bond_known = 0;
+    fork
+      if (asked[0]) follow_restart(0, what);
+      if (asked[1]) follow_restart(1, what);
+      if (asked[2]) follow_restart(2, what);
+      if (asked[3]) follow_restart(3, what);
+    join
+    wait_bond(asked, 8);
+    wait_symbols(1);
+    ring_expect(0, 8'h03, {4'h0, asked, asked, asked}, {"top status after a chip reset ", what});
+    for (int c = 0; c < 4; c++)
+      if (!asked[c]) begin
+        if (pm_ack[c] !== 1'b0)
+          error($sformatf("channel %0d: pm_ack is high after a chip reset %s with its pm_req low", c, what));
+        ring_expect(c + 1, 8'h06, 0, $sformatf("channel %0d status, stopped since a chip reset %s", c, what));
+      end
+  endtask
+
+  // A channel left stopped by a chip reset joins the bond as after any stop.
+  task automatic rejoin_after_reset(input int c);
+    rejoin_measure = 1;
+    start_channel(c, 0);
+    wait_bond(4'hF, 6);
+    wait_symbols(1);
+    check_rejoin_limit();
+    rejoin_measure = 0;
+  endtask
+
   task automatic test_resets();
     logic [15:0] back;
+    int stopping_channel;
+    int restarting_channel;
+    int stopped_channel;
+    int requested;
     ready_mode = 1;
     reset_without_sample_clocks();
     scan_test_resets();
@@ -2599,10 +2754,10 @@ module ditchling_tb;
     ring_in_valid = 1'b0;
     bond_known = 0;
     fork
-      follow_restart(0);
-      follow_restart(1);
-      follow_restart(2);
-      follow_restart(3);
+      follow_restart(0, "after a chip reset with every clock stopped");
+      follow_restart(1, "after a chip reset with every clock stopped");
+      follow_restart(2, "after a chip reset with every clock stopped");
+      follow_restart(3, "after a chip reset with every clock stopped");
       begin
         repeat (2) @(posedge clk_cfg);
         set_settings(12);
@@ -2618,7 +2773,36 @@ module ditchling_tb;
     start_channel(2, 0);
     wait_bond(4'hF, 6);
     wait_symbols(1);
-    finish_run("");
+
+    // CHIP RESET DURING A STOP AND A RESTART
+    stopping_channel = random_below(4);
+    restarting_channel = (stopping_channel + 1 + random_below(3)) % 4;
+    stop_symbol_end(restarting_channel, 0);
+    wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
+    @(negedge clk_core);
+    pm_req[stopping_channel] = 1'b0;
+    note_stop(stopping_channel);
+    pm_req[restarting_channel] = 1'b1;
+    note_restart(restarting_channel, 0);
+    requested = 2 + random_below(7);
+    repeat (requested) @(negedge clk_core);
+    if (pm_ack[stopping_channel] !== 1'b1)
+      error($sformatf("channel %0d: the stop ended before the chip reset that should meet it", stopping_channel));
+    if (pm_ack[restarting_channel] !== 1'b0)
+      error($sformatf("channel %0d: the restart ended before the chip reset that should meet it", restarting_channel));
+    $display("chip reset at %0.1f ns, %0d cycles after the requests: channel %0d stopping, pm_ack %b; channel %0d restarting, pm_ack %b",
+             $realtime, requested, stopping_channel, pm_ack[stopping_channel], restarting_channel, pm_ack[restarting_channel]);
+    reset_in_traffic($sformatf("during a stop of channel %0d and a restart of channel %0d", stopping_channel, restarting_channel));
+    rejoin_after_reset(stopping_channel);
+
+    // CHIP RESET WITH A CHANNEL STOPPED
+    stopped_channel = random_below(4);
+    stop_symbol_end(stopped_channel, 0);
+    wait_cycles(random_below($rtoi(period_cycles(active_prefix))));
+    $display("chip reset at %0.1f ns: channel %0d stopped, pm_ack %b", $realtime, stopped_channel, pm_ack[stopped_channel]);
+    reset_in_traffic($sformatf("with channel %0d stopped", stopped_channel));
+    rejoin_after_reset(stopped_channel);
+    finish_run($sformatf(", pm_ack at most %0.1f cycles after a release, rejoin %0d symbols", release_restart_most, most_rejoin));
   endtask
 
   task automatic test_bond_spread();
