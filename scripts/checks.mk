@@ -3,12 +3,12 @@
 # the stages that they read.
 CHECKS_DIR ?= build/checks
 CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-restart clock-report ir-split antenna-strict \
-          views survivors root-gates root-gates-case
+          views survivors root-gates root-gates-case handshake-cases
 
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
         check-exit-restart-netlist check-views check-scripts-cases check-root-gates check-root-gates-rtl \
-        check-root-gates-netlist check-root-gates-case
+        check-root-gates-netlist check-root-gates-case check-handshake-cases
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -186,6 +186,30 @@ check-root-gates-case:
 	@$(call case_run,check-root-gates-rtl EXIT_RTL="$(ROOT_GATE_CASE_RTL)" ROOT_GATE_RUNS=+test=workload,gate_held_open, \
 	  "^FAIL  rtl workload: ROOT GATE ERROR .*channel [0-3]: a rising edge reached the partition's clk_smp while the channel is stopped") \
 	  && grep -m1 '^FAIL ' $(CASES_DIR)/gate_held_open.log | sed 's/^FAIL  rtl workload: /ok    gate enable held at 1: /'
+
+# The bench's handshake checks on bad inputs, one copy of channel_power each with the fault that its check exists
+# for: a withdrawn restart dropped, a restart after every chip reset whatever pm_req asks, and requests ignored for
+# 63 cycles after a chip reset. Each case passes when its run fails with that check's message.
+handshake_case = case=$(strip $(1)); run=$(strip $(2)); log=$(CASES_DIR)/$$case/root_gates_rtl/$$run.log; \
+  if $(SUBMAKE) check-root-gates-rtl CHECKS_DIR=$(CASES_DIR)/$$case ROOT_GATE_RUNS=+test=$$run \
+       EXIT_RTL="$(patsubst %rtl/channel_power.sv,tests/cases/$(strip $(1))/channel_power.sv,$(EXIT_RTL))" \
+       > $(CASES_DIR)/$$case.log 2>&1; then \
+    echo "FAIL  $$case: the $$run run passed"; false; \
+  elif message=$$(grep -m1 -E $(3) $$log); then \
+    echo "ok    $$case: $${message\#ERROR at }"; \
+  else \
+    echo "FAIL  $$case: the $$run run failed without the expected message"; tail -20 $(CASES_DIR)/$$case.log; false; \
+  fi
+
+check-handshake-cases:
+	@mkdir -p $(CASES_DIR)
+	@$(call handshake_case,restart_dropped,rejoin,"^ERROR .*channel 1: pm_ack did not rise for a restart withdrawn before its acknowledge"); \
+	dropped=$$?; \
+	$(call handshake_case,restart_after_reset,resets,"^ERROR .*channel [0-3]: pm_ack rose. but pm_req has been low at every core edge"); \
+	after=$$?; \
+	$(call handshake_case,late_after_reset,resets,"^ERROR .*channel [0-3]: pm_ack rose [0-9.]* core cycles after the chip reset release with pm_req high. not within 20"); \
+	late=$$?; \
+	test $$dropped -eq 0 -a $$after -eq 0 -a $$late -eq 0
 
 # IR DROP SHARES
 check-ir-split:
