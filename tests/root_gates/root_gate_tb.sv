@@ -1,24 +1,10 @@
-// Root clock gate check of the top. The top's bench runs as it is, with every channel's partition clock pin
-// (the clk_smp port of u_channel0 to u_channel3) watched against its raw sample clock. The sign-off bench sees
-// only the design's ports, and no port shows these edges, so the check stands here, as a bench of its own around
-// the sign-off bench. The rules are those of the specification, Clock gate control, for each channel:
-// - Open: while rst_n is low or test_mode is high, every raw rising edge reaches the partition, from the first
-//   raw falling edge after the gate was opened so (its latch takes a new enable while the clock is low).
-// The other rules hold in functional mode with rst_n high:
-// - Stopped: no rising edge at the partition after pm_ack falls with pm_req low, or after the gate has closed
-//   RELEASE_EDGES raw edges after a chip reset release with pm_req low, until pm_req rises.
-// - Restart: at least RESTART_EDGES rising edges at the partition between the start of the restart (the stop's
-//   end, the request or the release, whichever is last) and pm_ack rising, so that the sample reset is released
-//   on a running clock.
-// - Running: every raw rising edge reaches the partition, from pm_ack rising until pm_req falls.
-// The verdict line is ROOT GATES PASS or ROOT GATES FAIL, printed when the bench finishes.
 module root_gate_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int RELEASE_EDGES = 2;
-  localparam int RESTART_EDGES = 4;
+  localparam int RELEASE_EDGES = 2;       // raw edges from a chip reset release to the gate's closing
+  localparam int RESTART_EDGES = 4;       // partition edges before pm_ack rises on a restart
 
   ditchling_tb bench ();
 
@@ -32,6 +18,8 @@ module root_gate_tb;
 
   int errors = 0;
   int quiet_spans [4] = '{default: 0};
+  int release_spans [4] = '{default: 0};  // stopped spans that begin at a chip reset release
+  int met_stop_spans [4] = '{default: 0}; // of those, after a reset that met a stop under way
   int restarts [4] = '{default: 0};
   int running_edges [4] = '{default: 0};
   int open_edges [4] = '{default: 0};
@@ -51,6 +39,7 @@ module root_gate_tb;
       bit reported;
       bit opening;
       bit open;
+      bit met_stop;
       real open_from;
       real quiet_from;
       real release_at;
@@ -65,6 +54,7 @@ module root_gate_tb;
       reported = 0;
       opening = 0;
       open = 0;
+      met_stop = 0;
       open_from = 0.0;
       quiet_from = 0.0;
       release_at = 0.0;
@@ -81,7 +71,9 @@ module root_gate_tb;
       forever begin
         @(rst_n, test_mode, pm_req[c], pm_ack[c], raw_clk[c], partition_clk[c]);
         if (rst_n !== 1'b1 || test_mode === 1'b1) begin
-          // chip reset or test mode: the gate is open
+          // GATE HELD OPEN
+          if (was_rst === 1'b1 && rst_n !== 1'b1)
+            met_stop = test_mode !== 1'b1 && was_ack === 1'b1 && was_req !== 1'b1 && pm_req[c] !== 1'b1;
           quiet = 0;
           releasing = 0;
           running = 0;
@@ -110,7 +102,7 @@ module root_gate_tb;
           opening = 0;
           open = 0;
           if (was_rst !== 1'b1) begin
-            // chip reset release: the gate closes RELEASE_EDGES raw edges later unless the channel is requested
+            // CHIP RESET RELEASE
             edges = 0;
             quiet = 0;
             releasing = pm_req[c] !== 1'b1;
@@ -124,6 +116,7 @@ module root_gate_tb;
           end
           if (was_req === 1'b1 && pm_req[c] !== 1'b1)
             running = 0;
+          // STOP AND RESTART
           if (was_ack === 1'b1 && pm_ack[c] !== 1'b1) begin
             running = 0;
             edges = 0;
@@ -152,9 +145,13 @@ module root_gate_tb;
                 quiet_from = $realtime;
                 reported = 0;
                 quiet_spans[c]++;
+                release_spans[c]++;
+                if (met_stop)
+                  met_stop_spans[c]++;
               end
             end
           end
+          // EDGES AT THE PARTITION
           if (was_raw === 1'b1 && raw_clk[c] !== 1'b1 && running && raw_at > running_from) begin
             running_edges[c]++;
             if (gated_at != raw_at) begin
@@ -185,8 +182,9 @@ module root_gate_tb;
 
   // A run that never stopped or restarted a channel, or never held a gate open, judged nothing of that rule.
   final begin
-    $display("root gates: stopped spans %0d %0d %0d %0d, restarts %0d %0d %0d %0d, running edges %0d %0d %0d %0d, edges in reset or test mode %0d %0d %0d %0d",
-             quiet_spans[0], quiet_spans[1], quiet_spans[2], quiet_spans[3], restarts[0], restarts[1], restarts[2], restarts[3],
+    $display("root gates: stopped spans %0d %0d %0d %0d (%0d %0d %0d %0d from a chip reset release, %0d %0d %0d %0d after a reset during a stop), restarts %0d %0d %0d %0d, running edges %0d %0d %0d %0d, edges in reset or test mode %0d %0d %0d %0d",
+             quiet_spans[0], quiet_spans[1], quiet_spans[2], quiet_spans[3], release_spans[0], release_spans[1], release_spans[2],
+             release_spans[3], met_stop_spans[0], met_stop_spans[1], met_stop_spans[2], met_stop_spans[3], restarts[0], restarts[1], restarts[2], restarts[3],
              running_edges[0], running_edges[1], running_edges[2], running_edges[3],
              open_edges[0], open_edges[1], open_edges[2], open_edges[3]);
     if (errors > 0)
