@@ -220,27 +220,54 @@ G1    A root gate enable held    medium    The specification states four rules a
                                            bench cannot hold it (see notes)                the held gate
 ====  =========================  ========  ==============================================  ==========================
 
+Release 1.4 checks two outcomes of this kind that were stated and never
+produced, and lists what remains below.
+
+Release 1.4 findings
+--------------------
+
+The interface specification (Where requests meet) states two outcomes that no
+bench run produced at release 1.3. A power manager and the block can disagree
+about a channel's state exactly there, so we read them as gaps in the bench,
+whatever the design does.
+
+====  =========================  ========  ==============================================  ==========================
+id    failing case               severity  fix                                             covered by
+====  =========================  ========  ==============================================  ==========================
+G2    A restart withdrawn        medium    The ``rejoin`` run withdraws a restart 1 to 7   the ``rejoin`` run on the
+      before its ``pm_ack``                cycles after its request, in mid-traffic, and   RTL and every netlist;
+      rises: no run produced               requires ``pm_ack`` to rise, to fall within 60  ``make
+      it, so a sequencer that              cycles, the channel status to read 0 and the    check-handshake-cases``
+      drops such a restart                 channel to stay out of the bond until its next  (``restart_dropped``)
+      passed the bench                     restart, which rejoins within four symbols
+G3    A chip reset during a      medium    The ``resets`` run asserts the chip reset in    the ``resets`` run on the
+      stop or a restart: no                mid-traffic with one channel stopping and       RTL and every netlist;
+      run produced it, so a                another restarting, and again with one          ``make
+      sequencer that restarts              channel stopped. The channel asked to stop      check-handshake-cases``
+      a channel after a chip               stays stopped while the others restart, then    (``restart_after_reset``,
+      reset whatever                       rejoins within four symbols. ``pm_ack`` must    ``late_after_reset``)
+      ``pm_req`` asks passed               rise within 20 cycles of a release with
+      the bench                            ``pm_req`` high (now stated), and every run
+                                           checks that ``pm_ack`` moves only to a level
+                                           that ``pm_req`` has shown
+====  =========================  ========  ==============================================  ==========================
+
 Stated behaviour of stop, restart and the root gates that no bench checks
 (from a reading of Channel power, Stop and restart and Clock gate control
-against the sign-off bench and the root gate check):
+against the bench and the root gate check of release 1.4):
 
 - The order inside a stop's third step (the aligner's discard, both channel
   resets asserting, the run request falling) and a restart's second step
   (``rst_core_n`` releasing four cycles before ``rst_smp_n``). These are
-  internal signals; the benches see only their outcome: the symbols read out,
+  internal signals. The benches see only their outcome: the symbols read out,
   the stop and restart bounds, and the root gate rules.
-- A restart withdrawn before its ``pm_ack`` rises (``pm_req`` falling during a
-  restart). No run produces it; a stop withdrawn a cycle later is checked in
-  the ``rejoin`` run.
-- A chip reset during a stop, which must leave every channel stopped. The
-  ``resets`` run asserts the chip reset with every channel running, not
-  during a stop.
 - That the gate closes exactly two ``clk_smpN`` edges after a chip reset
   release. The root gate check allows at most two edges there and requires
   none of them, since an edge that meets the release may fall on either side
   of it.
-- That the gate's report to ``clk_core`` is the synchronized request alone;
-  the report is internal, and only its effect on ``pm_ack`` is seen.
+- That the gate's report to ``clk_core`` is the synchronized request alone.
+  The report is internal, and only its effect on ``pm_ack`` is seen.
+- A chip reset that meets a withdrawn request. No run produces it.
 
 Notes
 -----
