@@ -76,7 +76,11 @@ module channel_power (
         end
         RELEASING: begin
           count <= count + 1'b1;
-          if (count == 2'd3) begin
+          if (!pm_req) begin
+            state <= STOPPED;
+            run_request <= 1'b0;
+            core_release <= 1'b0;
+          end else if (count == 2'd3) begin
             state <= RUNNING;
             smp_release <= 1'b1;
             pm_ack <= 1'b1;
