@@ -1,7 +1,7 @@
 diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
 --- a/tb/ditchling_tb.sv
 +++ b/tb/ditchling_tb.sv
-@@ -1663,6 +1663,331 @@
+@@ -1665,6 +1665,331 @@
        ring_expect(0, 8'h08 + c, drops_seen[c], $sformatf("drops of channel %0d", c));
    endtask
  
@@ -333,7 +333,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    int most_rejoin;
  
    // A boundary lies the readout's delay and BEAT_LEAD cycles before the first beat of its index.
-@@ -1730,6 +2055,7 @@
+@@ -1732,6 +2057,7 @@
        if (candidates[c].size() > 0 || window_last[c] >= 0)
          error($sformatf("channel %0d: the start-sample candidates were still open at the end", c));
      check_drop_counters();
@@ -341,7 +341,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      $display("readout starts: %0d checked, at most %0.1f ns after the earliest edge allowed, %0d placements on a free-running boundary",
               starts_checked, start_late_most, placements_inside);
      if (dated_index >= 0)
-@@ -1927,6 +2253,10 @@
+@@ -1929,6 +2255,10 @@
      source[3].noise_only = 0;
      wait_bond(4'hF, 8);
      wait_symbols(1);
@@ -352,7 +352,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      finish_run("");
    endtask
  
-@@ -2130,6 +2460,7 @@
+@@ -2132,6 +2462,7 @@
      source[0].pause_rate = 0;
      wait_bond(4'b1011, 8);
      wait_symbols(1);
@@ -360,7 +360,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
  
      // PREFIXES JUST BELOW THE THRESHOLD
      dim_prefixes(2);
-@@ -2251,6 +2582,7 @@
+@@ -2253,6 +2584,7 @@
      ring_write(0, 8'h08, 0);
      ring_expect(0, 8'h08, 0, "drops of channel 0 after a write");
      drops_seen[0] = 0;
@@ -368,7 +368,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      finish_run("");
    endtask
  
-@@ -2408,14 +2740,14 @@
+@@ -2410,14 +2742,14 @@
      ring_expect(0, 8'h0C, 0, "top unmapped 0C");
      ring_expect(0, 8'hFF, 0, "top unmapped FF");
      for (int c = 0; c < 4; c++) begin
@@ -385,7 +385,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
        ring_expect(c + 1, 8'h08, 0, "channel unmapped 08");
        ring_expect(c + 1, 8'hFF, 0, "channel unmapped FF");
      end
-@@ -2446,9 +2778,9 @@
+@@ -2448,9 +2780,9 @@
      ring_expect(0, 8'h02, 64, "top prefix_active after a write");
      ring_expect(0, 8'h03, 0, "top status after a write");
      ring_expect(0, 8'h05, 0, "top unmapped 05 after a write");
@@ -397,7 +397,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
  
      // PREFIX LENGTH
      ring_write(7, 8'h01, 100);
-@@ -2800,6 +3132,7 @@
+@@ -2804,6 +3136,7 @@
      $display("chip reset at %0.1f ns: channel %0d stopped, pm_ack %b", $realtime, stopped_channel, pm_ack[stopped_channel]);
      reset_in_traffic($sformatf("with channel %0d stopped", stopped_channel));
      rejoin_after_reset(stopped_channel);

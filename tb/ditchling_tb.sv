@@ -1157,7 +1157,9 @@ module ditchling_tb;
 
   // POWER HANDSHAKE
   // pm_ack may move only to a level that pm_req has shown at a core edge since its last move or the chip
-  // reset, so a restart or a stop that nobody asked for fails here in every run.
+  // reset, so a restart or a stop that nobody asked for fails here in every run. Keep every process that waits
+  // on rst_n above MAIN: the sign-off's simulator loses the design's reset edge when such a process, declared
+  // after the one that drives rst_n, waits again in the time step of the assignment.
   bit asked_run [4];
   bit asked_stop [4];
   logic [3:0] ack_before;
