@@ -246,8 +246,15 @@ A restart starts when ``pm_req[N]`` rises:
    It is in the bond within four bonded symbols of the request.
 
 A request that changes while a transition is under way is served after that
-transition ends, so ``pm_ack`` shows both. Channels are handled
-independently.
+transition ends, so ``pm_ack`` shows both. A restart withdrawn before its
+``pm_ack`` therefore gives a ``pm_ack`` pulse, which falls within 60 core
+cycles since the channel is still filling its delay line. ``pm_ack`` moves
+only to a level that ``pm_req`` has shown since its last move, so the power
+manager never sees a transition that it did not ask for. A chip reset during
+a stop or a restart leaves every channel stopped, and after the release each
+channel follows its ``pm_req``: a channel whose request is high restarts
+with ``pm_ack`` rising within 20 core cycles, and one whose request is low
+stays stopped. Channels are handled independently.
 
 Register ring
 -------------
@@ -352,6 +359,17 @@ chip reset or test mode holds the gate open and while the channel runs, none
 while the channel is stopped, and at least four before a restart's
 ``pm_ack``. A chip that relies on a stopped channel's clock power can read
 these rules as the design's.
+
+Release 1.4
+-----------
+
+Release 1.4 is again the design, layouts and views of release 1.2, with the
+bench extended: the chip sees no change, and ``make handoff`` delivers the
+same files. The bench now produces and checks a restart withdrawn before its
+``pm_ack`` and a chip reset during a stop and during a restart, whose
+outcomes are stated under Power manager above, and every run checks that
+``pm_ack`` moves only as ``pm_req`` has asked. A power manager that relies on
+these outcomes can read them as checked on the RTL and the routed netlists.
 
 Hand-off views
 --------------
