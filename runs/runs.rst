@@ -40,6 +40,10 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 16   e358944     ditchling_sync       release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.3`_
 16   e358944     sync_channel_eco1    release PASS    +1.31    0        +0.056   0         0      53.7 %        `release 1.3`_
 16   e358944     ditchling_sync_eco1  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.3`_
+17   3dac938     sync_channel         release PASS    +1.31    0        +0.056   0         0      53.2 %        `release 1.4`_
+17   3dac938     ditchling_sync       release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.4`_
+17   3dac938     sync_channel_eco1    release PASS    +1.31    0        +0.056   0         0      53.7 %        `release 1.4`_
+17   3dac938     ditchling_sync_eco1  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.4`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -56,7 +60,10 @@ ECO's own build and whole sign-off, and run 15 a clean ``make signoff`` from a
 fresh clone, which rebuilt release 1.1 and ECO 1 and signed off all four
 configurations. Run 16 is release 1.3 (commit e358944): a clean ``make
 signoff`` from a fresh clone, byte for byte the layouts of run 15, with the
-release bars on each of the four configurations, whose names its rows give. From run 7 the top's
+release bars on each of the four configurations, whose names its rows give.
+Run 17 is release 1.4 (commit 3dac938), the same again with the extended
+bench; its layouts gave every figure of run 16 (run 16's build was not kept
+for a byte comparison). From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -72,3 +79,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _release 1.1: 008_release_1_1.rst
 .. _eco 1: 009_eco1.rst
 .. _release 1.3: 010_release_1_3.rst
+.. _release 1.4: 011_release_1_4.rst

@@ -8,7 +8,7 @@ of 1,024 samples on a 256-bit valid/ready bus at 100 MHz. The top,
 `ditchling_sync`, holds four copies of the hardened partition `sync_channel`
 and eight SRAM banks; each partition holds two more SRAMs.
 
-![Routed top level of releases 1.2 and 1.3, whose own layout is release 1.1's](doc/images/ditchling_sync.png)
+![Routed top level of releases 1.2 to 1.4, whose own layout is release 1.1's](doc/images/ditchling_sync.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -19,9 +19,8 @@ Runs and their records are in [runs/](runs/runs.rst).
 
 ## Releases
 
-Each release is named by its commit. The commits after release 1.3 add
-documents and records only (this README, the tools' README, the review and
-integration notes, the runs).
+Each release is named by its commit. The commits after release 1.4 add
+documents and records only (this README, the tools' README, the runs).
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
@@ -29,6 +28,57 @@ integration notes, the runs).
 | 1.1 | 1e33e3a | the top's clock plan, the delivered constraints, the read-back of the views | partition PASS, top FAIL (mutants 25 of 30), run 13 |
 | 1.2 | f27fbf8 | ECO 1: a count of lock losses in each channel | ECO partition PASS, ECO top FAIL (mutants 25 of 30), run 15 |
 | 1.3 | e358944 | the root gate check; the design, layouts and views of release 1.2 | ECO partition PASS, ECO top FAIL (mutants 25 of 30), run 16 |
+| 1.4 | 3dac938 | bench checks of a withdrawn restart and of a chip reset during a stop or a restart; the design, layouts and views of release 1.2 | ECO partition PASS, ECO top FAIL (mutants 25 of 30), run 17 |
+
+## Release 1.4
+
+Release 1.4 is release 1.2's design, layouts and hand-off views with the
+top's bench extended, and `make handoff` delivers the same files. The
+interface specification (Where requests meet) stated two outcomes that no
+bench run produced: a restart withdrawn before its `pm_ack`, and a chip
+reset during a stop. The specification now also states that `pm_ack` moves
+only to a level that `pm_req` has shown since its last move or the chip
+reset, and that a restart asked for at a chip reset release gives `pm_ack`
+within 20 core cycles. The bench produces each case in mid-traffic, with the
+other channels' beats compared bit-exact throughout:
+
+- the `rejoin` run withdraws a restart 1 to 7 cycles after its request and
+  requires `pm_ack` to rise, then to fall within 60 cycles, and the channel
+  to stay out of the bond until its next restart rejoins within four
+  symbols;
+- the `resets` run asserts the chip reset with one channel stopping and
+  another restarting, and again with one channel stopped. The channel asked
+  to stop must stay stopped while the others restart within 20 cycles of the
+  release, then rejoin within four symbols once its `pm_req` rises;
+- every run checks the handshake rule on every core edge.
+
+`make check-handshake-cases` shows each new check failing on a copy of the
+power sequencer with the fault it exists for: a withdrawn restart dropped, a
+restart after every chip reset whatever `pm_req` asks, and requests ignored
+for 63 cycles after a chip reset. The design passes every new check on the
+RTL and on the routed netlists of both builds, so no design fault was found.
+The root gate check now counts the stopped spans that begin at a chip reset
+release, and shows the stopping channel's clock held stopped after the new
+chip reset.
+
+From a fresh clone of 3dac938, `make signoff` rebuilt release 1.1 and ECO 1
+(run 17), and `signoff run --release` followed on each configuration:
+
+| configuration | `make signoff` | `signoff run --release` |
+|---|---|---|
+| `sync_channel` (release 1.1) | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 30 checks |
+| `ditchling_sync` (release 1.1) | `SIGNOFF OPEN`, 30 passed, open: mutants | `SIGNOFF FAIL`, 30 passed, failed: mutants |
+| `sync_channel_eco1` (releases 1.2 to 1.4) | `SIGNOFF PASS`, 31 checks | `SIGNOFF PASS`, 31 checks |
+| `ditchling_sync_eco1` (releases 1.2 to 1.4) | `SIGNOFF OPEN`, 31 passed, open: mutants | `SIGNOFF FAIL`, 31 passed, failed: mutants |
+
+Every project check passed in the same run on both builds (`make checks` and
+`make checks-eco1`), the bad inputs of the new checks included, and both
+exit criteria hold. The layouts gave every figure of run 16. The partition
+is signed off (`sync_channel_eco1` at the release bars); the top fails them
+on mutants alone, 25 of 30 against 26, with the same five survivors, which
+`make check-survivors` proves harmless at the ports.
+
+Record: [runs/011_release_1_4.rst](runs/011_release_1_4.rst).
 
 ## Release 1.3
 
@@ -78,8 +128,8 @@ Record: [runs/010_release_1_3.rst](runs/010_release_1_3.rst).
 Release 1.2 is release 1.1 with ECO 1, a count of lock losses in each
 channel: channel register 0x07 `losses` counts the flywheel's returns from
 LOCKED to SEARCH, saturates at 0xFFFF and clears on a write, and the channel
-`id` reads 0x5C02. It is the delivered design (`make handoff`), and release
-1.3 delivers the same views: commit f27fbf8. The ECO was made on the released
+`id` reads 0x5C02. It is the delivered design (`make handoff`), and releases
+1.3 and 1.4 deliver the same views: commit f27fbf8. The ECO was made on the released
 layout:
 
 - The released RTL, bench, constraints and flow scripts are as they were, so
@@ -156,10 +206,10 @@ complete build (`make -n signoff` in a clone checked out at it).
 
 ## Targets and results
 
-Figures are those of release 1.3, whose build is release 1.2's, from run 16
+Figures are those of release 1.4, whose build is release 1.2's, from run 17
 in the runs table: the whole sign-off of the ECO levels `sync_channel_eco1`
 and `ditchling_sync_eco1` and `make checks-eco1`, on the clean rebuild of
-commit e358944. Run 15 gave the same figures on the same layouts. Timing is at the
+commit 3dac938. Runs 15 and 16 gave the same figures on the same layouts. Timing is at the
 slow corner (1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty, and
 hold at the fast corner as well. Release 1.1's figures, from run 13, differ
 only where the ECO column of the record [runs/009_eco1.rst](runs/009_eco1.rst)
@@ -190,6 +240,7 @@ says so.
 | sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds (run 10) |
 | stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make checks-eco1` |
 | a stopped channel's clock stops at its root gate | as specified (Clock gate control) | every run on RTL and routed netlists, both builds | `make checks-eco1` (root gate check) |
+| withdrawn restart, chip reset during a stop or a restart | as specified (Where requests meet) | every outcome met; `pm_ack` at most 11.6 cycles after a release in the sign-off's bench, 11.7 in its gate-level runs, 11.1 to 11.9 over seeds 1 to 8 (bound 20) | bench, `make checks-eco1` (root gate check), run 17 (seeds 1 to 8 on the RTL) |
 | DRC and LVS | clean | clean, both levels (top DRC on the main rules) | sign-off drc, lvs |
 | antenna rules across the partitions' edges | clean | no marker (strict copy of the kit's deck) | `make checks-eco1` |
 | mutants caught, all modules | >= 85% (26 of 30) | 27 partition, 25 top; of the top's five survivors, the root gate held open fails `make check-root-gates` | sign-off mutants |
@@ -222,13 +273,15 @@ What is closed and open at this commit:
   released layouts, with its RTL and bench patches in `eco/`; the views of
   both levels, read back by `make check-views`; the root gate rules of the
   specification and their check around the top's bench (`make
-  check-root-gates`, with its bad input); the CI checks; the project's own
-  checks on both builds, which all pass; both exit criteria (stop and
-  restart under traffic, and recovery and removal on all 14 reset networks)
-  on releases 1.1 to 1.3.
-- `sync_channel` is signed off at release 1.1 (runs 11, 13 and 16) and
-  `sync_channel_eco1` at releases 1.2 and 1.3: `SIGNOFF PASS` in `make
-  signoff` and at the release bars (runs 15 and 16).
+  check-root-gates`, with its bad input); the bench's checks of a withdrawn
+  restart, of a chip reset during a stop or a restart and of the handshake
+  rule, with their bad inputs (`make check-handshake-cases`); the CI checks;
+  the project's own checks on both builds, which all pass; both exit
+  criteria (stop and restart under traffic, and recovery and removal on all
+  14 reset networks) on releases 1.1 to 1.4.
+- `sync_channel` is signed off at release 1.1 (runs 11, 13, 16 and 17) and
+  `sync_channel_eco1` at releases 1.2 to 1.4: `SIGNOFF PASS` in `make
+  signoff` and at the release bars (runs 15 to 17).
 - The top is not signed off at any release: `ditchling_sync` and
   `ditchling_sync_eco1` give `SIGNOFF OPEN`, with every check passed but
   mutants, where the bench catches 25 of 30 against the bar of 26. The
@@ -238,7 +291,7 @@ What is closed and open at this commit:
   later value in), the root gate enable held at 1 (`gate_control.sv:20`), and
   the flywheel's phase bit 20 held at 0 on a wrap, which no legal stimulus
   reaches. The check's own proof leaves each undecided at a fixed CPU limit
-  of 20 s, with `patience` at 1, 10 or 40 (still so in run 16), so the rows in
+  of 20 s, with `patience` at 1, 10 or 40 (still so in run 17), so the rows in
   [signoff/pending](signoff/pending) are tool items. `make check-survivors`
   (and `make checks-eco1` on the patched RTL) stands in: an unbounded proof,
   for each survivor, of the property that keeps it from the ports. All five
@@ -248,7 +301,7 @@ What is closed and open at this commit:
   bench may not look inside the design, so its count does not change.
 - Open as a tool limit: sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
-  stands in and finds no marker at any release, run 16 included (`strict-antenna` in
+  stands in and finds no marker at any release, run 17 included (`strict-antenna` in
   signoff/pending).
 
 The RTL was frozen at da0d470 and reopened twice for findings: an empty
@@ -263,13 +316,25 @@ Known weaknesses:
   not from the sign-off's random starts. Its restart bound (four edges before
   `pm_ack`) is derived from the specification's sequence, and at a chip
   reset release it allows up to two edges but requires none. Stated
-  behaviour of stop and restart that no bench checks (a restart withdrawn
-  before its `pm_ack`, a chip reset during a stop, the order of the internal
-  resets) is listed in the design review's release 1.3 findings. With the
-  watcher first placed inside the sign-off bench, the sign-off's simulator
-  also failed that bench's `resets` run and the partition's gate-level runs,
-  which the project's simulator passed; this was not analysed, as the bench
-  could not hold the watcher anyway (runs/010_release_1_3.rst).
+  behaviour of stop and restart that no bench checks (the order of the
+  internal resets, the gate's exact closing, a chip reset that meets a
+  withdrawn request) is listed in the design review's release 1.4 findings.
+- The sign-off's simulator (Verilator 5.046) loses the design's reset edge
+  when a bench process that waits on `rst_n`, declared after the process
+  that drives it, waits again in the time step of the assignment. That, not
+  the bench, failed the `resets` run and the partition's gate-level runs
+  when the root gate watcher was first put at the end of the sign-off bench
+  (the record of release 1.4, The simulator probe). The bench keeps every such process above its
+  main process. `root_gate_tb` waits on `rst_n` as well and runs under the
+  project's simulator only.
+- Each new handshake case is produced once a run, at one seed: the restart
+  is withdrawn 1 to 7 cycles after its request, so never in the last cycles
+  before `pm_ack`, and the chip reset meets a restart 2 to 8 cycles after
+  its request. The `restart_after_reset` bad input fails at each run's first
+  release already, before the new chip resets. Each bad input of `make
+  check-handshake-cases` and `make check-root-gates-case` is a whole copy of
+  the RTL unit with its fault, so a later change to that unit is not carried
+  into the copies; they stand for the unit as released.
 - ECO 1: the bench does not observe the loss request itself, so the stop
   with the request high rests on a probe outside the bench; no bench run
   produces a loss that a reset keeps from being counted, nor a loss during a
@@ -318,13 +383,13 @@ and the installed `signoff` command, which is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of the ECO partition's too, the root gate check on the RTL with its bad input, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of the ECO partition's too, the root gate check on the RTL with its bad input, the bench's handshake checks on their bad inputs, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
 | `make eco1` | ECO 1 on the release 1.1 layouts: the patched sources, the partition's ECO stage, final stage and views, and the top over the new views |
-| `make handoff` | the hand-off views of releases 1.2 and 1.3 (the same files), both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
-| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants, the root gate check on RTL and netlists with its bad input (about 30 minutes) |
+| `make handoff` | the hand-off views of releases 1.2 to 1.4 (the same files), both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
+| `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants, the root gate check on RTL and netlists with its bad input, the bad inputs of the bench's handshake checks (about 30 minutes) |
 | `make checks-eco1` | the same checks on the ECO build, with the proof that `losses` saturates (about 27 minutes) |
 | `make second-placement` | the top placed again at another density and routed, with its clock report |
 | `make signoff` | release 1.1 and ECO 1 from a clean build to GDS, then the whole sign-off of the four configurations and both builds' checks |
@@ -332,5 +397,5 @@ and the installed `signoff` command, which is the project's sign-off.
 A release is rebuilt from a clean clone with `make signoff`, then
 `signoff run signoff/NAME.toml --release` on each of the four
 configurations, one at a time (release 1.1 is judged by the two without
-`_eco1`, releases 1.2 and 1.3 by the two with it). `build/` holds every result and is never
+`_eco1`, releases 1.2 to 1.4 by the two with it). `build/` holds every result and is never
 committed. Continuous integration runs `.ci/run`, which calls `make ci`.
