@@ -20,7 +20,8 @@ Runs and their records are in [runs/](runs/runs.rst).
 ## Releases
 
 Each release is named by its commit. The commits after release 1.4 add
-documents and records only (this README, the tools' README, the runs).
+documents and records only (this README, the tools' README, the runs, and
+the reason of the `strict-antenna` row in signoff/pending).
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
