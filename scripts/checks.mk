@@ -188,17 +188,19 @@ check-root-gates-case:
 	  && grep -m1 '^FAIL ' $(CASES_DIR)/gate_held_open.log | sed 's/^FAIL  rtl workload: /ok    gate enable held at 1: /'
 
 # The bench's handshake checks on bad inputs, one copy of channel_power each with the fault that its check exists
-# for: a withdrawn restart dropped, a restart after every chip reset whatever pm_req asks, and requests ignored for
-# 63 cycles after a chip reset. Each case passes when its run fails with that check's message.
+# for: a withdrawn restart dropped, a restart after every chip reset whatever pm_req asks, requests ignored for 63
+# cycles after a chip reset, and a channel brought back by every chip reset and held up until pm_req has been high.
+# Each case passes when its run fails with every message given: the first and, where given, the second.
 handshake_case = case=$(strip $(1)); run=$(strip $(2)); log=$(CASES_DIR)/$$case/root_gates_rtl/$$run.log; \
   if $(SUBMAKE) check-root-gates-rtl CHECKS_DIR=$(CASES_DIR)/$$case ROOT_GATE_RUNS=+test=$$run \
        EXIT_RTL="$(patsubst %rtl/channel_power.sv,tests/cases/$(strip $(1))/channel_power.sv,$(EXIT_RTL))" \
        > $(CASES_DIR)/$$case.log 2>&1; then \
     echo "FAIL  $$case: the $$run run passed"; false; \
-  elif message=$$(grep -m1 -E $(3) $$log); then \
+  elif message=$$(grep -m1 -E $(3) $$log) $(if $(4),&& second=$$(grep -m1 -E $(4) $$log)); then \
     echo "ok    $$case: $${message\#ERROR at }"; \
+    $(if $(4),echo "ok    $$case: $$(echo "$$second" | sed 's/^ERROR at //')";) \
   else \
-    echo "FAIL  $$case: the $$run run failed without the expected message"; tail -20 $(CASES_DIR)/$$case.log; false; \
+    echo "FAIL  $$case: the $$run run failed without the expected messages"; tail -20 $(CASES_DIR)/$$case.log; false; \
   fi
 
 check-handshake-cases:
@@ -209,7 +211,10 @@ check-handshake-cases:
 	after=$$?; \
 	$(call handshake_case,late_after_reset,resets,"^ERROR .*channel [0-3]: pm_ack rose [0-9.]* core cycles after the chip reset release with pm_req high. not within 20"); \
 	late=$$?; \
-	test $$dropped -eq 0 -a $$after -eq 0 -a $$late -eq 0
+	$(call handshake_case,held_after_reset,resets,"^ERROR .*channel [0-3]: pm_ack is high after a chip reset during a stop of channel [0-3] and a restart of channel [0-3] with its pm_req low", \
+	  "^ERROR .*ring: channel [0-3] status. stopped since a chip reset during a stop of channel [0-3] and a restart of channel [0-3] .* expected 0000"); \
+	held=$$?; \
+	test $$dropped -eq 0 -a $$after -eq 0 -a $$late -eq 0 -a $$held -eq 0
 
 # IR DROP SHARES
 check-ir-split:
