@@ -27,7 +27,7 @@ build/%/synth/synth.v: $$(call design_files,$$*) designs/%.json constraints/%.sd
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off, ECO 1's on its patched sources too, the root gate check on the RTL with its
-# bad input, the bench's handshake checks on their bad inputs, the partition's flow through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
+# bad input, the bench's handshake checks on their bad inputs, the documents' links with their bad input, the partition's flow through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
 # no routed partition views exist yet, paths into the partitions are left out of that run.
 .PHONY: ci ci-function ci-layout ci-early
 
@@ -39,7 +39,8 @@ ci-function: eco1-sources
 	signoff run signoff/sync_channel_eco1.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci.sync_channel_eco1
 	signoff run signoff/ditchling_sync_eco1.toml --only lock,design --out build/signoff/ci.ditchling_sync_eco1
-	$(MAKE) --no-print-directory check-root-gates-rtl check-root-gates-case check-handshake-cases CHECKS_DIR=build/checks_ci
+	$(MAKE) --no-print-directory check-root-gates-rtl check-root-gates-case check-handshake-cases \
+	  check-links check-links-case CHECKS_DIR=build/checks_ci
 
 ci-layout: place-sync_channel equiv-place-sync_channel check-floorplan-sync_channel check-floorplan-cases
 

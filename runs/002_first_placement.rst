@@ -23,14 +23,14 @@ Top
 The top placed at 6,633 x 1,134 um (5.85:1) but missed on long wires, which
 no repair had buffered yet:
 
-===============================================  =========
-path                                             slack ns
-===============================================  =========
+================================================  =========
+path                                              slack ns
+================================================  =========
 ``scan_in[7]`` to the gate chain below channel 3  -8.92
 ``rst_n`` into ``u_gate_reset3``                  -4.70
 ``u_gate3`` to ``u_power3`` crossing              -4.16
 ``out_ready`` to the 256 output registers         -2.05
-===============================================  =========
+================================================  =========
 
 Fixes that followed
 -------------------

@@ -8,7 +8,7 @@ CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-rest
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
         check-exit-restart-netlist check-views check-scripts-cases check-root-gates check-root-gates-rtl \
-        check-root-gates-netlist check-root-gates-case check-handshake-cases
+        check-root-gates-netlist check-root-gates-case check-handshake-cases check-links check-links-case
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -215,6 +215,34 @@ check-handshake-cases:
 	  "^ERROR .*ring: channel [0-3] status. stopped since a chip reset during a stop of channel [0-3] and a restart of channel [0-3] .* expected 0000"); \
 	held=$$?; \
 	test $$dropped -eq 0 -a $$after -eq 0 -a $$late -eq 0 -a $$held -eq 0
+
+# LINKS OF THE DOCUMENTS
+# The README's relative links and anchors, and the reStructuredText documents' references, files and anchors,
+# resolve. The case's documents break each kind of link, and the check must report each one.
+DOCUMENTS = README.md $(sort $(wildcard doc/*.rst runs/*.rst tools/README.rst))
+LINK_CASE := tests/cases/broken_links
+LINK_CASE_MESSAGES := 'README.md: ../../../doc/plan_old.rst: no such file' \
+                      'README.md: ../../../doc/releases.rst.release-0-9: no section' \
+                      'notes.rst: parser: .*Unknown target name: "release 0.9"' \
+                      'record.rst: ../../../runs/000_missing.rst: no such file'
+
+check-links:
+	@mkdir -p $(CHECKS_DIR)
+	@$(call run_check,python3 scripts/check_links.py $(DOCUMENTS),$(CHECKS_DIR)/links.log)
+
+check-links-case:
+	@mkdir -p $(CASES_DIR)
+	@log=$(CASES_DIR)/broken_links.log; \
+	if python3 scripts/check_links.py $(LINK_CASE)/README.md $(LINK_CASE)/notes.rst $(LINK_CASE)/record.rst \
+	     > $$log 2>&1; then \
+	  echo "FAIL  the link check passed on broken links"; exit 1; \
+	fi; \
+	status=0; \
+	for expected in $(LINK_CASE_MESSAGES); do \
+	  if grep -q -E -- "^FAIL  $(LINK_CASE)/$$expected" $$log; then echo "ok    broken link reported: $$expected"; \
+	  else echo "FAIL  not reported: $$expected"; status=1; fi; \
+	done; \
+	test $$status -eq 0 || { cat $$log; false; }
 
 # IR DROP SHARES
 check-ir-split:
