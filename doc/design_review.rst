@@ -245,11 +245,14 @@ G3    A chip reset during a      medium    The ``resets`` run asserts the chip r
       run produced it, so a                another restarting, and again with one          ``make
       sequencer that restarts              channel stopped. The channel asked to stop      check-handshake-cases``
       a channel after a chip               stays stopped while the others restart, then    (``restart_after_reset``,
-      reset whatever                       rejoins within four symbols. ``pm_ack`` must    ``late_after_reset``)
-      ``pm_req`` asks passed               rise within 20 cycles of a release with
-      the bench                            ``pm_req`` high (now stated), and every run
-                                           checks that ``pm_ack`` moves only to a level
-                                           that ``pm_req`` has shown
+      reset whatever                       rejoins within four symbols. ``pm_ack`` must    ``late_after_reset``;
+      ``pm_req`` asks passed               rise within 20 cycles of a release with         after release 1.4
+      the bench                            ``pm_req`` high (now stated), and every run     ``held_after_reset``,
+                                           checks that ``pm_ack`` moves only to a level    which fails with this
+                                           that ``pm_req`` has shown                       check's own messages:
+                                                                                           ``pm_ack`` high with
+                                                                                           ``pm_req`` low, and the
+                                                                                           channel's status)
 ====  =========================  ========  ==============================================  ==========================
 
 Stated behaviour of stop, restart and the root gates that no bench checks

@@ -453,10 +453,30 @@ tolerances. In run 13:
   these paths with more than 5 ns to spare, and a tighter bound on them must
   be checked flat.
 
+Known weaknesses
+----------------
+
+These bear on the chip's timing. The others, of the bench, the project's
+checks and ECO 1, are in the release notes (Known weaknesses), and those that
+bear on the top's sign-off verdict in the README (Status).
+
+- The timing models read the partition's ``stop_req`` and ``all_stopped``
+  0.72 and 0.67 ns optimistic at the slow corner, since these ports are
+  bounded only by a crossing bound that ignores clock latency and the models'
+  arcs count the capture register's. The top's sign-off reads the same arcs;
+  flat timing meets those paths by more than 5 ns.
+- The partition's insertion behind its pins comes from its views' session,
+  where the pins have no driver. At the top the ``clk_core`` pins' slew
+  (0.10 ns) adds about 0.05 ns to it by the model, and the ``clk_cfg`` pins'
+  (0.045 ns) about 0.015 ns, so the partitions' registers end that much after
+  the padding's aim.
+- The partition's hold slack is +0.056 ns, and flat hold across the
+  hierarchy +0.050 ns at the fast corner.
+
 Open items
 ----------
 
-The top is not signed off at releases 1.1 to 1.3: its sign-off is open on
+The top is not signed off at releases 1.1 to 1.4: its sign-off is open on
 mutants alone (25 of 30 caught, against 26). The five survivors change nothing
 that a port shows, which the check's own proof leaves undecided and the
 project's proofs show (``make check-survivors``): ``readout`` ``start_time``

@@ -114,6 +114,30 @@ run's first release, where every ``pm_req`` is low, and again at the two new
 chip resets, where the channel that should stay stopped restarts; the
 ``resets`` run prints 14 such errors.
 
+That copy's channel stops again before the ``resets`` run reads the channel
+that a chip reset met during its stop, so the checks of that outcome
+(``pm_ack`` high with ``pm_req`` low, and the channel's status) had not been
+seen to fail. After the release, commit d59e6bb added a fourth copy,
+``held_after_reset``, whose sequencer brings its channel back after every
+chip reset and holds it up, whatever ``pm_req`` asks, until ``pm_req`` has
+been high; its case passes only when the ``resets`` run fails with both of
+those messages. ``make check-handshake-cases`` at that commit, on the
+release's sources and on ECO 1's patched sources and bench, gave the same
+lines on both (the ECO bench's run is longer, 60,834 core cycles against
+46,102, but reaches the chip reset at the same time)::
+
+   ok    held_after_reset: 250503.5 ns: channel 2: pm_ack is high after a
+         chip reset during a stop of channel 2 and a restart of channel 0
+         with its pm_req low
+   ok    held_after_reset: 250943.5 ns: ring: channel 2 status, stopped
+         since a chip reset during a stop of channel 2 and a restart of
+         channel 0 (node 3, address 00000006) reads 0003, expected 0000
+
+The same case fails with ``held_after_reset``'s sequencer replaced by the
+``restart_after_reset`` copy (``the resets run failed without the expected
+messages``) and by the released sequencer (``the resets run passed``). The
+run release 1.4 signed off (run 17) did not include this case.
+
 The root gate check
 -------------------
 
