@@ -33,8 +33,8 @@ After release 1.4
 -----------------
 
 The commits after release 1.4 change no design, constraint, flow script,
-layout, limit or hand-off view, and no sign-off run followed them: the
-delivered design is still release 1.4's, with the views of release 1.2. They
+layout, limit or hand-off view: the delivered design is still release 1.4's,
+with the views of release 1.2, and no release bars were run on them. They
 add documents and records (the README, these release notes, the runs, the
 tools' table, and the reason of the ``strict-antenna`` row in the pending
 list), one bad input to ``make check-handshake-cases``, and a check that
@@ -57,6 +57,16 @@ The mutants check of the top, tried again alone at commit d59e6bb with
 sign-off 1.6d, gave the same count (25 of 30, one set aside) and the same
 five survivors, and its proofs of them again stopped at the 20 s CPU limit
 with empty logs: the ``mutants`` rows in the pending list stay tool items.
+
+Run 18, ``make signoff`` from a fresh clone of c049a51, rebuilt release 1.1
+and ECO 1 with every sign-off figure of run 17 and the same verdicts
+(partitions ``SIGNOFF PASS``, tops ``SIGNOFF OPEN`` on mutants alone), and
+``make checks`` and ``make checks-eco1`` passed, the new case included. Its
+sign-off found no copy of the locked limits beside the clone, so the lock
+item was not applicable there; run with that copy, it passed on all four
+configurations. Both ``tool:`` rows were tried again with the same result.
+
+Record: `run 18 record`_.
 
 Release 1.4
 -----------
@@ -370,6 +380,7 @@ ECO 1:
 - The partition's assertions start only once their domain has been in reset
   at a clock edge, through a flag that exists in simulation only.
 
+.. _run 18 record: ../runs/012_after_release_1_4.rst
 .. _run 17 record: ../runs/011_release_1_4.rst
 .. _run 16 record: ../runs/010_release_1_3.rst
 .. _run 15 record: ../runs/009_eco1.rst

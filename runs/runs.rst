@@ -44,6 +44,10 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 17   3dac938     ditchling_sync       release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.4`_
 17   3dac938     sync_channel_eco1    release PASS    +1.31    0        +0.056   0         0      53.7 %        `release 1.4`_
 17   3dac938     ditchling_sync_eco1  release FAIL    +0.69    0        +0.119   0         0      7.54 mm2      `release 1.4`_
+18   c049a51     sync_channel         sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `after release 1.4`_
+18   c049a51     ditchling_sync       sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `after release 1.4`_
+18   c049a51     sync_channel_eco1    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `after release 1.4`_
+18   c049a51     ditchling_sync_eco1  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `after release 1.4`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -63,7 +67,10 @@ signoff`` from a fresh clone, byte for byte the layouts of run 15, with the
 release bars on each of the four configurations, whose names its rows give.
 Run 17 is release 1.4 (commit 3dac938), the same again with the extended
 bench; its layouts gave every figure of run 16 (run 16's build was not kept
-for a byte comparison). From run 7 the top's
+for a byte comparison). Run 18 is ``make signoff`` from a fresh clone of
+c049a51, after release 1.4, with every figure of run 17 and the fourth bad
+input of the handshake checks in both builds' checks; its lock item needed
+a separate run (see its record). From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -80,3 +87,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _eco 1: 009_eco1.rst
 .. _release 1.3: 010_release_1_3.rst
 .. _release 1.4: 011_release_1_4.rst
+.. _after release 1.4: 012_after_release_1_4.rst

@@ -21,7 +21,7 @@ views](doc/views_readback.rst), the [release notes](doc/releases.rst), and the
 Figures are those of release 1.4, whose build is release 1.2's, from run 17
 in the runs table: the whole sign-off of `sync_channel_eco1` and
 `ditchling_sync_eco1` and `make checks-eco1` on the clean rebuild of commit
-3dac938 (runs 15 and 16 gave the same). Timing is at the slow corner (1.08 V,
+3dac938 (runs 15, 16 and 18 gave the same). Timing is at the slow corner (1.08 V,
 125 C) with 5% OCV and 0.3 ns setup uncertainty, and hold at the fast corner
 as well. Release 1.1's figures (run 13) differ only where the ECO column of
 the [ECO 1 record](runs/009_eco1.rst) says so.
@@ -86,7 +86,7 @@ of both levels: [release notes, The exit run](doc/releases.rst#the-exit-run).
   clock pin ([record of run 17](runs/011_release_1_4.rst)).
 - Open as a tool limit: the sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
-  stands in and has found no marker, run 17 included.
+  stands in and has found no marker, runs 17 and 18 included.
 
 Known weaknesses that bear on that verdict: the survivors' proofs mirror the
 RTL's write and read conditions, the gate survivor's covers only the reset
@@ -99,8 +99,8 @@ come only with the chip reset. The rest are under Known weaknesses in the
 
 Each release is named by its commit; its notes are in the
 [release notes](doc/releases.rst). The commits after release 1.4 change no
-design, layout or view: they add documents, records and a fourth bad input
-of the handshake checks.
+design, layout or view: they add documents, records, a fourth bad input of
+the handshake checks and a link check of the documents.
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
