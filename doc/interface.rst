@@ -35,6 +35,9 @@ port                   dir    width  clock       function
 ``scan_out``           out    44                 as scan_in
 =====================  =====  =====  ==========  ========================================
 
+Within one symbol body, ``smpN_valid`` may be low for at most 20 sample cycles
+in all.
+
 Within each channel's 64 bits, bits [31:0] hold the earlier sample and bits
 [63:32] the later one, each as ``{Q[15:0], I[15:0]}``.
 
@@ -96,7 +99,9 @@ with the register's value as the word passes. Node 7 writes every node and
 reads nothing. A channel node handles a header whose node field is 1 and
 passes headers with fields 1 to 6 on with the field reduced by one, so the
 header that leaves ``ring_out`` carries the field less the channels it
-passed. Unmapped addresses read 0 and ignore writes.
+passed. Unmapped addresses read 0 and ignore writes, and so do the bits outside
+a register's fields. The range check of ``prefix_len`` takes the whole data
+word.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -107,7 +112,10 @@ address  name               kind  reset   function
 0x00     ``id``             RO    0xD5C4  identification
 0x01     ``prefix_len``     RW    64      L as written; a write outside 64..256 is ignored
 0x02     ``prefix_active``  RO    64      L in use; follows prefix_len while all_stopped
-0x03     ``status``         RO    0       [3:0] in bond, [7:4] pm_ack, [11:8] locked
+0x03     ``status``         RO    0       [3:0] in bond, [7:4] pm_ack, [11:8] locked;
+                                          a stopping channel's in-bond bit clears
+                                          one clk_core cycle after the stop asserts
+                                          the channel's resets
 0x04     ``steer``          RW    4       symbol counter loop gain, 2^-(8+steer)
 0x08+N   ``drops``          RO    0       symbols of channel N dropped on a pending
                                           slot; saturates at 0xFFFF; a write clears
@@ -143,9 +151,10 @@ channel's sample domain neither count nor clear it, so the count runs on
 across stops.
 
 Settings written to a channel node take effect in the sample domain through
-the settings handshake, within about 12 ``clk_cfg`` cycles. ``thr``,
-``xthr`` and ``gains`` take effect while the channel runs. The prefix length
-is applied as described below.
+the settings handshake, within 12 ``clk_cfg`` cycles. This bound, and every
+other that counts from a write, starts at the cycle in which the write's data
+word leaves ``ring_out``. ``thr``, ``xthr`` and ``gains`` take effect while the
+channel runs. The prefix length is applied as described below.
 
 Power-manager handshake
 -----------------------
@@ -161,9 +170,11 @@ A stop finishes the symbol in progress if the channel is locked, so
 ``pm_ack`` falls at most one symbol (about 11 us at L = 64, 13 us at L = 256)
 plus 40 core cycles after ``pm_req`` falls. A restart takes about 10 core
 cycles to open the gate and release the resets, and ``pm_ack`` rises with the
-release of the sample-domain reset. The channel then needs one symbol to fill
-its delay line, at most one more to see a prefix peak, and a third to write its
-first whole symbol, so it is in the bond within four bonded symbols of the
+release of the sample-domain reset. With ``clk_smpN`` running, ``pm_ack`` rises
+within 20 core cycles of the start of a restart, which is the request or, when
+a stop is under way, the end of that stop. The channel then needs one symbol to
+fill its delay line, at most one more to see a prefix peak, and a third to write
+its first whole symbol, so it is in the bond within four bonded symbols of the
 request.
 
 Where requests meet
@@ -199,17 +210,20 @@ ring write while channels run               ``thr``, ``xthr`` and ``gains`` appl
                                             running channel within 12 ``clk_cfg`` cycles;
                                             ``prefix_len`` is stored and waits
 write of ``prefix_len``                     the active L of every node and of the symbol
-                                            counter follows while every channel is stopped;
-                                            software writes L with node 7 and reads back
+                                            counter follows while every channel is stopped,
+                                            and ``prefix_active`` shows the new L within
+                                            8 ``clk_cfg`` cycles of the write; software
+                                            writes L with node 7 and reads back
                                             ``prefix_active`` before raising any ``pm_req``.
                                             A ``pm_req`` that rises within 8 ``clk_cfg``
                                             cycles of the write may start that channel with
                                             either value
 channel restarted while a new L is pending  the channel reloads the active L, so it rejoins
                                             the bond at the bond's L
-``out_ready`` held low                      nothing is lost while it stays low for at most
-                                            ``2P - 2W - 1544`` core cycles (81 at L = 64,
-                                            72 at L = 256); past that the earliest channel's
+``out_ready`` held low                      nothing is lost while the core cycles with
+                                            ``out_ready`` low during one readout total at
+                                            most ``2P - 2W - 1544`` (81 at L = 64, 72 at
+                                            L = 256); past that the earliest channel's
                                             symbol two indices on may be dropped, masked for
                                             its index and counted in ``drops``
 channel outside its offset window           its symbol is dropped and it leaves the bond; its

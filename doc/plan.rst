@@ -144,7 +144,7 @@ Detection is armed from sample ``T - 1``. When ``X(n) >= xthr`` (8-bit setting,
 reset value ``3T/4``) and no search is open, a search opens over samples ``n``
 to ``n + 7``. At its end a preamble is declared at the earliest sample ``nx``
 with the largest ``X`` in those eight. No search opens during the ``NSYM``
-samples after a declaration.
+samples that follow the last sample of the search that declared a preamble.
 
 A preamble is a symbol whose first ``T`` body samples have the reference's
 signs. Its declaration therefore marks the sample with symbol phase
@@ -205,13 +205,14 @@ Prefix strip and pairs (``cp_strip``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A symbol start while LOCKED and while no stop is pending begins a symbol with
-its prefix count. After ``L`` samples its body begins, and ``cp_strip`` passes
-the next 1,024 samples as 512 pairs. The flywheel can shorten a period by a
-sample or two, so a start mark may come while the previous body still runs.
-The prefix count then runs beside the end of that body and neither symbol is
-lost. Only a body that is still running when the next prefix count ends makes
-that next symbol lost. Every symbol written is whole unless a stop cuts it (see
-`Stop and restart`_). A loss of lock during a symbol does not stop it.
+its prefix count. The wrap that counts the fourth miss begins no symbol. After
+``L`` samples its body begins, and ``cp_strip`` passes the next 1,024 samples
+as 512 pairs. The flywheel can shorten a period by a sample or two, so a start
+mark may come while the previous body still runs. The prefix count then runs
+beside the end of that body and neither symbol is lost. Only a body that is
+still running when the next prefix count ends makes that next symbol lost.
+Every symbol written is whole unless a stop cuts it (see `Stop and restart`_).
+A loss of lock during a symbol does not stop it.
 
 Pair FIFO (``pair_fifo``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -372,11 +373,13 @@ At each boundary with channels in the bond, the loop steers the accumulator by
 the mean change of the in-bond channels' offsets since each joined:
 ``corr = (sum of (offset_c - ref_c)) * recip(count) >>> (8 + steer)`` cycles,
 with ``recip`` = 256, 128, 85, 64 for one to four channels and the 4-bit setting
-``steer`` (reset 4). A positive ``corr`` (channels late) delays the next
-boundary. Because each channel is measured against its own reference, a channel
-joins with zero error and a channel that leaves takes its own error with it. The
-mean then changes only by its weight, never by the channels' absolute offsets,
-so the spread of the bond no longer steers the boundary.
+``steer`` (reset 4). The correction applied at a boundary takes the in-bond
+channels and their offsets as they stood four core cycles before the cycle in
+which that boundary is marked. A positive ``corr`` (channels late) delays the
+next boundary. Because each channel is measured against its own reference, a
+channel joins with zero error and a channel that leaves takes its own error with
+it. The mean then changes only by its weight, never by the channels' absolute
+offsets, so the spread of the bond no longer steers the boundary.
 
 While no channel is in the bond, the first symbol of a locked channel places
 the boundary: its back-dated arrival becomes a boundary, the bond index counts
@@ -384,10 +387,12 @@ up, and the channel joins with offset and reference 0. Four aligned, locked
 channels therefore always bond, whatever the counter's phase was.
 
 The counter keeps running while the bond is empty, so a free-running boundary
-can fall inside the back-dating, after the placed boundary but before the
-placement is made. That boundary's index comes before the placed one and its
+can fall inside the back-dating, on or after the placed boundary's edge and up
+to the placement. That boundary's index comes before the placed one and its
 readout is always empty. Its readout is moved to the cycle before the placed
 boundary's readout, so that it never holds up the first readout of the bond.
+A wrap due in the very cycle of the placement is not marked and takes no
+index.
 
 Offset tracking and the aligner (``offset_tracker``, ``aligner``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -395,8 +400,10 @@ Offset tracking and the aligner (``offset_tracker``, ``aligner``)
 The arrival of a first pair at the aligner is back-dated by the fixed latency
 of 11 core cycles from the sample port. Its phase ``ph`` against the last
 boundary gives the nearest boundary and the offset: the last one with offset
-``ph`` if ``ph`` is at most half a symbol, else the next one with offset
-``ph`` minus one symbol. The window is ``W = L + 186`` core cycles either side
+``ph`` if ``ph`` is at most half the current period, else the next one with
+offset ``ph`` minus the current period. The current period is
+``P + corr / 128`` core cycles, with the ``corr`` applied at the last boundary
+(see `Readout start`_). The window is ``W = L + 186`` core cycles either side
 (2.5 us at L = 64).
 
 A channel outside the bond joins with its next first pair whose offset is
@@ -419,9 +426,10 @@ Readout (``readout``)
 The readout of index ``k`` starts ``D = W + 1032`` core cycles after boundary
 ``k`` (1282 at L = 64), or when readout ``k - 1`` ends if that is later. Its
 mask holds the channels whose slot ``k mod 2`` has a complete symbol of index
-``k``. A readout with an empty mask sends nothing and takes one cycle, and a
-slot that holds an older index at that time is freed. Otherwise the readout
-sends 512 beats, one pair of every channel a beat, with ``out_mask`` and
+``k``. A symbol that is not complete when its readout starts is not read out.
+A readout with an empty mask sends nothing and takes one cycle, and a slot that
+holds an older index at that time is freed. Otherwise the readout sends 512
+beats, one pair of every channel a beat, with ``out_mask`` and
 ``out_symbol = k`` held for the symbol. The 64 bits of a masked channel are
 zero.
 
@@ -485,9 +493,10 @@ Longer prefixes widen it by one cycle a sample.
 
 Restart to rejoin: a restarted channel is read out again at most four
 bonded symbols after its request, counted from the last boundary before the
-request to the index of its first readout. A bonded symbol lasts
-``NSYM * 125 / 128`` core cycles, exactly one symbol of samples, so the steps
-can be counted in the channel's samples:
+request to the index of its first readout. When the channel's first symbol
+places the boundary of an empty bond, the index step of that placement is not
+counted. A bonded symbol lasts ``NSYM * 125 / 128`` core cycles, exactly one
+symbol of samples, so the steps can be counted in the channel's samples:
 
 - Reset release. The gate opens, both resets release and the settings load.
   The channel counts its sample 0 about ``r = 14`` samples after the request.
