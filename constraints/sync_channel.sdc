@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] scan_chains.tcl]
 
+# all_stopped is a clk_core level in release 1.2 and earlier, and a clk_cfg level from the top's synchronizer in ECO 2.
+if {![info exists all_stopped_clock]} {
+  set all_stopped_clock clk_core
+}
+
 # CLOCKS
 if {$mode eq "func"} {
   set sample_period 9.765625
@@ -54,8 +59,8 @@ if {$mode eq "func"} {
 } else {
   set sample_budget [expr {10.0 + $strip}]
 }
-# The clk_core ports keep the functional half period in shift too, because stop_req and all_stopped also enter
-# synchronizers within the 9.7 ns crossing bound, which counts the input delay.
+# The clk_core ports keep the functional half period in shift too, because stop_req (and all_stopped where it is a
+# clk_core level) also enter synchronizers within the 9.7 ns crossing bound, which counts the input delay.
 set core_budget 5.0
 set ring_budget [expr {$cfg_period / 2.0}]
 
@@ -71,7 +76,7 @@ set_input_delay {*}$outside -min 0.0 $inputs
 set outside [at_mean_arrival clk_core]
 
 # read side and control
-set inputs [get_ports {rst_core_n pair_ready stop_req all_stopped}]
+set inputs [get_ports [concat {rst_core_n pair_ready stop_req} [expr {$all_stopped_clock eq "clk_core" ? "all_stopped" : ""}]]]
 set outputs [get_ports {pair_valid pair_data[*] pair_first stop_done locked}]
 set_input_delay {*}$outside -max $core_budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
@@ -82,7 +87,7 @@ set_output_delay {*}$outside -min 0.0 $outputs
 set outside [at_mean_arrival clk_cfg]
 
 # register ring
-set inputs [get_ports {rst_cfg_n ring_in_valid ring_in_data[*]}]
+set inputs [get_ports [concat {rst_cfg_n ring_in_valid ring_in_data[*]} [expr {$all_stopped_clock eq "clk_cfg" ? "all_stopped" : ""}]]]
 set outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$outside -max $ring_budget $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
