@@ -5,6 +5,8 @@ include scripts/checks.mk
 
 .SECONDEXPANSION:
 
+include flow/eco2.mk
+
 # SOURCES
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
@@ -26,19 +28,22 @@ build/%/synth/synth.v: $$(call design_files,$$*) designs/%.json constraints/%.sd
 	  || (tail -20 $(@D)/ref_layout.log; false)
 
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off, ECO 1's on its patched sources too, the root gate check on the RTL with its
+# The function checks of the sign-off, ECO 1's and ECO 2's on their patched sources too, the root gate check on the RTL with its
 # bad input, the bench's handshake checks on their bad inputs, the documents' links with their bad input, the partition's flow through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
 # no routed partition views exist yet, paths into the partitions are left out of that run.
 .PHONY: ci ci-function ci-layout ci-early
 
 ci: ci-function ci-layout ci-early
 
-ci-function: eco1-sources
+ci-function: eco1-sources eco2-sources
 	signoff run signoff/ditchling_sync.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci.ditchling_sync
 	signoff run signoff/sync_channel.toml --only lock,design --out build/signoff/ci.sync_channel
 	signoff run signoff/sync_channel_eco1.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff/ci.sync_channel_eco1
 	signoff run signoff/ditchling_sync_eco1.toml --only lock,design --out build/signoff/ci.ditchling_sync_eco1
+	signoff run signoff/sync_channel_eco2.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci.sync_channel_eco2
+	signoff run signoff/ditchling_sync_eco2.toml --only lock,design --out build/signoff/ci.ditchling_sync_eco2
 	$(MAKE) --no-print-directory check-root-gates-rtl check-root-gates-case check-handshake-cases \
 	  check-links check-links-case CHECKS_DIR=build/checks_ci
 
@@ -49,27 +54,30 @@ ci-early: place-sync_channel synth-ditchling_sync
 	signoff run signoff/ditchling_sync.toml --early build/ditchling_sync/synth/synth.v
 
 # SIGN-OFF
-# Every level of release 1.1 from its sources to GDS, and ECO 1 on it, then the whole sign-off of the four
-# configurations, one at a time, and the project's own checks on both builds.
+# Every level of release 1.1 from its sources to GDS, ECO 1 on it and ECO 2 on ECO 1, then the whole sign-off of the
+# six configurations, one at a time, and the project's own checks on the three builds.
 .PHONY: signoff
 
-signoff: gds views-sync_channel views-ditchling_sync pictures eco1
+signoff: gds views-sync_channel views-ditchling_sync pictures eco1 eco2
 	signoff run signoff/sync_channel.toml --out build/signoff/sync_channel
 	signoff run signoff/ditchling_sync.toml --out build/signoff/ditchling_sync
 	signoff run signoff/sync_channel_eco1.toml --out build/signoff/sync_channel_eco1
 	signoff run signoff/ditchling_sync_eco1.toml --out build/signoff/ditchling_sync_eco1
+	signoff run signoff/sync_channel_eco2.toml --out build/signoff/sync_channel_eco2
+	signoff run signoff/ditchling_sync_eco2.toml --out build/signoff/ditchling_sync_eco2
 	$(MAKE) checks
 	$(MAKE) checks-eco1
+	$(MAKE) checks-eco2
 
 # HAND-OFF VIEWS
 # GDS, abstract, timing models, netlist, parasitics and constraints of each level of the delivered design, release
-# 1.2 (ECO 1's build), collected in build/handoff. The constraints are those that the timer wrote for each mode,
+# 1.5 (ECO 2's build), collected in build/handoff. The constraints are those that the timer wrote for each mode,
 # which need no sdc.tcl from the sign-off command.
 .PHONY: handoff
 
-HANDOFF_BUILDS := sync_channel:sync_channel_eco1 ditchling_sync:ditchling_sync_eco1
+HANDOFF_BUILDS := sync_channel:sync_channel_eco2 ditchling_sync:ditchling_sync_eco2
 
-handoff: eco1
+handoff: eco2
 	for pair in $(HANDOFF_BUILDS); do \
 	  level=$${pair%%:*} && build=build/$${pair#*:} && \
 	  mkdir -p build/handoff/$$level && \

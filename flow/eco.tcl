@@ -6,14 +6,23 @@ set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/eco $build_dir/route
 set_thread_count $thread_count
 
-read_libraries {} {} $repair_corners
+# A top reads its partition's abstract and timing views before its database.
+if {[info exists ::env(PARTITION_LEF)]} {
+  read_libraries [list $::env(PARTITION_LEF)] [list $::env(PARTITION_LIB)] $repair_corners
+} else {
+  read_libraries {} {} $repair_corners
+}
 read_db $::env(RELEASED_DB)
 set ::clock_tree_built 1
 read_timing_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 source $rc_settings
+set eco_views {}
+set eco_removals {}
 source $::env(ECO_CELLS)
 set block [ord::get_db_block]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco1"}]
+set signal_layers [expr {$design eq "sync_channel" ? $channel_signal_layers : $top_signal_layers}]
 
 proc escaped {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -87,6 +96,14 @@ proc same_signal_nets {net} {
   return $found
 }
 
+# A clock trunk is kept from the repairs, but takes new sinks.
+proc connect_kept {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
 # Distance from a point to the nearest cell on a net.
 proc net_distance {net x y} {
   set best 1e12
@@ -144,7 +161,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 103 "[dict size $released_status] released cells locked"
 
 # Incremental global routing follows every change from here on, on the released layers and adjustments.
-set_routing_layers -signal $channel_signal_layers
+set_routing_layers -signal $signal_layers
 foreach {layer adjustment} [dict get $route_adjustments $design] {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -189,6 +206,8 @@ foreach record $eco_cells {
 # placement, which chooses the nearest net of their signal with room.
 set deferred {}
 set changed_nets {}
+set lost_loads {}
+set removed_nets {}
 foreach item $created {
   lassign $item inst kind pins
   foreach {pin reference} $pins {
@@ -229,6 +248,8 @@ foreach item $created {
         set net [new_net [lindex $rest 1]]
         $iterm connect $net
         set d [[find_instance [lindex $rest 0]] findITerm D]
+        lappend lost_loads [[$d getNet] getName]
+        lappend removed_nets [[$d getNet] getName]
         $d disconnect
         $d connect $net
       }
@@ -238,6 +259,206 @@ foreach item $created {
     }
   }
 }
+
+# VIEWS
+# A view takes over the loads of a released signal that its patterns name, through the signal's buffers and
+# inverters, scan inputs aside. Loads that see the signal inverted take the view through a new inverter.
+proc literal_match {pattern name} {
+  return [string match [string map {[ \\[ ] \\]} $pattern] $name]
+}
+
+proc signal_loads {net} {
+  set parity 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [cell_kind [$driver getInst]] eq "other"} {
+      break
+    }
+    if {[cell_kind [$driver getInst]] eq "inverter"} {
+      set parity [expr {1 - $parity}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set found {}
+  set pending [list [list $net $parity]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set kind [cell_kind $inst]
+      if {$kind eq "buffer"} {
+        lappend pending [list [[$inst getFirstOutput] getNet] $parity]
+      } elseif {$kind eq "inverter"} {
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr {1 - $parity}]]
+      } else {
+        lappend found [list $iterm $parity]
+      }
+    }
+  }
+  return $found
+}
+
+set view_inverters 0
+foreach view $eco_views {
+  lassign $view net_name source pin include exclude
+  set view_net [new_net $net_name]
+  set inverse ""
+  set taken 0
+  foreach item [signal_loads [pin_net [find_instance $source] $pin]] {
+    lassign $item iterm parity
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $released_status [$inst getName]] || [[$iterm getMTerm] getName] in {SCD SCE}} {
+      continue
+    }
+    set wanted 0
+    foreach pattern $include {
+      if {[literal_match $pattern $name]} {
+        set wanted 1
+      }
+    }
+    foreach pattern $exclude {
+      if {[literal_match $pattern $name]} {
+        set wanted 0
+      }
+    }
+    if {!$wanted} {
+      continue
+    }
+    if {$parity} {
+      if {$inverse eq ""} {
+        incr view_inverters
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_1] \
+                        [escaped "${eco_name}_view_inverter_$view_inverters"]]
+        [$inverter findITerm A] connect $view_net
+        set inverse [new_net "${eco_name}_view_inverse_$view_inverters"]
+        [$inverter findITerm Y] connect $inverse
+        lappend created [list $inverter logic {}]
+      }
+      set target $inverse
+    } else {
+      set target $view_net
+    }
+    lappend lost_loads [[$iterm getNet] getName]
+    lappend removed_nets [[$iterm getNet] getName]
+    $iterm disconnect
+    $iterm connect $target
+    incr taken
+  }
+  if {$taken == 0} {
+    utl::error FLW 122 "the view $net_name takes no load of $source/$pin"
+  }
+  lappend changed_nets $view_net
+  if {$inverse ne ""} {
+    lappend changed_nets $inverse
+  }
+  utl::info FLW 123 "$net_name takes $taken loads of $source/$pin"
+}
+
+# A tie cell drives one load, from beside it.
+global tie_cells
+set ties {}
+foreach item $created {
+  lassign $item inst
+  if {[string match $tie_cells [[$inst getMaster] getName]]} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set output [$tie getFirstOutput]
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set copy 0
+  foreach iterm [lrange $loads 1 end] {
+    incr copy
+    set name "[string map {\\ {}} [$tie getName]]_$copy"
+    set inst [odb::dbInst_create $block [$tie getMaster] [escaped $name]]
+    set net [new_net "[string map {\\ {}} [[$output getNet] getName]]_$copy"]
+    [$inst findITerm [[$output getMTerm] getName]] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    lappend created [list $inst logic {}]
+  }
+}
+
+# REMOVALS
+# A replaced register leaves its chain, its successor taking its scan input, and every released cell that no
+# longer drives a load goes, back to the registers.
+set removed_names {}
+foreach name $eco_removals {
+  set inst [find_instance $name]
+  set q [pin_net $inst Q]
+  set scan_in [pin_net $inst SCD]
+  foreach item [signal_loads $q] {
+    lassign $item iterm parity
+    if {[[$iterm getMTerm] getName] ne "SCD"} {
+      utl::error FLW 124 "$name still drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  foreach iterm [$q getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $scan_in
+    }
+  }
+  lappend changed_nets $scan_in
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend lost_loads [[$iterm getNet] getName]
+      lappend removed_nets [[$iterm getNet] getName]
+    }
+  }
+  dict unset released_status [$inst getName]
+  odb::dbInst_destroy $inst
+  lappend removed_names $name
+}
+set pending [lsort -unique $lost_loads]
+set dropped 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net_name]
+  set net [$block findNet [escaped $net_name]]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {![dict exists $released_status [$inst getName]] || [[$inst getMaster] isBlock]
+      || [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set busy 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          set busy 1
+        }
+      }
+    }
+  }
+  if {$busy} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+      lappend pending [[$iterm getNet] getName]
+      lappend removed_nets [[$iterm getNet] getName]
+    }
+  }
+  dict unset released_status [$inst getName]
+  odb::dbInst_destroy $inst
+  incr dropped
+}
+utl::info FLW 125 "[llength $removed_names] registers replaced and $dropped released cells without loads removed"
 
 # FIRST PLACES
 # Each new cell starts at the middle of the released cells and ports that it connects to, found through its new
@@ -338,7 +559,7 @@ proc is_leaf {net} {
 
 # A new branch: a copy of the driver of the nearest net of the signal, on that driver's input where it has room.
 proc add_branch {net candidates x y} {
-  global fanout_limit branches changed_nets
+  global fanout_limit branches changed_nets eco_name
   set block [ord::get_db_block]
   set root [[lindex [same_signal_nets $net] 0 0] getName]
   foreach item [lsort -real -index 2 [lmap item $candidates {list {*}$item [net_distance [lindex $item 0] $x $y]}]] {
@@ -352,10 +573,10 @@ proc add_branch {net candidates x y} {
       continue
     }
     set index [llength $branches]
-    set name [expr {[string match clk* $root] ? "clkbuf_eco1_leaf_${index}_$root" : "eco1_branch_${index}_$root"}]
+    set name [expr {[string match clk* $root] ? "clkbuf_${eco_name}_leaf_${index}_$root" : "${eco_name}_branch_${index}_$root"}]
     set buffer [odb::dbInst_create $block [$sibling getMaster] [escaped $name]]
-    [$buffer findITerm A] connect $parent
-    set branch [new_net [expr {[string match clk* $root] ? "clknet_eco1_leaf_${index}_$root" : "eco1_branch_${index}_$root"}]]
+    connect_kept [$buffer findITerm A] $parent
+    set branch [new_net [expr {[string match clk* $root] ? "clknet_${eco_name}_leaf_${index}_$root" : "${eco_name}_branch_net_${index}_$root"}]]
     [$buffer getFirstOutput] connect $branch
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
@@ -365,6 +586,49 @@ proc add_branch {net candidates x y} {
     return $branch
   }
   return ""
+}
+
+# Where every net of a data signal is full, a new buffer on the nearest one takes over its load nearest to the new
+# pin, and drives both.
+proc split_load {candidates x y} {
+  global branches changed_nets eco_name
+  set block [ord::get_db_block]
+  set best ""
+  foreach item [lsort -real -index 2 [lmap item $candidates {list {*}$item [net_distance [lindex $item 0] $x $y]}]] {
+    set net [lindex $item 0]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {SCD SCE} ? $iterm : [continue]}}]
+    if {[llength $loads] > 0} {
+      set best $net
+      break
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  set nearest ""
+  set nearest_distance 1e12
+  foreach iterm $loads {
+    lassign [centre [$iterm getInst]] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $iterm
+      set nearest_distance $distance
+    }
+  }
+  set index [llength $branches]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] [escaped "${eco_name}_split_$index"]]
+  set split [new_net "${eco_name}_split_net_$index"]
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $split
+  $nearest disconnect
+  $nearest connect $split
+  lassign [centre [$nearest getInst]] load_x load_y
+  $buffer setLocation [expr {int(($load_x + $x) / 2)}] [expr {int(($load_y + $y) / 2)}]
+  $buffer setPlacementStatus PLACED
+  lappend branches $buffer
+  lappend changed_nets $best $split
+  utl::info FLW 126 "new buffer ${eco_name}_split_$index on [$best getName] drives [[$nearest getInst] getName]"
+  return $split
 }
 
 set branches {}
@@ -380,10 +644,13 @@ foreach deferral $deferred {
   if {$chosen eq "" || ($is_clock && [net_distance $chosen $x $y] > $leaf_reach)} {
     set chosen [add_branch $net $candidates $x $y]
   }
+  if {$chosen eq "" && !$is_clock} {
+    set chosen [split_load $candidates $x $y]
+  }
   if {$chosen eq ""} {
     utl::error FLW 110 "no net of [$net getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $chosen
+  connect_kept $iterm $chosen
   lappend changed_nets $chosen
 }
 if {[llength $branches] > 0} {
@@ -398,6 +665,9 @@ set chains [dict create]
 set file [open $chain_file]
 while {[gets $file line] >= 0} {
   lassign $line index position clock name
+  if {$name in $removed_names} {
+    continue
+  }
   dict lappend chains $index $name
   dict set chain_clock $index $clock
 }
@@ -526,6 +796,58 @@ dict for {index names} $chains {
 }
 close $file
 
+# REPAIR
+# Where the ECO asks for it, the new cells are sized and their nets buffered against slew, load and setup misses. Every
+# released cell is kept as it is.
+if {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)} {
+  set changed_names [lsort -unique [lmap net $changed_nets {$net getName}]]
+  set kept_nets {}
+  foreach net [$block getNets] {
+    if {[$net getName] ni $changed_names && ![$net isDoNotTouch] && ![$net isSpecial]} {
+      set new_driver 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![dict exists $released_status [[$iterm getInst] getName]]} {
+          set new_driver 1
+        }
+      }
+      if {!$new_driver} {
+        $net setDoNotTouch 1
+        lappend kept_nets $net
+      }
+    }
+  }
+  foreach name [dict keys $released_status] {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  estimate_parasitics -placement
+  repair_design -max_wire_length $max_wire_length
+  repair_timing -setup -setup_margin $route_setup_margin
+  repair_timing -hold -hold_margin [dict get $hold_margin $design]
+  detailed_placement
+  foreach name [dict keys $released_status] {
+    [$block findInst $name] setDoNotTouch 0
+  }
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
+  set changed_nets {}
+  foreach name $changed_names {
+    set net [$block findNet [escaped $name]]
+    if {$net ne "NULL"} {
+      lappend changed_nets $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $released_status [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+          lappend changed_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+}
+
 check_placement
 set_placement_status released
 save_stage $build_dir/eco $design
@@ -540,7 +862,7 @@ foreach row [write_timing_table $build_dir/eco/timing_placed.rpt $repair_corners
 
 # ROUTING
 # Only the nets whose pins changed lose their wires and are routed again.
-lassign [split $channel_signal_layers -] bottom_layer top_layer
+lassign [split $signal_layers -] bottom_layer top_layer
 set rerouted 0
 foreach net [lsort -unique $changed_nets] {
   set wire [$net getWire]
@@ -549,7 +871,21 @@ foreach net [lsort -unique $changed_nets] {
     incr rerouted
   }
 }
-utl::info FLW 120 "$rerouted released nets lose their wires"
+set emptied 0
+foreach net_name [lsort -unique $removed_nets] {
+  set net [$block findNet [escaped $net_name]]
+  if {$net eq "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr emptied
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 120 "$rerouted released nets lose their wires, $emptied left without pins go"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/route/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 global_connect
