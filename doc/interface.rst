@@ -61,7 +61,7 @@ port                dir    width  clock      function
 ``stop_req``        in     1      clk_core   stop at the end of the symbol
 ``stop_done``       out    1      clk_core   no more pairs will be written
 ``locked``          out    1      clk_core   flywheel locked
-``all_stopped``     in     1      clk_core   every channel stopped
+``all_stopped``     in     1      clk_cfg    every channel stopped
 ``clk_cfg``         in     1                 ring clock
 ``rst_cfg_n``       in     1      clk_cfg    ring reset, released synchronously
 ``ring_in_valid``   in     1      clk_cfg    ring word present
@@ -308,7 +308,10 @@ synchronizer, so a ring word in the second ``clk_cfg`` cycle after the release
 is taken. Every root gate is open whatever ``pm_req`` asks, so each channel's
 sample domain runs and loads its settings. The gates' open reports are still
 cleared by ``rst_n``, so ``pm_ack`` follows a raised ``pm_req`` only once the
-raw sample clock has run.
+raw sample clock has run. A stop resets nothing in test mode, and the top holds
+the channel's ``stop_req`` high from the stop until the channel is restarted,
+so a channel stopped with ``pm_req`` writes nothing into the bond. A channel
+that has not been started since the release is held stopped the same way.
 
 Scan chains
 -----------

@@ -113,14 +113,17 @@ samples ``1024 + L + 6g`` to ``1024 + L + 6g + 5``.
   group's maximum sample, and the group counter clears. Otherwise, if
   ``Gbest > 0``, the counter counts up. When it reaches 8, a peak is declared
   at the candidate sample ``np``, and ``Gbest`` and the counter clear.
-- After a declaration the group stage takes no new candidate until a group
-  with ``G = 0`` has ended. Without this rule the falling slope of a long
-  prefix (L above about 100) gives a second and third peak 50 samples apart.
+- From reset, and again after each declaration, the group stage takes no new
+  candidate until a group with ``G = 0`` has ended. After a declaration,
+  without this rule, the falling slope of a long prefix (L above about 100)
+  gives a second and third peak 50 samples apart. From reset, a detector that
+  arms on the falling slope of a peak would take the slope as its first
+  candidate, up to ``s`` samples after the apex (see `Sizes`_), which at long
+  prefixes is beyond the flywheel's reach.
 
-A peak is therefore declared at most 53 samples after ``np``. When the
-detector arms on the falling slope of a peak, its first peak is declared on
-the first armed samples, one or two samples late. The flywheel corrects that
-error with the following peaks.
+A peak is therefore declared at most 53 samples after ``np``. A detector that
+arms on the falling slope of a peak lets that peak pass and declares the next
+one.
 
 Preamble cross-correlator (``preamble_xcorr``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,10 +234,13 @@ Channel control (``chan_control``)
 ``stop_req`` (clk_core) crosses into ``clk_smp`` by a two-stage synchronizer.
 Once it is seen, ``cp_strip`` begins no new symbol. A symbol in progress,
 from its start mark on, is finished if the channel is locked and cut at once if
-it is not. When no symbol
-is in progress, ``writes_ended`` is set, and it returns to ``clk_core`` as
-``stop_done``. The top never withdraws ``stop_req`` before it has reset the
-channel. ``locked`` crosses to ``clk_core`` by a two-stage synchronizer.
+it is not. The lock is judged at the ``clk_smp`` edge where the stop is seen,
+so a lock lost later in that symbol does not cut it. When no symbol is in
+progress, ``writes_ended`` is set, and it returns to ``clk_core`` as
+``stop_done``. In functional mode the top never withdraws ``stop_req`` before
+it has reset the channel. In test mode the stop resets nothing, and the top
+holds ``stop_req`` for as long as the channel is stopped. ``locked`` crosses to
+``clk_core`` by a two-stage synchronizer.
 
 Settings and the register ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,7 +254,12 @@ The prefix length has two copies in every node. The written value is what
 software last wrote. The active value follows the written value only while
 ``all_stopped`` is high, which the top asserts while every channel is stopped,
 so that every node and the shared symbol counter change ``L`` together and
-never while a channel runs.
+never while a channel runs. A stop that completes while a restart is already
+asked for leaves every channel stopped for a single ``clk_core`` cycle, so the
+top takes ``all_stopped`` into ``clk_cfg`` once, by one two-stage synchronizer,
+and that ``clk_cfg`` level drives every partition's ``all_stopped`` pin and the
+top's node. Each node delays it by the same two stages, so every node and the
+symbol counter see it high in the same ``clk_cfg`` cycles or not at all.
 
 A channel's settings (active ``L``, ``thr``, ``xthr``, ``kp``, ``ki``) cross
 into ``clk_smp`` as one bundle by a four-phase request and acknowledge. The
@@ -282,8 +293,9 @@ Stop and restart
 
 Stop, when ``pm_req[N]`` falls:
 
-1. ``stop_req`` rises. The aligner stops assigning new symbols of the channel
-   to the bond.
+1. ``stop_req`` rises. The partition begins no new symbol once it sees the
+   stop, so every first pair that still reaches the aligner belongs to a
+   symbol begun before, and the aligner assigns it to the bond as usual.
 2. The partition finishes or cuts its symbol and returns ``stop_done``.
 3. When ``stop_done`` is high and ``pair_valid`` has been low for 4 cycles,
    the aligner discards any incomplete symbol of the channel, both channel
@@ -464,6 +476,17 @@ follows from the sample ports. We count in ``clk_core`` rising edges.
 - Output. ``out_valid`` rises at ``S(k) + 5``, after the bank read, the
   macro's read, the capture, the skid and the output register.
 
+Boundaries wait for their readouts in a queue of three start times and a front
+register. A boundary that finds the queue full moves the queue's oldest entry
+to the front register, where it keeps its time, so every readout still starts
+at ``S(k)``. At most four boundaries fall within one delay ``D``: a boundary
+placed in an empty bond keeps its channel in the bond for nearly a period,
+because that channel is locked when it writes its first pair and finishes the
+symbol, so two placements lie nearly ``P`` apart, and a free-running boundary
+comes ``P`` after the one before it. Since ``D`` is less than ``2P`` at every
+``L``, a window of ``D`` holds at most two free-running boundaries and two
+placements, the order being free-running, placed, free-running, placed.
+
 With steady sample clocks the steering only follows the rounding of the
 arrivals to the core clock. A deviation then stays under two cycles, and with
 ``steer = 4`` the correction stays under 256/16 = 16, an eighth of a cycle a
@@ -501,9 +524,9 @@ symbol of samples, so the steps can be counted in the channel's samples:
 - Reset release. The gate opens, both resets release and the settings load.
   The channel counts its sample 0 about ``r = 14`` samples after the request.
 - Delay-line fill. The detectors arm at sample ``NSYM``, one symbol later.
-- Acquisition. A channel that arms on the falling slope of a peak, within
-  about ``s = L (1 - thr/16)`` samples after it, declares that peak at once.
-  Otherwise its first peak ends the symbol in which it armed.
+- Acquisition. The channel's first peak ends the symbol in which it armed. A
+  channel that arms on the falling slope of a peak, within about
+  ``s = L (1 - thr/16)`` samples after it, lets that peak pass.
 - Lock. The peak is applied 80 samples after it. The start that followed the
   peak has passed, so the first symbol written is the one after.
 - Boundary wait. That symbol joins at the index of its own boundary.
@@ -511,18 +534,17 @@ symbol of samples, so the steps can be counted in the channel's samples:
 Let the channel's bodies start ``d`` samples after their boundaries
 (``|d| <= W``), and let it arm at phase ``p`` of symbol ``j``, whose boundary
 is ``b(j)``. Its prefix started at ``b(j) + d - L``, so the request came at
-``b(j-1) + d - L + p - r``. Armed past the slope, the channel first writes
-symbol ``j + 2``. The request then lies after ``b(j-1)`` when
-``p >= L + r - d``, which gives 3 bonded symbols, and otherwise between
-``b(j-2)`` and ``b(j-1)``, which gives 4. Armed on the slope, it first writes
-symbol ``j + 1``, which gives 3 or fewer. The request can never lie before
-``b(j-2)``, because ``NSYM - L`` exceeds ``r + W``.
+``b(j-1) + d - L + p - r``. Wherever it arms in symbol ``j``, on the slope or
+past it, the channel first writes symbol ``j + 2``. The request then lies
+after ``b(j-1)`` when ``p >= L + r - d``, which gives 3 bonded symbols, and
+otherwise between ``b(j-2)`` and ``b(j-1)``, which gives 4. The request can
+never lie before ``b(j-2)``, because ``NSYM - L`` exceeds ``r + W``.
 
 The worst case is therefore 4, exactly the limit. It is reached when the
-request falls less than ``L + r - d - s`` samples before a boundary, so that
-the channel arms past the slope but still inside a prefix. At L = 64 and
-``thr`` = 12 that band is 62 samples wide for a channel level with the
-boundary, and at L = 256 it is 206.
+request falls less than ``L + r - d`` samples before a boundary, so that the
+channel arms inside a prefix or on the slope that follows it. For a channel
+level with the boundary that band is 78 samples wide at L = 64 and 270 at
+L = 256.
 
 The tap count ``PREAMBLE_TAPS`` is set after the first synthesis, within 32 to
 128, to bring the partition nearest 16,000 cells. The runs record gives the
@@ -657,3 +679,65 @@ pins changed are routed again, and the partition's views are written again.
 The limits allow at most 600 added cells and no moved one. The top's own
 layout is unchanged, with no cell added, removed or moved, and it takes the
 partition's new views.
+
+Repairs (ECO 2, release 1.5)
+----------------------------
+
+Release 1.5 mends six faults of release 1.2, each of which legal input at the
+ports could produce. It is made as a functional ECO on release 1.2's layouts,
+and the RTL change is a patch applied to copies of release 1.2's sources. No
+port, register address or identification value changes. The sections above
+state the mended behaviour.
+
+==================  ==========================================  ==========================================
+unit                fault                                       mend
+==================  ==========================================  ==========================================
+``aligner``         a stop during a locked channel's prefix     every first pair is taken, a stop pending
+                    lost the symbol                             or not, since the partition writes only
+                                                                symbols begun before it saw the stop
+``peak_detect``     a detector that armed on a peak's falling   the hold that waits for a group with
+                    slope locked up to ``s`` samples late       ``G = 0`` is set from reset
+``readout``         two placements within one delay overflowed  a front register takes the oldest entry
+                    the queue and started a readout early       of a full queue and keeps its time
+``channel_power``   in test mode a stopped channel kept         ``stop_req`` is held while the channel is
+                    writing pairs                               stopped in test mode
+``ditchling_sync``  a one-cycle ``all_stopped`` reached five    one ``clk_cfg`` synchronizer at the top
+                    separate synchronizers                      drives every node's ``all_stopped``
+``chan_control``    a lock lost late in a symbol cut it after   the lock is judged when the stop is seen
+                    a stop
+==================  ==========================================  ==========================================
+
+Physical ECO 2
+~~~~~~~~~~~~~~
+
+The ECO is made on release 1.2's routed layouts of both levels. Each level's
+new logic is a small patch module, synthesized alone, whose ports a binding
+ties to the released layout: inputs to released registers, ports and the
+released next state of a register, outputs to the next state of a released
+register or to a view. A view takes over the loads of a released signal that
+its name patterns select, so the released logic computes the mended function
+from the patch's value. Released cells whose outputs lose every load are
+removed. Every other released cell is locked in place, and the ports, pins,
+outline and clock tree are kept, with the new registers as new sinks. The
+patched design's synthesis is the reference for equivalence.
+
+- Partition. The peak detector's hold is a new register that resets high,
+  in place of the released one, and its value takes over the released
+  register's loads. The lock judged at a stop is a new register, and the
+  strip and the cut take ``stopping ? lock_at_stop : locked`` for the lock.
+  ``begin_symbol`` needs the lock only while no stop is seen, so it is
+  unchanged.
+- Top. The queue's next state, with the front register, is new logic, and
+  the released logic that computed it goes. The released due logic stays and
+  takes, as views, the front's time for ``start_time[0]``, a count of 3 while
+  the front is valid, and ``boundary`` only while the front is valid, which
+  gives exactly the mended due event. The aligners' stop terms take a tie
+  cell, the sequencers' ``stop_req`` next state passes through a test-mode
+  term, and the new synchronizer's level takes over the partitions' pins and
+  the top node's input.
+- The patch's nets are sized and buffered against slew, load and setup and
+  hold misses with every released cell and net kept. Only the changed nets
+  are routed again, and both levels' views are written again.
+
+The limits allow at most 600 added cells at each level and no moved one.
+The partition's ``all_stopped`` pin is now timed as a ``clk_cfg`` input.
