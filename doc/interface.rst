@@ -310,8 +310,9 @@ sample domain runs and loads its settings. The gates' open reports are still
 cleared by ``rst_n``, so ``pm_ack`` follows a raised ``pm_req`` only once the
 raw sample clock has run. A stop resets nothing in test mode, and the top holds
 the channel's ``stop_req`` high from the stop until the channel is restarted,
-so a channel stopped with ``pm_req`` writes nothing into the bond. A channel
-that has not been started since the release is held stopped the same way.
+so a channel stopped with ``pm_req`` writes nothing into the bond, although its
+detectors keep running and its status can show a lock. A channel that has not
+been started since the release is held stopped the same way.
 
 Scan chains
 -----------

@@ -204,6 +204,11 @@ loop follows peak jitter of a few samples without losing lock. If a peak and a
 preamble apply at the same sample, the preamble is used and the peak is
 dropped. ``locked`` is the LOCKED state.
 
+Once the flywheel is locked at the reset settings on a steady transmitter, a
+body starts between 8 samples early and 3 samples late against the
+transmitted body. The testbench holds every read-out symbol to that bound
+wherever it applies, and saw -1 to +3 samples on the mended design.
+
 Prefix strip and pairs (``cp_strip``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -472,7 +477,9 @@ follows from the sample ports. We count in ``clk_core`` rising edges.
 - Start. Readout ``k`` starts at ``S(k)``, the later of two edges: the first edge
   at or after boundary ``k``, plus ``D`` cycles, and the edge that takes the last
   beat of readout ``k - 1`` (the start of ``k - 1`` plus one cycle if that
-  readout was empty).
+  readout was empty). The one exception is the empty readout of a free-running
+  boundary inside a placement's back-dating, which is moved to the cycle before
+  the placed readout (see `Shared symbol counter (symbol_counter)`_).
 - Output. ``out_valid`` rises at ``S(k) + 5``, after the bank read, the
   macro's read, the capture, the skid and the output register.
 

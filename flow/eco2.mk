@@ -177,8 +177,9 @@ $(ECO2_TOP)/views/ditchling_sync.%.sdc: $(ECO2_TOP)/final/final.odb $(ECO2_PARTI
 	$(eco2_top_env) CONSTRAINTS=constraints/ditchling_sync.$*.sdc OUTPUT=$@ \
 	  $(call run_layout,flow/handoff_sdc.tcl,$(@D)/sdc_$*.log)
 
-$(ECO2_TOP)/final/ditchling_sync.png: $(ECO2_TOP)/final/final.odb flow/picture.tcl
-	DEF=$(ECO2_TOP)/final/final.def IMAGE=$@ $(PICTURE) flow/picture.tcl > $(@D)/picture.log 2>&1
+$(ECO2_TOP)/final/ditchling_sync.png: $(ECO2_TOP)/final/final.odb $(ECO2_PARTITION_VIEWS) flow/picture.tcl
+	DEF=$(ECO2_TOP)/final/final.def IMAGE=$@ PARTITION_LEF=$(ECO2_PARTITION)/views/sync_channel.lef $(PICTURE) \
+	  flow/picture.tcl > $(@D)/picture.log 2>&1
 
 # ECO 2, ALL OF IT
 .PHONY: eco2

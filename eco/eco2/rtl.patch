@@ -272,3 +272,16 @@ diff -ruN a/rtl/readout.sv b/rtl/readout.sv
    a_skid_room: assert property (@(posedge clk) disable iff (!rst_n)
      capture_valid |-> (skid_count < 3'(SKID_DEPTH)));
  
+diff -ruN a/rtl/sync_channel.sv b/rtl/sync_channel.sv
+--- a/rtl/sync_channel.sv
++++ b/rtl/sync_channel.sv
+@@ -263,4 +263,9 @@
+   // Scan chains are stitched in the layout flow.
+   assign scan_out = '0;
+ 
++  // CHECKS
++  // all_stopped comes from the top's clk_cfg synchronizer, so once high it stays high for a whole clk_cfg period.
++  a_stopped_level: assert property (@(posedge clk_core) disable iff (!rst_cfg_n)
++    $rose(all_stopped) |-> all_stopped[*3]);
++
+ endmodule
