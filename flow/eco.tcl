@@ -550,10 +550,14 @@ check_placement
 set fanout_limit $cts_cluster_size
 set leaf_reach [dbu 100.0]
 
+# A leaf drives registers, and no buffer, inverter or partition.
 proc is_leaf {net} {
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set masters [lmap inst $loads {[$inst getMaster] getName}]
   return [expr {[llength $loads] > 0 && [lsearch -exact [lmap inst $loads {cell_kind $inst}] buffer] < 0
-                && [lsearch -exact [lmap inst $loads {cell_kind $inst}] inverter] < 0}]
+                && [lsearch -exact [lmap inst $loads {cell_kind $inst}] inverter] < 0
+                && [lsearch -regexp $masters {^sg13g2_s?df}] >= 0
+                && [lsearch -exact [lmap inst $loads {[$inst getMaster] isBlock}] 1] < 0}]
 }
 
 

@@ -197,7 +197,7 @@ ECO2_CHECKS = CHECKS_DIR=build/checks_eco2 TOP_FINAL=$(ECO2_TOP)/final PARTITION
                XCHECK_RTL="$(call design_files,ditchling_sync_eco2)" EXIT_RTL="$(call design_files,ditchling_sync_eco2)" \
                EXIT_BENCH="$(ECO2)/tb/sample_source.sv $(ECO2)/tb/channel_model.sv $(ECO2)/tb/ditchling_tb.sv" \
                EXIT_PACKAGE=$(ECO2)/rtl/ditchling_pkg.sv SURVIVORS_RTL="$(call design_files,ditchling_sync_eco2)" \
-               SURVIVORS_PROOFS=$(ECO2)/tests/formal
+               SURVIVORS_PROOFS=$(ECO2)/tests/formal constraints_sync_channel=constraints/sync_channel_eco2
 
 .PHONY: checks-eco2
 

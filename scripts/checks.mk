@@ -274,6 +274,8 @@ VIEW_MODES ?= func shift
 
 view_dir_sync_channel = $(PARTITION_VIEW_DIR)
 view_dir_ditchling_sync = $(TOP_VIEW_DIR)
+constraints_sync_channel ?= constraints/sync_channel
+constraints_ditchling_sync ?= constraints/ditchling_sync
 final_dir_sync_channel = $(PARTITION_FINAL)
 final_dir_ditchling_sync = $(TOP_FINAL)
 view_inputs = LEVEL=$(1) ABSTRACT=$(view_dir_$(1))/$(1).lef LIBERTY=$(view_dir_$(1))/$(1)_%s.lib \
@@ -287,12 +289,12 @@ $(call run_check,STEP=abstract $(call view_inputs,$(1)) $(LAYOUT) scripts/view_r
 for mode in $(VIEW_MODES); do \
   for role in delivered project; do \
     $(call run_check,STEP=constraints ROLE=$$role MODE=$$mode DELIVERED=$(view_dir_$(1))/$(1).$$mode.sdc \
-      PROJECT=constraints/$(1).$$mode.sdc $(call view_inputs,$(1)) $(LAYOUT) scripts/view_readback.tcl, \
+      PROJECT=$(constraints_$(1)).$$mode.sdc $(call view_inputs,$(1)) $(LAYOUT) scripts/view_readback.tcl, \
       $(CHECKS_DIR)/views/$(1).$$mode.$$role.log) || failed=1; \
   done; \
 done; \
 for corner in $(VIEW_CORNERS); do \
-  $(call run_check,STEP=flat CORNER=$$corner PROJECT=constraints/$(1).func.sdc $(call view_inputs,$(1)) \
+  $(call run_check,STEP=flat CORNER=$$corner PROJECT=$(constraints_$(1)).func.sdc $(call view_inputs,$(1)) \
     $(LAYOUT) scripts/view_readback.tcl,$(CHECKS_DIR)/views/$(1).$$corner.flat.log) || failed=1; \
   python3 scripts/context_netlist.py --liberty $(view_dir_$(1))/$(1)_$$corner.lib --cell $(1) --top $(1)_context \
     --output $(CHECKS_DIR)/views/$(1).$$corner.context.v || failed=1; \

@@ -282,6 +282,6 @@ diff -ruN a/rtl/sync_channel.sv b/rtl/sync_channel.sv
 +  // CHECKS
 +  // all_stopped comes from the top's clk_cfg synchronizer, so once high it stays high for a whole clk_cfg period.
 +  a_stopped_level: assert property (@(posedge clk_core) disable iff (!rst_cfg_n)
-+    $rose(all_stopped) |-> all_stopped[*3]);
++    !all_stopped && $past(all_stopped) |-> $past(all_stopped, 2) && $past(all_stopped, 3));
 +
  endmodule
