@@ -29,6 +29,21 @@ ditchling_sync_eco1,setup_slack_ns,0.690417
 ditchling_sync_eco1,synth_cells,12337
 ditchling_sync_eco1,timed_endpoints,20586
 ditchling_sync_eco1,wire_length_um,2.06099e+06
+ditchling_sync_eco2,bench_readout_cycles,512
+ditchling_sync_eco2,bench_rejoin_symbols,3
+ditchling_sync_eco2,cell_area_um2,374313
+ditchling_sync_eco2,core_area_um2,7.48015e+06
+ditchling_sync_eco2,die_area_um2,7.54137e+06
+ditchling_sync_eco2,excepted_endpoints,6472
+ditchling_sync_eco2,exceptions,6
+ditchling_sync_eco2,hold_slack_ns,0.130019
+ditchling_sync_eco2,max_delays_ns,9.7
+ditchling_sync_eco2,period_ns,9.76562
+ditchling_sync_eco2,power_mw,183.134
+ditchling_sync_eco2,setup_slack_ns,0.692276
+ditchling_sync_eco2,synth_cells,12394
+ditchling_sync_eco2,timed_endpoints,20676
+ditchling_sync_eco2,wire_length_um,2.10091e+06
 sync_channel,bench_readout_cycles,512
 sync_channel,bench_rejoin_symbols,3
 sync_channel,cell_area_um2,299759
@@ -59,3 +74,18 @@ sync_channel_eco1,setup_slack_ns,1.30502
 sync_channel_eco1,synth_cells,16103
 sync_channel_eco1,timed_endpoints,14775
 sync_channel_eco1,wire_length_um,809574
+sync_channel_eco2,bench_readout_cycles,512
+sync_channel_eco2,bench_rejoin_symbols,3
+sync_channel_eco2,cell_area_um2,302548
+sync_channel_eco2,core_area_um2,942875
+sync_channel_eco2,die_area_um2,960616
+sync_channel_eco2,excepted_endpoints,4826
+sync_channel_eco2,exceptions,6
+sync_channel_eco2,hold_slack_ns,0.056327
+sync_channel_eco2,max_delays_ns,14.7
+sync_channel_eco2,period_ns,9.76562
+sync_channel_eco2,power_mw,37.119
+sync_channel_eco2,setup_slack_ns,1.30502
+sync_channel_eco2,synth_cells,16114
+sync_channel_eco2,timed_endpoints,14781
+sync_channel_eco2,wire_length_um,810831
