@@ -371,6 +371,34 @@ outcomes are stated under Power manager above, and every run checks that
 ``pm_ack`` moves only as ``pm_req`` has asked. A power manager that relies on
 these outcomes can read them as checked on the RTL and the routed netlists.
 
+Release 1.5
+-----------
+
+Release 1.5 mends six faults of release 1.2 by ECO 2 on its layouts (see the
+specification, Repairs), and ``make handoff`` delivers release 1.5. For the
+chip, against release 1.2:
+
+- The abstracts of both levels are the same files: outline, pins and
+  obstructions are unchanged.
+- The partition's ``all_stopped`` pin is a ``clk_cfg`` input, driven by the
+  top's one synchronizer, with the ring's 20 ns budget. Its other timing arcs
+  move by at most 0.004 ns at the slow corner.
+- The top's ``pm_req`` inputs now also reach the sequencers' test-mode
+  term: their setup requirement at the slow corner rises by up to 0.81 ns
+  (to 1.07 ns at the slowest input transition) and their hold requirement
+  falls by up to 0.73 ns, against a 10 ns period. No other functional port
+  arc moves by more than that.
+- The delivered constraints keep every budget; the partition's name
+  ``all_stopped`` under ``clk_cfg``, and both levels name other reference
+  registers for some budgets.
+- Software sees no new register and no changed ``id``. What changes at the
+  ports is the mended behaviour: a symbol begun before a stop is read out, a
+  restart that arms on a peak's slope locks on the next peak, readouts keep
+  their start times when two placements come within one delay, a channel
+  stopped in test mode writes nothing, every node takes a new ``L`` in the
+  same ``clk_cfg`` cycle, and a lock lost after a stop no longer cuts the
+  symbol.
+
 Hand-off views
 --------------
 
@@ -460,11 +488,11 @@ These bear on the chip's timing. The others, of the bench, the project's
 checks and ECO 1, are in the release notes (Known weaknesses), and those that
 bear on the top's sign-off verdict in the README (Status).
 
-- The timing models read the partition's ``stop_req`` and ``all_stopped``
-  0.72 and 0.67 ns optimistic at the slow corner, since these ports are
-  bounded only by a crossing bound that ignores clock latency and the models'
-  arcs count the capture register's. The top's sign-off reads the same arcs;
-  flat timing meets those paths by more than 5 ns.
+- The timing models read the partition's ``stop_req`` (and, up to release
+  1.2, ``all_stopped``) about 0.7 ns optimistic at the slow corner, since
+  these ports are bounded only by a crossing bound that ignores clock latency
+  and the models' arcs count the capture register's. The top's sign-off reads
+  the same arcs; flat timing meets those paths by more than 5 ns.
 - The partition's insertion behind its pins comes from its views' session,
   where the pins have no driver. At the top the ``clk_core`` pins' slew
   (0.10 ns) adds about 0.05 ns to it by the model, and the ``clk_cfg`` pins'

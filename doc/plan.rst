@@ -690,29 +690,13 @@ partition's new views.
 Repairs (ECO 2, release 1.5)
 ----------------------------
 
-Release 1.5 mends six faults of release 1.2, each of which legal input at the
-ports could produce. It is made as a functional ECO on release 1.2's layouts,
-and the RTL change is a patch applied to copies of release 1.2's sources. No
-port, register address or identification value changes. The sections above
-state the mended behaviour.
-
-==================  ==========================================  ==========================================
-unit                fault                                       mend
-==================  ==========================================  ==========================================
-``aligner``         a stop during a locked channel's prefix     every first pair is taken, a stop pending
-                    lost the symbol                             or not, since the partition writes only
-                                                                symbols begun before it saw the stop
-``peak_detect``     a detector that armed on a peak's falling   the hold that waits for a group with
-                    slope locked up to ``s`` samples late       ``G = 0`` is set from reset
-``readout``         two placements within one delay overflowed  a front register takes the oldest entry
-                    the queue and started a readout early       of a full queue and keeps its time
-``channel_power``   in test mode a stopped channel kept         ``stop_req`` is held while the channel is
-                    writing pairs                               stopped in test mode
-``ditchling_sync``  a one-cycle ``all_stopped`` reached five    one ``clk_cfg`` synchronizer at the top
-                    separate synchronizers                      drives every node's ``all_stopped``
-``chan_control``    a lock lost late in a symbol cut it after   the lock is judged when the stop is seen
-                    a stop
-==================  ==========================================  ==========================================
+Release 1.5 changes six units of release 1.2: ``aligner``, ``peak_detect``,
+``readout``, ``channel_power``, ``chan_control`` and the top's own logic in
+``ditchling_sync``, which now holds the one ``all_stopped`` synchronizer. The
+sections above state their behaviour. It is made as a functional ECO on
+release 1.2's layouts, and the RTL change is a patch applied to copies of
+release 1.2's sources. No port, register address or identification value
+changes.
 
 Physical ECO 2
 ~~~~~~~~~~~~~~

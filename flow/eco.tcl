@@ -462,7 +462,8 @@ utl::info FLW 125 "[llength $removed_names] registers replaced and $dropped rele
 
 # FIRST PLACES
 # Each new cell starts at the middle of the released cells and ports that it connects to, found through its new
-# neighbours where it has none of its own, and is then legalized around the locked cells.
+# neighbours where it has none of its own, and is then legalized around the locked cells. Macros and partitions are
+# no anchors: a net to all four partitions would put its driver in the middle of the die, far from its clock tree.
 set anchors {}
 foreach item $created {
   lassign $item inst
@@ -474,7 +475,7 @@ foreach item $created {
     }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {[dict exists $released_status [$other_inst getName]]} {
+      if {[dict exists $released_status [$other_inst getName]] && ![[$other_inst getMaster] isBlock]} {
         lappend points [centre $other_inst]
       }
     }

@@ -197,12 +197,14 @@ check-floorplan-cases: place-sync_channel
 	grep -q "^FAIL  8 chains" build/sync_channel/cases/broken_chain.log
 
 # PICTURES FOR THE DOCUMENTS
-# 1200 pixels wide, from the routed layouts of the last build: the README's, and the top's for a run record when RUN
-# is given.
+# 1200 pixels wide, from the routed layouts of the delivered build (ECO 2's): the README's, and the top's for a run
+# record when RUN is given.
 .PHONY: document-pictures
-document-pictures: build/sync_channel/final/final.odb build/ditchling_sync/final/final.odb
-	DEF=build/sync_channel/final/final.def IMAGE=doc/images/sync_channel.png IMAGE_WIDTH=1200 \
-	  $(PICTURE) flow/picture.tcl > build/sync_channel/final/picture_document.log 2>&1
-	DEF=build/ditchling_sync/final/final.def IMAGE=doc/images/ditchling_sync.png IMAGE_WIDTH=1200 $(TOP_VIEWS) \
-	  $(PICTURE) flow/picture.tcl > build/ditchling_sync/final/picture_document.log 2>&1
+document-pictures: build/sync_channel_eco2/final/final.odb build/ditchling_sync_eco2/final/final.odb \
+                   build/sync_channel_eco2/views/sync_channel.lef
+	DEF=build/sync_channel_eco2/final/final.def IMAGE=doc/images/sync_channel.png IMAGE_WIDTH=1200 \
+	  $(PICTURE) flow/picture.tcl > build/sync_channel_eco2/final/picture_document.log 2>&1
+	DEF=build/ditchling_sync_eco2/final/final.def IMAGE=doc/images/ditchling_sync.png IMAGE_WIDTH=1200 \
+	  PARTITION_LEF=build/sync_channel_eco2/views/sync_channel.lef \
+	  $(PICTURE) flow/picture.tcl > build/ditchling_sync_eco2/final/picture_document.log 2>&1
 	$(if $(RUN),cp doc/images/ditchling_sync.png runs/images/ditchling_sync_run$(RUN).png)
