@@ -31,19 +31,19 @@ ditchling_sync_eco1,timed_endpoints,20586
 ditchling_sync_eco1,wire_length_um,2.06099e+06
 ditchling_sync_eco2,bench_readout_cycles,512
 ditchling_sync_eco2,bench_rejoin_symbols,3
-ditchling_sync_eco2,cell_area_um2,374313
+ditchling_sync_eco2,cell_area_um2,374048
 ditchling_sync_eco2,core_area_um2,7.48015e+06
 ditchling_sync_eco2,die_area_um2,7.54137e+06
 ditchling_sync_eco2,excepted_endpoints,6472
 ditchling_sync_eco2,exceptions,6
-ditchling_sync_eco2,hold_slack_ns,0.130019
+ditchling_sync_eco2,hold_slack_ns,0.121518
 ditchling_sync_eco2,max_delays_ns,9.7
 ditchling_sync_eco2,period_ns,9.76562
-ditchling_sync_eco2,power_mw,183.134
-ditchling_sync_eco2,setup_slack_ns,0.692276
+ditchling_sync_eco2,power_mw,183.131
+ditchling_sync_eco2,setup_slack_ns,0.628776
 ditchling_sync_eco2,synth_cells,12394
 ditchling_sync_eco2,timed_endpoints,20676
-ditchling_sync_eco2,wire_length_um,2.10091e+06
+ditchling_sync_eco2,wire_length_um,2.0941e+06
 sync_channel,bench_readout_cycles,512
 sync_channel,bench_rejoin_symbols,3
 sync_channel,cell_area_um2,299759
