@@ -2,11 +2,12 @@ Release notes
 =============
 
 Each release is named by its commit. ``make`` at any later commit still builds
-release 1.1's databases, on which ECO 1 is made, and ``make signoff`` from a
-clean clone rebuilds release 1.1 and ECO 1 and signs off all four
-configurations: release 1.1 is judged by ``sync_channel`` and
+release 1.1's databases, on which ECO 1 is made, and ECO 1's, on which ECO 2
+is made. ``make signoff`` from a clean clone rebuilds all three and signs off
+all six configurations: release 1.1 is judged by ``sync_channel`` and
 ``ditchling_sync``, releases 1.2 to 1.4 by ``sync_channel_eco1`` and
-``ditchling_sync_eco1``. Every run named below is a row of the runs table,
+``ditchling_sync_eco1``, and release 1.5 by ``sync_channel_eco2`` and
+``ditchling_sync_eco2``. Every run named below is a row of the runs table,
 with its record.
 
 =======  =======  ================================================  ==========================================
@@ -23,11 +24,52 @@ release  commit   what changed                                      ``signoff ru
 1.4      3dac938  bench checks of a withdrawn restart and of a      ECO partition PASS, ECO top FAIL (mutants
                   chip reset during a stop or a restart; the        25 of 30), run 17
                   design, layouts and views of release 1.2
+1.5      3d3c76b  ECO 2: six faults mended at both levels, and      ECO 2 partition PASS, ECO 2 top PASS,
+                  thirteen rules stated in the specification        runs 19 and 20
 =======  =======  ================================================  ==========================================
 
 .. contents:: Sections
    :local:
    :depth: 1
+
+Release 1.5
+-----------
+
+Release 1.5 is ECO 2 on release 1.2's layouts, and ``make handoff`` delivers
+it. Verification from the ports found six faults of release 1.2, each
+produced by legal input: a stop during a locked channel's prefix lost its
+symbol; a restart that armed on a peak's falling slope locked up to 35
+samples late at L = 256 and read misaligned bodies out; two placements
+within one readout delay overflowed the readout's queue and started a
+readout early; a channel stopped in test mode began symbols again and filled
+its pair FIFO; a one-cycle ``all_stopped`` reached five separate
+synchronizers, so the nodes could take different prefix lengths; and a lock
+lost late in a symbol cut it after a stop. The specification states the
+mended behaviour (see its Repairs section), and the interface specification
+the test-mode stop and the partition's ``all_stopped`` as a ``clk_cfg`` pin.
+The same release adds thirteen rules to the specification and the interface
+specification that a reader had to guess before.
+
+Each fault has a test in the bench that fails on release 1.2 and passes on
+release 1.5; the record of runs 19 and 20 gives their lines. The ECO adds 9
+cells to the partition and removes 1, and adds 543 to the top and removes
+308, with no cell moved at either level. The abstracts are unchanged, and the
+integration notes (Release 1.5) give what the chip sees. Release 1.5's top is
+the first to be signed off: 26 of 30 mutants caught on its draw, which
+differs from release 1.2's because the RTL changed.
+
+=============================================  ==========================================  ==========================================
+configuration                                  ``make signoff`` (run 20)                   ``signoff run --release`` (run 20)
+=============================================  ==========================================  ==========================================
+``sync_channel_eco2`` (release 1.5)            ``SIGNOFF PASS``, 31 checks                 ``SIGNOFF PASS``, 31 checks
+``ditchling_sync_eco2`` (release 1.5)          ``SIGNOFF PASS``, 32 checks                 ``SIGNOFF PASS``, 32 checks
+=============================================  ==========================================  ==========================================
+
+The four older configurations gave run 18's verdicts in the same run, and
+every project check passed on the three builds (``make checks``, ``make
+checks-eco1`` and ``make checks-eco2``).
+
+Record: `run 20 record`_.
 
 After release 1.4
 -----------------
@@ -281,32 +323,33 @@ Record: `run 11 record`_.
 What is closed
 --------------
 
-At release 1.4 and after it, in full (the README gives the short list):
-the specification, interface and review tables, ECO 1 included; the
+At release 1.5, in full (the README gives the short list):
+the specification, interface and review tables, ECO 1 and ECO 2 included; the
 reference model, the RTL and the self-checking bench, with exact checks of
 every readout's start and of the sample-to-bank latency; constraints by
 level and mode, and the delivered constraints written from the routed
 levels; the flow to GDS at both levels, with the top's ``clk_core`` and
 ``clk_cfg`` trunks built by script before placement and their taps, drops
-and macro pins padded against each other; ECO 1 as a scripted stage on the
-released layouts, with its RTL and bench patches in ``eco/``; the views of
+and macro pins padded against each other; ECO 1 and ECO 2 as scripted stages on
+the released layouts, with their RTL and bench patches in ``eco/``; the views of
 both levels, read back by ``make check-views``; the root gate rules of the
 specification and their check around the top's bench (``make
 check-root-gates``, with its bad input); the bench's checks of a withdrawn
 restart, of a chip reset during a stop or a restart and of the handshake
 rule, with their bad inputs (``make check-handshake-cases``); the CI checks;
-the project's own checks on both builds, which all pass; both exit criteria
-(stop and restart under traffic, and recovery and removal on all 14 reset
-networks) on releases 1.1 to 1.4.
+the project's own checks on the three builds, which all pass; both exit
+criteria (stop and restart under traffic, and recovery and removal on all 14
+reset networks) on releases 1.1 to 1.5; the sign-off of both levels of
+release 1.5.
 
 The exit run
 ------------
 
 The exit run stops and restarts each channel once during the sustained
 workload (seed 1), on the RTL and on the routed netlists of both levels, and
-the tables agree. ECO 1's exit run gives the same table as release 1.1's
-(the record of ECO 1). In run 17, ``make checks`` and ``make checks-eco1``
-gave the figures of run 16:
+the tables agree. ECO 1's and ECO 2's exit runs give the same table as release
+1.1's. In run 20, ``make checks``, ``make checks-eco1`` and ``make
+checks-eco2`` gave the figures of runs 16 and 17:
 
 =======  ==========  =============  ========  ================  ==========  ==============
 channel  stop cycle  restart cycle  rejoin,   beats compared    mismatches  readout cycles
@@ -379,7 +422,20 @@ ECO 1:
   assertion, not at the ports.
 - The partition's assertions start only once their domain has been in reset
   at a clock edge, through a flag that exists in simulation only.
+- ECO 2: the top's sign-off rests on a draw of 30 mutants that differs from
+  release 1.2's, since the RTL changed; its four survivors are of kinds that
+  release 1.2's draw left too, and release 1.2's fifth (``offer_ki``) is not
+  in it. The empty readouts' start times are checked only by the RTL's
+  assertions, not by the bench, and the partitions' ``all_stopped`` level
+  only by an assertion that ECO 2 adds. The fault 6 test loses its lock by
+  shortened prefixes and a late step rather than the report's input, and a
+  stop in the few samples between a lost lock and the body's end, which
+  must cut at once, is not tested. ``long_prefix`` predicts free-running
+  boundaries across a change of L and passes because of when its stops
+  fall. The ``id`` registers are unchanged, so software cannot tell release
+  1.5 from release 1.2 by them.
 
+.. _run 20 record: ../runs/013_eco2.rst
 .. _run 18 record: ../runs/012_after_release_1_4.rst
 .. _run 17 record: ../runs/011_release_1_4.rst
 .. _run 16 record: ../runs/010_release_1_3.rst

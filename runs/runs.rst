@@ -48,6 +48,14 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 18   c049a51     ditchling_sync       sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `after release 1.4`_
 18   c049a51     sync_channel_eco1    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `after release 1.4`_
 18   c049a51     ditchling_sync_eco1  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `after release 1.4`_
+19   305eae3     sync_channel_eco2    release PASS    +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
+19   305eae3     ditchling_sync_eco2  release PASS    +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
+20   3d3c76b     sync_channel         sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `eco 2`_
+20   3d3c76b     ditchling_sync       sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `eco 2`_
+20   3d3c76b     sync_channel_eco1    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
+20   3d3c76b     ditchling_sync_eco1  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `eco 2`_
+20   3d3c76b     sync_channel_eco2    release PASS    +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
+20   3d3c76b     ditchling_sync_eco2  release PASS    +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -70,7 +78,12 @@ bench; its layouts gave every figure of run 16 (run 16's build was not kept
 for a byte comparison). Run 18 is ``make signoff`` from a fresh clone of
 c049a51, after release 1.4, with every figure of run 17 and the fourth bad
 input of the handshake checks in both builds' checks; its lock item needed
-a separate run (see its record). From run 7 the top's
+a separate run (see its record). Runs 19 and 20 are ECO 2 (release 1.5) on
+the layouts of release 1.2, levels ``sync_channel_eco2`` and
+``ditchling_sync_eco2``: run 19 its build, whole sign-off and release bars in
+the working build at commit 305eae3, and run 20 ``make signoff`` from a fresh
+clone of 3d3c76b, which signs off all six configurations, with the release
+bars on the two of ECO 2. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -88,3 +101,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _release 1.3: 010_release_1_3.rst
 .. _release 1.4: 011_release_1_4.rst
 .. _after release 1.4: 012_after_release_1_4.rst
+.. _eco 2: 013_eco2.rst
