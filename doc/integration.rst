@@ -404,8 +404,9 @@ Hand-off views
 
 ``make handoff`` collects the views of the last build in
 ``build/handoff/LEVEL/``, one folder for the top and one for the partition,
-whose views the top's netlist and parasitics need. Run 13 built every view
-with ``make signoff`` and read them back with ``make checks``.
+whose views the top's netlist and parasitics need. Run 20 built every view of
+release 1.5 with ``make signoff`` and read them back with ``make
+checks-eco2``.
 
 =====================  ============================  ========================  ========================
 file                   made by                       checked, partition        checked, top
@@ -504,6 +505,7 @@ bear on the top's sign-off verdict in the README (Status).
 Open items
 ----------
 
+Release 1.5's top is signed off (``ditchling_sync_eco2``, runs 19 and 20).
 The top is not signed off at releases 1.1 to 1.4: its sign-off is open on
 mutants alone (25 of 30 caught, against 26). The five survivors change nothing
 that a port shows, which the check's own proof leaves undecided and the
