@@ -53,20 +53,26 @@ proc new_net {name} {
   return $net
 }
 
-# Nets that carry the same signal as the given one, through buffers and inverter pairs, from the root of its tree,
-# with their number of loads.
-proc same_signal_nets {net} {
-  set wanted 0
+# The root of a signal's tree of buffers and inverters, and the signal's parity against it.
+proc signal_root {net} {
+  set parity 0
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [cell_kind [$driver getInst]] eq "other"} {
       break
     }
     if {[cell_kind [$driver getInst]] eq "inverter"} {
-      set wanted [expr {1 - $wanted}]
+      set parity [expr {1 - $parity}]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+  return [list $net $parity]
+}
+
+# Nets that carry the same signal as the given one, through buffers and inverter pairs, from the root of its tree,
+# with their number of loads.
+proc same_signal_nets {net} {
+  lassign [signal_root $net] net wanted
   set found {}
   set pending [list [list $net 0]]
   while {[llength $pending] > 0} {
@@ -268,17 +274,7 @@ proc literal_match {pattern name} {
 }
 
 proc signal_loads {net} {
-  set parity 0
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [cell_kind [$driver getInst]] eq "other"} {
-      break
-    }
-    if {[cell_kind [$driver getInst]] eq "inverter"} {
-      set parity [expr {1 - $parity}]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
+  lassign [signal_root $net] net parity
   set found {}
   set pending [list [list $net $parity]]
   while {[llength $pending] > 0} {

@@ -17,6 +17,16 @@ def plain(name):
     return name[1:].strip() if name.startswith("\\") else name
 
 
+def add_ports(ports, direction, _, high, low, names):
+    for name in names.split(","):
+        name = plain(name)
+        if high is None:
+            ports[name] = direction
+        else:
+            for bit in range(int(low), int(high) + 1):
+                ports[f"{name}[{bit}]"] = direction
+
+
 def parse(path):
     ports = {}
     cells = {}
@@ -26,14 +36,7 @@ def parse(path):
             line = line.rstrip()
             match = PORT.match(line)
             if match and current is None:
-                direction, _, high, low, names = match.groups()
-                for name in names.split(","):
-                    name = plain(name)
-                    if high is None:
-                        ports[name] = direction
-                    else:
-                        for bit in range(int(low), int(high) + 1):
-                            ports[f"{name}[{bit}]"] = direction
+                add_ports(ports, *match.groups())
                 continue
             match = INSTANCE.match(line)
             if match and match.group(1) not in ("module", "wire", "input", "output"):

@@ -1,37 +1,28 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco_cones import OUTPUT_PINS, add_ports, is_register, plain, tcl_word
 
 # The cells of a patch netlist as records for the layout's ECO stage. A binding file ties each port of the patch to
 # the released layout: inputs to a register's value, a pin's net, a port, a shared reset or a register's released
 # next state; outputs to a register's next state or to a view that takes over some loads of a released signal.
 # Registers of the patch take the names that the patched design's synthesis gives them.
-OUTPUT_PINS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO", "GCLK"}
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s+)?([^;]+);", re.M)
 INVERTER = "sg13g2_inv_1"
 
 
-def plain(name):
-    name = name.strip()
-    return name[1:].strip() if name.startswith("\\") else name
-
-
 def parse(path):
     text = open(path).read()
     ports = {}
     for match in PORT.finditer(text):
-        direction, _, high, low, names = match.groups()
-        for name in names.split(","):
-            name = plain(name)
-            if high is None:
-                ports[name] = direction
-            else:
-                for bit in range(int(low), int(high) + 1):
-                    ports[f"{name}[{bit}]"] = direction
+        add_ports(ports, *match.groups())
     cells = {}
     for match in INSTANCE.finditer(text):
         master, name, body = match.groups()
@@ -43,10 +34,6 @@ def parse(path):
                 pins[pin.group(1)] = plain(pin.group(2))
         cells[plain(name)] = {"master": master, "pins": pins}
     return ports, cells
-
-
-def is_register(master):
-    return re.match(r"sg13g2_s?df", master) is not None
 
 
 def stores_complement(name):
@@ -80,10 +67,6 @@ def read_binding(path):
             words = [expand(word, value) if value is not None else word for word in [port, *args]]
             entries.append((words[0], kind, words[1:], f"{path}:{number}"))
     return entries
-
-
-def tcl_word(text):
-    return "{" + text + "}"
 
 
 def tcl(value):
