@@ -71,6 +71,10 @@ checks-eco1`` and ``make checks-eco2``).
 
 Record: `run 20 record`_.
 
+After release 1.5, commit 8b82be5 rearranges the ECO scripts without
+changing any result: run 21, ``make signoff`` from a fresh clone of it,
+rebuilt every layout and GDS of run 20 byte for byte with the same verdicts.
+
 After release 1.4
 -----------------
 

@@ -214,6 +214,18 @@ routed netlists, all five survivors' proofs, and the strict antenna check::
 The sign-off's antenna item passed on every configuration, and its tool row
 in the pending list stays as it was.
 
+Run 21
+------
+
+Commit 8b82be5 rearranged the ECO scripts after release 1.5 (one procedure
+for the climb to a signal's root, and the patch generator taking the cone
+generator's netlist helpers). ``make signoff`` from a fresh clone of it took
+69 minutes, rebuilt every DEF and GDS of run 20 byte for byte, gave the same
+six verdicts (``SIGNOFF PASS`` on both ECO 2 configurations) and passed
+every project check on the three builds (``all checks passed`` three
+times). The release bars were not run again, since nothing that they judge
+changed.
+
 What was not done
 -----------------
 

@@ -56,6 +56,8 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 20   3d3c76b     ditchling_sync_eco1  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `eco 2`_
 20   3d3c76b     sync_channel_eco2    release PASS    +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
 20   3d3c76b     ditchling_sync_eco2  release PASS    +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
+21   8b82be5     sync_channel_eco2    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
+21   8b82be5     ditchling_sync_eco2  sign-off PASS   +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -83,7 +85,9 @@ the layouts of release 1.2, levels ``sync_channel_eco2`` and
 ``ditchling_sync_eco2``: run 19 its build, whole sign-off and release bars in
 the working build at commit 305eae3, and run 20 ``make signoff`` from a fresh
 clone of 3d3c76b, which signs off all six configurations, with the release
-bars on the two of ECO 2. From run 7 the top's
+bars on the two of ECO 2. Run 21 is ``make signoff`` again from a fresh
+clone of 8b82be5, after a rearrangement of the ECO scripts; its other four
+configurations gave run 20's verdicts too. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the

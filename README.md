@@ -99,8 +99,10 @@ The rest are under Known weaknesses in the
 ## Releases
 
 Each release is named by its commit; its notes are in the
-[release notes](doc/releases.rst). The commits after release 1.5 add records
-only: the results of run 20 in the README, the release notes and the runs.
+[release notes](doc/releases.rst). The commits after release 1.5 add the
+records of runs 20 and 21 and one rearrangement of the ECO scripts (commit
+8b82be5); run 21, `make signoff` from a fresh clone of 8b82be5, rebuilt every
+layout and GDS of run 20 byte for byte and gave its six verdicts.
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
