@@ -29,7 +29,8 @@ build/%/synth/synth.v: $$(call design_files,$$*) designs/%.json constraints/%.sd
 
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off, ECO 1's and ECO 2's on their patched sources too, the root gate check on the RTL with its
-# bad input, the bench's handshake checks on their bad inputs, the documents' links with their bad input, the partition's flow through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
+# bad input, the bench's handshake checks on their bad inputs, the documents' links with their bad input, the body start
+# measurement on ECO 2's RTL with its bad input, the partition's flow through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels. The top is judged early on its synthesized netlist; where
 # no routed partition views exist yet, paths into the partitions are left out of that run.
 .PHONY: ci ci-function ci-layout ci-early
 
@@ -46,6 +47,8 @@ ci-function: eco1-sources eco2-sources
 	signoff run signoff/ditchling_sync_eco2.toml --only lock,design --out build/signoff/ci.ditchling_sync_eco2
 	$(MAKE) --no-print-directory check-root-gates-rtl check-root-gates-case check-handshake-cases \
 	  check-links check-links-case CHECKS_DIR=build/checks_ci
+	$(MAKE) --no-print-directory check-body-start check-body-start-case CHECKS_DIR=build/checks_ci \
+	  BODY_START_RTL="$(call design_files,ditchling_sync_eco2)"
 
 ci-layout: place-sync_channel equiv-place-sync_channel check-floorplan-sync_channel check-floorplan-cases
 

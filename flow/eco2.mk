@@ -188,7 +188,8 @@ eco2: eco2-partition-final eco2-partition-views eco2-top eco2-top-views $(ECO2_P
       $(ECO2_TOP)/final/ditchling_sync.png
 
 # PROJECT CHECKS OF THE ECO 2 BUILD
-# Every project check on ECO 2's layouts, netlists, views, sign-off runs and patched sources.
+# Every project check on ECO 2's layouts, netlists, views, sign-off runs and patched sources, and the body start
+# measurement on its RTL.
 ECO2_CHECKS = CHECKS_DIR=build/checks_eco2 TOP_FINAL=$(ECO2_TOP)/final PARTITION_FINAL=$(ECO2_PARTITION)/final \
                TOP_CHAINS=$(ECO2_TOP)/eco/scan_chains.txt PARTITION_CHAINS=$(ECO2_PARTITION)/eco/scan_chains.txt \
                PARTITION_ABSTRACT=$(ECO2_PARTITION)/views/sync_channel.lef TOP_SYNTH=$(ECO2_TOP)/synth/synth.v \
@@ -206,4 +207,7 @@ checks-eco2: $(ECO2_SOURCES)
 	$(MAKE) --no-print-directory checks $(ECO2_CHECKS) || status=1; \
 	echo "== eco1-saturation"; \
 	$(MAKE) --no-print-directory check-eco1-saturation CHECKS_DIR=build/checks_eco2 ECO1_PROOF_TREE=$(ECO2) || status=1; \
+	echo "== body-start"; \
+	$(MAKE) --no-print-directory check-body-start check-body-start-case CHECKS_DIR=build/checks_eco2 \
+	  BODY_START_RTL="$(call design_files,ditchling_sync_eco2)" || status=1; \
 	test $$status -eq 0

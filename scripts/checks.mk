@@ -8,7 +8,8 @@ CHECKS := utilization reset-report flat-timing scan-shift reset-xcheck exit-rest
 .PHONY: checks $(addprefix check-,$(CHECKS)) check-scan-shift-sync_channel check-scan-shift-ditchling_sync \
         check-reset-xcheck-rtl check-reset-xcheck-netlist check-exit-restart check-exit-restart-rtl \
         check-exit-restart-netlist check-views check-scripts-cases check-root-gates check-root-gates-rtl \
-        check-root-gates-netlist check-root-gates-case check-handshake-cases check-links check-links-case
+        check-root-gates-netlist check-root-gates-case check-handshake-cases check-links check-links-case \
+        check-body-start check-body-start-case
 
 SUBMAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -215,6 +216,39 @@ check-handshake-cases:
 	  "^ERROR .*ring: channel [0-3] status. stopped since a chip reset during a stop of channel [0-3] and a restart of channel [0-3] .* expected 0000"); \
 	held=$$?; \
 	test $$dropped -eq 0 -a $$after -eq 0 -a $$late -eq 0 -a $$held -eq 0
+
+# BODY START
+# The measurement behind the body start accuracy in the specification (Timing flywheel): the top's RTL with symbols of
+# random phase at the reset settings, BODY_START_SEEDS runs of 2.5 ms each, three at a time. Each run fails where a
+# body lies outside BODY_START_BOUNDS or a first body after a lock does not start where its lock's peak lies; the
+# summary needs every run's verdict and sums their histograms into the report. Not part of 'checks', since the
+# figures are those of the delivered design: checks-eco2 and the continuous integration run it on ECO 2's sources.
+BODY_START_RTL ?= $(call design_files,ditchling_sync)
+BODY_START_SEEDS ?= $(shell seq 1 64)
+BODY_START_BOUNDS ?= +later_early=4 +later_late=6
+BODY_START_US ?= 2500
+
+check-body-start:
+	@mkdir -p $(CHECKS_DIR)/body_start
+	@printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS) $(BODY_START_RTL) tests/body_start/body_start_tb.sv \
+	  > $(CHECKS_DIR)/body_start/files.f
+	@rm -f $(CHECKS_DIR)/body_start/seed*.log
+	@printf '%s\n' $(BODY_START_SEEDS) | xargs -P 3 -I{} sh -c '$(call simulate_list,body_start_tb, \
+	  $(CHECKS_DIR)/body_start/files.f,FUNCTIONAL) +seed={} +duration_us=$(BODY_START_US) $(BODY_START_BOUNDS) \
+	  > $(CHECKS_DIR)/body_start/seed{}.log 2>&1' || true
+	@$(call run_check,python3 scripts/body_start.py --report $(CHECKS_DIR)/body_start/report.txt \
+	  $(foreach seed,$(BODY_START_SEEDS),$(CHECKS_DIR)/body_start/seed$(seed).log),$(CHECKS_DIR)/body_start.log)
+
+# The same measurement on a bad input: one run with the bound that the specification gave before the measurement,
+# 8 samples early to 3 late for every body, which that run breaks. The check passes when the run fails on a body
+# that starts more than 3 samples late.
+check-body-start-case:
+	@mkdir -p $(CASES_DIR)
+	@$(call case_run,check-body-start BODY_START_SEEDS=5 \
+	  BODY_START_BOUNDS="+first_early=8 +first_late=3 +later_early=8 +later_late=3",former_body_bound, \
+	  "^FAIL body start: .*seed5.log: ERROR at .*starts [4-9] samples after the body") \
+	  && grep -m1 -o 'channel [0-3].s .*starts [4-9] samples after the body' $(CASES_DIR)/former_body_bound.log \
+	  | sed 's/^/ok    former bound of 8 early to 3 late broken: /'
 
 # LINKS OF THE DOCUMENTS
 # The README's relative links and anchors, and the reStructuredText documents' references, files and anchors,
