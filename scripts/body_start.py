@@ -4,7 +4,8 @@
 Each run's log must hold its settings line, its skipped-peaks line, its three histograms and its verdict, once
 each; an error line, a missing or repeated line, or a line that does not parse fails the summary. The report gives,
 over all runs, the peaks' places against the transmitted symbols' last samples, and the starts of the first bodies
-after a lock and of the later bodies against the transmitted bodies, in samples (positive: late).
+after a lock, the settling bodies (1 to 7 after it) and the steady ones (8 and later) against the transmitted
+bodies, in samples (positive: late).
 """
 
 import argparse
@@ -20,12 +21,14 @@ SECTIONS = {
                         r" histogram((?: -?\d+:\d+)+)$"),
     "first": re.compile(r"^FIRST bodies after a lock: (\d+), from (-?\d+) to (-?\d+) samples \(bound -?\d+ to -?\d+\);"
                         r" histogram((?: -?\d+:\d+)+)$"),
-    "later": re.compile(r"^LATER bodies: (\d+), from (-?\d+) to (-?\d+) samples \(bound -?\d+ to -?\d+\), latest at body"
-                        r" \d+ after its lock; histogram((?: -?\d+:\d+)+)$"),
+    "settling": re.compile(r"^SETTLING bodies 1 to 7 after a lock: (\d+), from (-?\d+) to (-?\d+) samples"
+                           r" \(bound -?\d+ to -?\d+\); histogram((?: -?\d+:\d+)+)$"),
+    "steady": re.compile(r"^STEADY bodies 8 and later after a lock: (\d+), from (-?\d+) to (-?\d+) samples"
+                         r" \(bound -?\d+ to -?\d+\); histogram((?: -?\d+:\d+)+)$"),
     "verdict": re.compile(r"^ok body start seed (\d+)$"),
 }
-STARTS = {"settings": "BODY START", "skipped": "SKIPPED", "peaks": "PEAKS", "first": "FIRST", "later": "LATER",
-          "verdict": "ok body start"}
+STARTS = {"settings": "BODY START", "skipped": "SKIPPED", "peaks": "PEAKS", "first": "FIRST",
+          "settling": "SETTLING", "steady": "STEADY", "verdict": "ok body start"}
 
 
 def histogram(text):
@@ -73,8 +76,7 @@ def main():
     args = parser.parse_args()
 
     peaks = collections.Counter()
-    first = collections.Counter()
-    later = collections.Counter()
+    bodies = {name: collections.Counter() for name in ("first", "settling", "steady")}
     skipped = 0
     symbols = 0
     seeds = []
@@ -85,17 +87,18 @@ def main():
             symbols += int(found["settings"].group(3))
             skipped += sum(int(n) for n in found["skipped"].groups())
             peaks += histogram(found["peaks"].group(3))
-            first += histogram(found["first"].group(4))
-            later += histogram(found["later"].group(4))
-            for name in ("first", "later"):
+            for name, counts in bodies.items():
+                counts += histogram(found[name].group(4))
                 if int(found[name].group(1)) != sum(histogram(found[name].group(4)).values()):
                     raise ValueError(f"{path}: the {name} bodies' count and histogram differ")
     except (OSError, ValueError) as problem:
         print(f"FAIL body start: {problem}")
         return 1
-    if not peaks or not first or not later:
-        print("FAIL body start: no peaks or bodies measured")
+    if not peaks or not all(bodies.values()):
+        print("FAIL body start: no peaks, or no first, settling or steady bodies measured")
         return 1
+    first = bodies["first"]
+    later = bodies["settling"] + bodies["steady"]
 
     lines = [
         f"runs: {len(seeds)} (seeds {min(seeds)} to {max(seeds)}), {symbols} bonded symbols read out",
@@ -106,14 +109,25 @@ def main():
         f"first bodies after a lock: {sum(first.values())}, from {min(first)} to {max(first)} samples,"
         f" each where its lock's peak lies",
         f"  histogram {describe(first)}",
-        f"later bodies: {sum(later.values())}, from {min(later)} to {max(later)} samples,"
+    ]
+    for name, text in (("settling", "settling bodies (1 to 7 after a lock)"),
+                       ("steady", "steady bodies (8 and later after a lock)")):
+        counts = bodies[name]
+        lines += [
+            f"{text}: {sum(counts.values())}, from {min(counts)} to {max(counts)} samples,"
+            f" {100 * share(counts, 2):.2f}% within 2, {100 * share(counts, 3):.2f}% within 3",
+            f"  histogram {describe(counts)}",
+        ]
+    lines += [
+        f"later bodies, both together: {sum(later.values())}, from {min(later)} to {max(later)} samples,"
         f" {100 * share(later, 2):.2f}% within 2, {100 * share(later, 3):.2f}% within 3",
-        f"  histogram {describe(later)}",
     ]
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
-    print(f"ok body start: {len(seeds)} runs, later bodies from {min(later)} to {max(later)} samples")
+    steady = bodies["steady"]
+    print(f"ok body start: {len(seeds)} runs, later bodies from {min(later)} to {max(later)} samples,"
+          f" steady ones from {min(steady)} to {max(steady)}")
     return 0
 
 

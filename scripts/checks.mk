@@ -225,7 +225,7 @@ check-handshake-cases:
 # figures are those of the delivered design: checks-eco2 and the continuous integration run it on ECO 2's sources.
 BODY_START_RTL ?= $(call design_files,ditchling_sync)
 BODY_START_SEEDS ?= $(shell seq 1 64)
-BODY_START_BOUNDS ?= +later_early=4 +later_late=6
+BODY_START_BOUNDS ?= +later_early=4 +later_late=6 +steady_early=4 +steady_late=4
 BODY_START_US ?= 2500
 
 check-body-start:

@@ -10,14 +10,17 @@
 // Results: each body read out is placed by its first pair, at the stream sample where its channel wrote it, and
 // its start is taken against the nearest transmitted body (positive: late). Each peak is taken against the nearest
 // transmitted symbol's last sample. Bodies are counted by their place after the lock that began them: the first
-// body after a lock, and the later ones. The run fails when a body starts outside the bounds given, when the first
-// body after a lock does not start where the lock's peak lies (the lock loads the phase from that peak alone),
-// when a channel loses its lock, when a read-out pair is not one that its channel wrote, or when the readout or the
-// measurement cannot place what it sees. It counts the peaks that a locked flywheel skips (error beyond 16 samples).
+// body after a lock, the settling ones (the next seven) and the steady ones (from the eighth on). The later bounds
+// hold for every body after the first, the steady bounds for the steady ones too. The run fails when a body starts
+// outside the bounds given, when the first body after a lock does not start where the lock's peak lies (the lock
+// loads the phase from that peak alone), when a channel loses its lock, when a read-out pair is not one that its
+// channel wrote, or when the readout or the measurement cannot place what it sees. It counts the peaks that a
+// locked flywheel skips (error beyond 16 samples).
 //
 // This is a measurement bench: it watches the partitions' internal signals, which the sign-off bench may not.
 //
-// Plusargs: seed, duration_us, first_early, first_late, later_early, later_late (the bounds, in samples).
+// Plusargs: seed, duration_us, and the bounds in samples: first_early, first_late, later_early, later_late,
+// steady_early, steady_late.
 `timescale 1ns / 1ps
 
 module body_start_tb;
@@ -39,6 +42,8 @@ module body_start_tb;
   int first_late = 1000;
   int later_early = 1000;
   int later_late = 1000;
+  int steady_early = 1000;
+  int steady_late = 1000;
   int errors = 0;
 
   function automatic void error(string text);
@@ -266,11 +271,14 @@ module body_start_tb;
   int beat = 0;
   int bonded = 0;
   logic [7:0] symbol_index;
-  int counted [2];                            // first after a lock, later
-  int least [2] = '{1 << 30, 1 << 30};
-  int most [2] = '{-(1 << 30), -(1 << 30)};
-  int histogram [2][int];
-  int worst_rank = 0;
+  // Bodies by their place after their lock: the first, the next seven (while the lock's first peaks still weigh in
+  // the loop's sum), and the steady ones from the eighth on.
+  localparam int SETTLING = 8;
+  localparam string KIND_NAME [3] = '{"first body after a lock", "settling body", "steady body"};
+  int counted [3];
+  int least [3] = '{1 << 30, 1 << 30, 1 << 30};
+  int most [3] = '{-(1 << 30), -(1 << 30), -(1 << 30)};
+  int histogram [3][int];
 
   function automatic void judge_first_pair(int c, logic [63:0] pair);
     int t;
@@ -295,24 +303,19 @@ module body_start_tb;
       error($sformatf("bonded symbol %0d: channel %0d's first body after its lock starts %0d samples from the body, its lock peak %0d samples from the symbol's end",
                       symbol_index, c, body_offset(c, t), written_lock_peak[c][t]));
     o = body_offset(c, t);
-    kind = rank == 0 ? 0 : 1;
+    kind = rank == 0 ? 0 : rank < SETTLING ? 1 : 2;
     counted[kind]++;
     if (!histogram[kind].exists(o))
       histogram[kind][o] = 0;
     histogram[kind][o]++;
     if (o < least[kind])
       least[kind] = o;
-    if (o > most[kind]) begin
+    if (o > most[kind])
       most[kind] = o;
-      if (kind == 1)
-        worst_rank = rank;
-    end
-    if (kind == 0 && (o < -first_early || o > first_late))
-      error($sformatf("bonded symbol %0d: channel %0d's first body after its lock starts %0d samples %0s the body",
-                      symbol_index, c, o < 0 ? -o : o, o < 0 ? "before" : "after"));
-    if (kind == 1 && (o < -later_early || o > later_late))
-      error($sformatf("bonded symbol %0d: channel %0d's body %0d after its lock starts %0d samples %0s the body",
-                      symbol_index, c, rank, o < 0 ? -o : o, o < 0 ? "before" : "after"));
+    if ((kind == 0 && (o < -first_early || o > first_late)) || (kind > 0 && (o < -later_early || o > later_late))
+        || (kind == 2 && (o < -steady_early || o > steady_late)))
+      error($sformatf("bonded symbol %0d: channel %0d's %0s (body %0d after its lock) starts %0d samples %0s the body",
+                      symbol_index, c, KIND_NAME[kind], rank, o < 0 ? -o : o, o < 0 ? "before" : "after"));
   endfunction
 
   always @(posedge clk_core) begin
@@ -346,6 +349,8 @@ module body_start_tb;
     void'($value$plusargs("first_late=%d", first_late));
     void'($value$plusargs("later_early=%d", later_early));
     void'($value$plusargs("later_late=%d", later_late));
+    void'($value$plusargs("steady_early=%d", steady_early));
+    void'($value$plusargs("steady_late=%d", steady_late));
     void'($urandom(seed));
     for (int c = 0; c < 4; c++) begin
       offset[c] = $urandom_range(NSYM - 1);
@@ -369,8 +374,8 @@ module body_start_tb;
       if (losses[c] > 0)
         error($sformatf("channel %0d lost its lock %0d times on a steady transmitter", c, losses[c]));
     end
-    if (counted[0] == 0 || counted[1] == 0)
-      error("no body was read out after a lock, or none later");
+    if (counted[0] == 0 || counted[1] == 0 || counted[2] == 0)
+      error("no first, settling or steady body was read out");
     $display("BODY START seed %0d, %0d us, stream offsets %0d %0d %0d %0d, %0d bonded symbols read out", seed,
              duration_us, offset[0], offset[1], offset[2], offset[3], bonded);
     $display("SKIPPED peaks while locked, error beyond 16 samples: %0d %0d %0d %0d", skipped[0], skipped[1], skipped[2],
@@ -379,8 +384,11 @@ module body_start_tb;
              peaks[0], peaks[1], peaks[2], peaks[3], peak_least, peak_most, histogram_text(peak_histogram));
     $display("FIRST bodies after a lock: %0d, from %0d to %0d samples (bound %0d to %0d); histogram%s", counted[0],
              least[0], most[0], -first_early, first_late, histogram_text(histogram[0]));
-    $display("LATER bodies: %0d, from %0d to %0d samples (bound %0d to %0d), latest at body %0d after its lock; histogram%s",
-             counted[1], least[1], most[1], -later_early, later_late, worst_rank, histogram_text(histogram[1]));
+    $display("SETTLING bodies 1 to %0d after a lock: %0d, from %0d to %0d samples (bound %0d to %0d); histogram%s",
+             SETTLING - 1, counted[1], least[1], most[1], -later_early, later_late, histogram_text(histogram[1]));
+    $display("STEADY bodies %0d and later after a lock: %0d, from %0d to %0d samples (bound %0d to %0d); histogram%s",
+             SETTLING, counted[2], least[2], most[2], steady_early > later_early ? -later_early : -steady_early,
+             steady_late > later_late ? later_late : steady_late, histogram_text(histogram[2]));
     if (errors == 0)
       $display("ok body start seed %0d", seed);
     else
