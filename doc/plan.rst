@@ -204,10 +204,41 @@ loop follows peak jitter of a few samples without losing lock. If a peak and a
 preamble apply at the same sample, the preamble is used and the peak is
 dropped. ``locked`` is the LOCKED state.
 
-Once the flywheel is locked at the reset settings on a steady transmitter, a
-body starts between 8 samples early and 3 samples late against the
-transmitted body. The testbench holds every read-out symbol to that bound
-wherever it applies, and saw -1 to +3 samples on the mended design.
+Accuracy. The flywheel takes each peak as the last sample of a symbol. A
+peak's place is its distance from the transmitted symbol's last sample, and a
+body's start its distance from the transmitted body's first sample, both in
+samples and positive when late.
+
+- The first body after a lock starts at the place of the peak that locked the
+  flywheel, since the lock loads the phase from that peak alone.
+- Later, let ``y`` be the flywheel's lateness, the samples by which its phase
+  runs behind the transmitted symbols'. A body starts ``y`` samples late,
+  rounded up, and that is also what a peak is compared with, since the error
+  takes the phase's integer part. At the reset gains each peak moves ``y`` by
+  a quarter of its place less that rounded ``y``, and the drift by 0.066
+  samples a symbol for each sample of that difference. So ``y`` is a weighted sum of the places of the peaks since the
+  lock, each less its rounding (under a sample). The latest peak weighs a
+  quarter at once and 0.32 by the next peak, the ones before it 0.28, 0.24,
+  0.19 and so on, falling through zero after eight peaks. The weights sum to
+  1, and their magnitudes, the lock peak's included, to at most 1.79. With
+  every peak of a lock within ``S`` samples of its symbol's end and none of
+  them skipped (error beyond 16 samples), every body of that lock starts
+  within ``1.79 (S + 1)`` samples early and ``1.79 (S + 1) + 1`` late.
+- The peaks' places depend on the data, and no bound on them follows from the
+  data alone. ``M`` adds the magnitudes of the sum's two parts, so a sample
+  beside the apex, whose window holds one unrelated product, can exceed the
+  apex, and the group stage can pick a neighbouring group.
+
+Measured, not derived: on symbols of random phase and constant amplitude with
+no noise and no preamble, at the reset settings (``L = 64``), in 64 runs of
+2.5 ms with four channels each, peaks lay from 13 samples early to 14 late
+(59,946 peaks, 88.8% within 2 samples) and none was skipped. Every first body
+after a lock started at its lock peak's place (138 bodies), so between 13
+early and 14 late. The next seven bodies after a lock, while its first
+peaks still weigh in the sum, started from 3 samples early to 6 late (966
+bodies). The steady bodies, from the eighth after a lock on, started from 4
+samples early to 4 late (30,880 bodies; 98.6% within 2 samples and 99.9%
+within 3). The measurement is run 22.
 
 Prefix strip and pairs (``cp_strip``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,6 +58,7 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 20   3d3c76b     ditchling_sync_eco2  release PASS    +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
 21   8b82be5     sync_channel_eco2    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
 21   8b82be5     ditchling_sync_eco2  sign-off PASS   +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
+22   449994a     ditchling_sync_eco2  RTL measure     n/a      n/a      n/a      n/a       n/a    n/a           `body start`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -87,7 +88,9 @@ the working build at commit 305eae3, and run 20 ``make signoff`` from a fresh
 clone of 3d3c76b, which signs off all six configurations, with the release
 bars on the two of ECO 2. Run 21 is ``make signoff`` again from a fresh
 clone of 8b82be5, after a rearrangement of the ECO scripts; its other four
-configurations gave run 20's verdicts too. From run 7 the top's
+configurations gave run 20's verdicts too. Run 22 is the body start
+measurement on ECO 2's RTL (``make check-body-start``), which has no layout
+figures. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -106,3 +109,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _release 1.4: 011_release_1_4.rst
 .. _after release 1.4: 012_after_release_1_4.rst
 .. _eco 2: 013_eco2.rst
+.. _body start: 014_body_start.rst

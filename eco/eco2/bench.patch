@@ -97,17 +97,20 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      int first_index;
      int generation;
      bit measure;
-@@ -666,6 +669,106 @@
+@@ -666,6 +669,109 @@
        end
    endfunction
  
 +  // BODY START
 +  // Each body read out is placed in its channel's stream by its first pair alone, with no help from the model.
-+  // Once locked at the reset settings on a steady transmitter, a body starts at most BODY_EARLY samples before
-+  // and BODY_LATE samples after the transmitted one. A transmitter that steps after the channel's first symbol
-+  // read out since its restart exempts the channel until the next restart, and so do settings off their reset
-+  // values. A symbol sent as noise has no body to compare with, and the flywheel coasts through it. The pair
-+  // can also sit in the prefix, which repeats the body's end, so the nearest place is taken.
++  // Once its channel is locked at the reset settings on a steady transmitter, each body must start at most
++  // BODY_EARLY samples before and BODY_LATE samples after the transmitted one. That is tighter than the
++  // specification gives for symbols of random phase (Timing flywheel): this bench's symbols negate EDGE samples
++  // either side of each prefix match (sample_source), so that the metric falls steeply either side of its apex.
++  // A transmitter that steps after the channel's first symbol read out since its restart exempts the channel until
++  // the next restart, and so do settings off their reset values. A symbol sent as noise has no body to compare
++  // with, and the flywheel coasts through it. The pair can also sit in the prefix, which repeats the body's end,
++  // so the nearest place is taken.
 +  localparam int BODY_EARLY = 8;
 +  localparam int BODY_LATE = 3;
 +  localparam int BODY_SEARCH = 6000;      // accepted samples searched back for the pair
@@ -204,7 +207,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    function automatic void check_timing(int k);
      real earliest;
      real latest;
-@@ -736,6 +839,8 @@
+@@ -736,6 +842,8 @@
    int placements_inside;
    int starts_checked;
    real start_late_most;                   // ns after the earliest edge the statement allows
@@ -213,7 +216,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
  
    function automatic real edge_at_or_after(real t);
      return core_edge + $ceil((t - core_edge) / CORE_PERIOD - 1.0e-4) * CORE_PERIOD;
-@@ -796,6 +901,8 @@
+@@ -796,6 +904,8 @@
                          k, k - 1, free_early - placed, free_late - placed));
      end
      inside_expected = 0;
@@ -222,7 +225,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      boundary_early = placed;
      boundary_late = placed + CORE_PERIOD;
      boundary_index = k;
-@@ -804,7 +911,7 @@
+@@ -804,7 +914,7 @@
  
    // Readout k starts at the first edge at or after boundary k, plus D, or at the edge
    // that takes the last beat of the readout before if that is later. Readouts with an
@@ -231,7 +234,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    function automatic void check_start(int k);
      real start_at;
      real held_to;
-@@ -996,6 +1103,12 @@
+@@ -996,6 +1106,12 @@
      end
      if (bond_formed_at < 0)
        bond_formed_at = k;
@@ -244,7 +247,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
  
      if (have_index)
        for (int skipped = last_index + 1; skipped < k; skipped++)
-@@ -1188,6 +1301,9 @@
+@@ -1188,6 +1304,9 @@
      end
    end
  
@@ -254,7 +257,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    // OUT_READY
    int ready_mode;                         // 0 high, 1 random, 2 held low
    int ready_burst;
-@@ -1400,13 +1516,13 @@
+@@ -1400,13 +1519,13 @@
        @(posedge clk_core);
    endtask
  
@@ -271,7 +274,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
          return;
        @(posedge clk_core);
      end
-@@ -1450,9 +1566,11 @@
+@@ -1450,9 +1569,11 @@
      restart_t entry;
      stopping[c] = 0;
      generation[c]++;
@@ -283,7 +286,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      entry.first_index = -1;
      entry.measure = measure;
      entry.rejoin = -1;
-@@ -1461,6 +1579,15 @@
+@@ -1461,6 +1582,15 @@
      restart_log.push_back(entry);
    endfunction
  
@@ -299,7 +302,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    function automatic void note_counted_from(int c);
      foreach (restart_log[r])
        if (restart_log[r].channel == c && restart_log[r].generation == generation[c])
-@@ -1484,8 +1611,8 @@
+@@ -1484,8 +1614,8 @@
          ring_read(c + 1, 8'h06, status);
        if (status[1] !== 1'b1)
          error($sformatf("channel %0d: status never showed its settings loaded", c));
@@ -310,7 +313,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
        arm_on_slope[c] = 0;
        if (early_match_on_start[c]) begin
          first = source[c].symbol_after(stream_count[c] + 2);
-@@ -1516,6 +1643,7 @@
+@@ -1516,6 +1646,7 @@
          split_on_start[c] = 0;
        end
        hold_valid[c] = 0;
@@ -318,7 +321,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
        pin_start[c] = 1;
      end else begin
        window_first[c] = hold_valid[c] ? accepted[c] : accepted[c] - 4;
-@@ -2032,15 +2160,15 @@
+@@ -2032,15 +2163,15 @@
        if (!restart_log[r].measure || restart_log[r].rejoin >= 0)
          continue;
        c = restart_log[r].channel;
@@ -337,7 +340,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
                 armed_phase(c, restart_log[r].counted_from), restart_log[r].aim == "" ? "" : {" (", restart_log[r].aim, ")"});
        if (restart_log[r].aim != "" && restart_log[r].rejoin != 4)
          error($sformatf("channel %0d: the restart aimed at the worst case (%s) rejoined in %0d bonded symbols, not 4", c,
-@@ -2063,6 +2191,7 @@
+@@ -2063,6 +2194,7 @@
      if (dated_index >= 0)
        judge_placement(dated_valid_at - (delay_cycles(active_prefix) + BEAT_LEAD - PLACED_WRITE) * CORE_PERIOD, 0);
      $display("%s", latency_summary());
@@ -345,7 +348,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      $display("RUN %s: %0d readouts, symbols checked %0d %0d %0d %0d, %0d restarts, drops %0d %0d %0d %0d, %s, %0d core cycles, %0d errors%s",
               test_name, readouts_done, symbols_checked[0], symbols_checked[1], symbols_checked[2], symbols_checked[3], restarts_done,
               drops_seen[0], drops_seen[1], drops_seen[2], drops_seen[3],
-@@ -2291,7 +2420,7 @@
+@@ -2291,7 +2423,7 @@
      wait_bond(4'hF, 6);
      wait_symbols(1.5);
      stop_symbol_end(2, 1);
@@ -354,7 +357,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      start_channel(2, 1);
      wait_bond(4'hF, 6);
      wait_symbols(1);
-@@ -2387,7 +2516,7 @@
+@@ -2387,7 +2519,7 @@
    endtask
  
    // The request lands 16 to 24 samples after the transmitted start, so the locked
@@ -363,7 +366,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    task automatic stop_in_prefix(input int c);
      int t;
      int held;
-@@ -2404,6 +2533,65 @@
+@@ -2404,6 +2536,65 @@
        error($sformatf("channel %0d: the stop inside a prefix found no begun symbol", c));
    endtask
  
@@ -429,7 +432,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    task automatic wait_unlocked(input int c, input real limit_symbols);
      int waited;
      int limit;
-@@ -2625,10 +2813,72 @@
+@@ -2625,10 +2816,72 @@
      wait_symbols(6);
      if (shifted_symbols[0] == shifted)
        error("channel 0 wrote no symbol off its transmitted start after its step under the written gains");
@@ -502,7 +505,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    // Gains act only at events, so they are written in mid-symbol, far from the next
    // peak, and the model takes them at once.
    task automatic write_gains_running(input int c, input int value);
-@@ -2722,7 +2972,31 @@
+@@ -2722,7 +2975,31 @@
      source[0].noise_only = 0;
      wait_bond(4'hF, 8);
      wait_symbols(1);
@@ -535,7 +538,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    endtask
  
    task automatic test_ring();
-@@ -2843,6 +3117,7 @@
+@@ -2843,6 +3120,7 @@
        release_restart_most = ($realtime - released_at) / CORE_PERIOD;
      stopping[c] = 0;
      generation[c]++;
@@ -543,7 +546,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      window_first[c] = accepted[c] - 4;
      window_last[c] = window_first[c] + (CANDIDATES - 1) * CANDIDATE_STEP;
      restarts_done++;
-@@ -2974,6 +3249,119 @@
+@@ -2974,6 +3252,119 @@
      wait_cycles(10);
    endtask
  
@@ -663,7 +666,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    // CHIP RESET IN RUNNING TRAFFIC
    // Every clock runs on through the reset. Channels whose pm_req is high restart after the release and form a
    // bond, and the others stay stopped with their sample domains in reset.
-@@ -3137,6 +3525,7 @@
+@@ -3137,6 +3528,7 @@
      reset_in_traffic($sformatf("with channel %0d stopped", stopped_channel));
      rejoin_after_reset(stopped_channel);
      ring_reset_clears_losses(1);
@@ -671,7 +674,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      finish_run($sformatf(", pm_ack at most %0.1f cycles after a release, rejoin %0d symbols", release_restart_most, most_rejoin));
    endtask
  
-@@ -3214,9 +3603,133 @@
+@@ -3214,9 +3606,133 @@
        wait_bond(4'hF, 6);
      end
      wait_symbols(1);
@@ -805,7 +808,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    task automatic test_pending_prefix();
      bring_up(1);
      wait_bond(4'hF, 8);
-@@ -3252,9 +3765,93 @@
+@@ -3252,9 +3768,93 @@
      join
      wait_bond(4'hF, 6);
      wait_symbols(1);
@@ -899,7 +902,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
    function automatic void configure_test();
      for (int c = 0; c < 4; c++) begin
        lead[c] = random_below(40);
-@@ -3349,6 +3946,8 @@
+@@ -3349,6 +3949,8 @@
      placements_inside = 0;
      starts_checked = 0;
      start_late_most = 0.0;
@@ -908,7 +911,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      beat = 0;
      readouts_done = 0;
      readouts_started = 0;
-@@ -3367,6 +3966,12 @@
+@@ -3367,6 +3969,12 @@
      shared_most = 0.0;
      bounded_placements = 0;
      restarts_done = 0;
@@ -921,7 +924,7 @@ diff -ruN a/tb/ditchling_tb.sv b/tb/ditchling_tb.sv
      active_prefix = PREFIX_RESET;
      rst_n = 1'b0;
      test_mode = 1'b0;
-@@ -3404,6 +4009,14 @@
+@@ -3404,6 +4012,14 @@
        exit_mismatches[c] = 0;
        exit_readouts[c] = 0;
        exit_cycles_most[c] = 0;

@@ -21,7 +21,8 @@ views](doc/views_readback.rst), the [release notes](doc/releases.rst), and the
 Figures are those of release 1.5 (ECO 2's build), from run 20 in the runs
 table: the whole sign-off of `sync_channel_eco2` and `ditchling_sync_eco2`
 and `make checks-eco2` on the clean rebuild of commit 3d3c76b (run 19, in the
-working build, gave the same). Timing is at the slow corner (1.08 V, 125 C)
+working build, gave the same); the body start row is from run 22, the
+measurement on ECO 2's RTL at commit 449994a. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV and 0.3 ns setup uncertainty, and hold at the fast corner as
 well. Releases 1.2 to 1.4 are in the [release notes](doc/releases.rst), and
 the [record of ECO 2](runs/013_eco2.rst) compares them.
@@ -48,7 +49,7 @@ the [record of ECO 2](runs/013_eco2.rst) compares them.
 | static IR drop, both levels | <= 3% | 0.171% | `make checks-eco2` |
 | readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlists) | bench, exit run |
 | restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run |
-| body start once locked, steady transmitter | 8 samples early to 3 late | -1 to +3 samples | bench, every run, seeds 1 to 6 (run 19) |
+| body start once locked, steady transmitter (reset settings) | as specified (Timing flywheel): the first body after a lock at its lock peak's place; later bodies within 1.79 (S + 1) early and 1.79 (S + 1) + 1 late, S the farthest peak's place | measured on symbols of random phase: peaks 13 early to 14 late, so the first bodies too (each at its lock peak), the next seven bodies 3 early to 6 late, steady bodies (the eighth on) 4 early to 4 late (99.9% within 3) | `make check-body-start` (run 22) |
 | sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds (run 10) |
 | stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make checks-eco2` |
 | a stopped channel's clock stops at its root gate | as specified (Clock gate control) | every run on RTL and routed netlists | `make checks-eco2` (root gate check) |
@@ -74,7 +75,9 @@ of both levels: [release notes, The exit run](doc/releases.rst#the-exit-run).
   the root gate and handshake checks with their bad inputs; CI; the project's
   own checks on the three builds, which all pass; both exit criteria; the six
   faults that verification of release 1.2 found at the ports, each with its
-  test; thirteen rules that the specification and interface left to guess.
+  test; thirteen rules that the specification and interface left to guess;
+  the body start accuracy, derived for the first body after a lock and
+  measured on symbols of random phase for the later ones.
 - Signed off: release 1.5 at both levels, `sync_channel_eco2` and
   `ditchling_sync_eco2`, `SIGNOFF PASS` in `make signoff` and at the release
   bars (runs 19 and 20). It is the first release whose top is signed off.
@@ -100,9 +103,11 @@ The rest are under Known weaknesses in the
 
 Each release is named by its commit; its notes are in the
 [release notes](doc/releases.rst). The commits after release 1.5 add the
-records of runs 20 and 21 and one rearrangement of the ECO scripts (commit
-8b82be5); run 21, `make signoff` from a fresh clone of 8b82be5, rebuilt every
-layout and GDS of run 20 byte for byte and gave its six verdicts.
+records of runs 20 and 21, one rearrangement of the ECO scripts (commit
+8b82be5), and the body start measurement (run 22) with the accuracy that the
+specification now states from it; run 21, `make signoff` from a fresh clone of
+8b82be5, rebuilt every layout and GDS of run 20 byte for byte and gave its six
+verdicts.
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
@@ -124,7 +129,7 @@ is the project's sign-off.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of both ECO partitions' too, the root gate check on the RTL with its bad input, the bench's handshake checks on their bad inputs, the documents' links with their bad input, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, of both ECO partitions' too, the root gate check on the RTL with its bad input, the bench's handshake checks on their bad inputs, the documents' links with their bad input, the body start measurement on ECO 2's RTL with its bad input, the partition through global placement with its equivalence proof and floorplan checks, and the early sign-off of both levels |
 | `make synth` | synthesis of both levels |
 | `make place` | both levels through global placement |
 | `make gds` | both levels to GDS, with the partition's views |
@@ -133,7 +138,8 @@ is the project's sign-off.
 | `make handoff` | the hand-off views of release 1.5, both levels, in build/handoff: GDS, LEF, Liberty at three corners, netlist, SPEF, and the constraints of each mode as the timer wrote them |
 | `make checks` | the project's own checks: utilization, reset report, flat timing, clock insertion and skew, scan shift, unknowns after reset, the exit run on RTL and netlists, IR split, strict antenna rules on the top GDS, the read-back of the views, the proofs of the top's surviving mutants, the root gate check on RTL and netlists with its bad input, the bad inputs of the bench's handshake checks (about 30 minutes) |
 | `make checks-eco1` | the same checks on ECO 1's build, with the proof that `losses` saturates (about 27 minutes) |
-| `make checks-eco2` | the same checks on ECO 2's build, with the same proof |
+| `make checks-eco2` | the same checks on ECO 2's build, with the same proof and the body start measurement on its RTL |
+| `make check-body-start` | the body start measurement: 64 runs of 2.5 ms of the top's RTL on symbols of random phase at the reset settings, summed into a report (ECO 2's RTL in `make checks-eco2`) |
 | `make second-placement` | the top placed again at another density and routed, with its clock report |
 | `make signoff` | release 1.1, ECO 1 and ECO 2 from a clean build to GDS, then the whole sign-off of the six configurations and the three builds' checks |
 
