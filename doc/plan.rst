@@ -207,7 +207,10 @@ dropped. ``locked`` is the LOCKED state.
 Accuracy. The flywheel takes each peak as the last sample of a symbol. A
 peak's place is its distance from the transmitted symbol's last sample, and a
 body's start its distance from the transmitted body's first sample, both in
-samples and positive when late.
+samples and positive when late. The first two statements below hold for a
+lock in which the flywheel applies one peak in every symbol (none missing and
+none skipped for an error beyond 16 samples) and no preamble; the third says
+what a preamble or a symbol without a peak does instead.
 
 - The first body after a lock starts at the place of the peak that locked the
   flywheel, since the lock loads the phase from that peak alone.
@@ -216,14 +219,23 @@ samples and positive when late.
   rounded up, and that is also what a peak is compared with, since the error
   takes the phase's integer part. At the reset gains each peak moves ``y`` by
   a quarter of its place less that rounded ``y``, and the drift by 0.066
-  samples a symbol for each sample of that difference. So ``y`` is a weighted sum of the places of the peaks since the
-  lock, each less its rounding (under a sample). The latest peak weighs a
+  samples a symbol for each sample of that difference. So ``y`` is a
+  weighted sum of the places of the peaks since the lock, each less its
+  rounding (under a sample). The latest peak weighs a
   quarter at once and 0.32 by the next peak, the ones before it 0.28, 0.24,
   0.19 and so on, falling through zero after eight peaks. The weights sum to
   1, and their magnitudes, the lock peak's included, to at most 1.79. With
-  every peak of a lock within ``S`` samples of its symbol's end and none of
-  them skipped (error beyond 16 samples), every body of that lock starts
-  within ``1.79 (S + 1)`` samples early and ``1.79 (S + 1) + 1`` late.
+  every peak of such a lock within ``S`` samples of its symbol's end, every
+  body of that lock starts within ``1.79 (S + 1)`` samples early and
+  ``1.79 (S + 1) + 1`` late.
+- A preamble corrects the phase as a peak does, by a quarter of its own error
+  at the reset gains, and is applied within the symbol that carries it, so
+  one in the symbol after the lock peak's moves the first body off that
+  peak's place. A symbol in which no peak is applied leaves the phase to the
+  drift alone, which nothing corrects until the next peak: the flywheel runs
+  on at a rate that the later peaks would have cancelled, for up to three
+  such symbols in a row before the lock ends, and the bound above does not
+  hold for that lock.
 - The peaks' places depend on the data, and no bound on them follows from the
   data alone. ``M`` adds the magnitudes of the sum's two parts, so a sample
   beside the apex, whose window holds one unrelated product, can exceed the

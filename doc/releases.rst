@@ -443,6 +443,11 @@ ECO 1:
   but the peaks' places and the later bodies' range are measurements (run 22:
   64 runs, about 60,000 peaks and 32,000 later bodies), at ``L = 64``, the
   reset settings, steady clocks and no noise only; rarer data can go further.
+  The derivation holds only for a lock with a peak in every symbol and no
+  preamble: a preamble moves the phase by its own error, even before the
+  first body, and a symbol without a peak leaves the drift uncorrected, and
+  no figure is given or measured for either. The measurement's stream has
+  no preamble; the symbols in which no peak was declared were not counted.
   The measurement reads the partitions' internal signals, so it runs on the
   RTL only. The sign-off bench holds its own symbols, whose prefix edges are
   shaped, to 8 samples early and 3 late, tighter than the specification, so

@@ -79,7 +79,9 @@ followed over 400 symbols) gives the weights that the specification quotes:
 0.05, 0.02, then slightly negative, with magnitudes summing to 1.785 at most,
 the lock peak's included. Hence the derived bound of ``1.79 (S + 1)`` early
 and ``1.79 (S + 1) + 1`` late for a lock whose peaks lie within ``S`` samples
-of their symbols' ends. With the measured ``S`` of 14 that is about 27
+of their symbols' ends, with one applied peak in every symbol and no preamble,
+as the model assumes; the specification says what a preamble or a symbol
+without a peak does instead. With the measured ``S`` of 14 that is about 27
 samples either way, far wider than the bodies measured, since the peaks'
 places do not line up from symbol to symbol.
 
@@ -87,5 +89,6 @@ Not covered
 -----------
 
 Other prefix lengths, settings off their reset values, noise, clock offsets,
-restarts and ``out_ready`` stalls were not measured; the specification's
+restarts, ``out_ready`` stalls and preambles were not measured, and the
+symbols in which no peak was declared were not counted; the specification's
 figures are stated for the reset settings at L = 64.

@@ -49,7 +49,7 @@ the [record of ECO 2](runs/013_eco2.rst) compares them.
 | static IR drop, both levels | <= 3% | 0.171% | `make checks-eco2` |
 | readout of one bonded symbol | <= 512 cycles | 512 (RTL and routed netlists) | bench, exit run |
 | restart to rejoin | <= 4 symbols | 3 in the exit run; 4 at the worst phases (derived and directed) | bench, exit run |
-| body start once locked, steady transmitter (reset settings) | as specified (Timing flywheel): the first body after a lock at its lock peak's place; later bodies within 1.79 (S + 1) early and 1.79 (S + 1) + 1 late, S the farthest peak's place | measured on symbols of random phase: peaks 13 early to 14 late, so the first bodies too (each at its lock peak), the next seven bodies 3 early to 6 late, steady bodies (the eighth on) 4 early to 4 late (99.9% within 3) | `make check-body-start` (run 22) |
+| body start once locked, steady transmitter (reset settings) | as specified (Timing flywheel), for a lock with one applied peak in every symbol and no preamble: the first body after a lock at its lock peak's place; later bodies within 1.79 (S + 1) early and 1.79 (S + 1) + 1 late, S the farthest peak's place; a preamble or a symbol without a peak takes the lock outside this | measured on symbols of random phase: peaks 13 early to 14 late, so the first bodies too (each at its lock peak), the next seven bodies 3 early to 6 late, steady bodies (the eighth on) 4 early to 4 late (99.9% within 3) | `make check-body-start` (run 22) |
 | sample port to bank write | <= 12 cycles | 7.9 to 8.9 cycles | bench, 16 seeds (run 10) |
 | stop and restart under traffic, other channels | bit-exact | 0 mismatches, RTL and routed netlists | `make checks-eco2` |
 | a stopped channel's clock stops at its root gate | as specified (Clock gate control) | every run on RTL and routed netlists | `make checks-eco2` (root gate check) |
@@ -77,7 +77,8 @@ of both levels: [release notes, The exit run](doc/releases.rst#the-exit-run).
   faults that verification of release 1.2 found at the ports, each with its
   test; thirteen rules that the specification and interface left to guess;
   the body start accuracy, derived for the first body after a lock and
-  measured on symbols of random phase for the later ones.
+  measured on symbols of random phase for the later ones, for a lock with a
+  peak in every symbol and no preamble.
 - Signed off: release 1.5 at both levels, `sync_channel_eco2` and
   `ditchling_sync_eco2`, `SIGNOFF PASS` in `make signoff` and at the release
   bars (runs 19 and 20). It is the first release whose top is signed off.
