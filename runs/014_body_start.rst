@@ -1,5 +1,5 @@
-Body start accuracy: a measurement on symbols of random phase (run 22)
-======================================================================
+Body start accuracy: a measurement on symbols of random phase (runs 22 and 23)
+==============================================================================
 
 The specification (Timing flywheel) gave a bound of 8 samples early to 3 late
 for every body once the flywheel is locked at the reset settings on a steady
@@ -84,6 +84,69 @@ as the model assumes; the specification says what a preamble or a symbol
 without a peak does instead. With the measured ``S`` of 14 that is about 27
 samples either way, far wider than the bodies measured, since the peaks'
 places do not line up from symbol to symbol.
+
+Run 23
+------
+
+``make signoff`` in a fresh clone of 23fc6c2, the measurement's commits
+included, with a copy of the locked limits beside it, took 163 minutes. It
+rebuilt release 1.1, ECO 1 and ECO 2 and ended::
+
+   SIGNOFF PASS sync_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN ditchling_sync (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS sync_channel_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF OPEN ditchling_sync_eco1 (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+   SIGNOFF PASS sync_channel_eco2: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS ditchling_sync_eco2: 32 passed; not applicable: rebuilt, faults
+   all checks passed
+   all checks passed
+   all checks passed
+   == body-start
+   ok body start: 64 runs, later bodies from -4 to 6 samples, steady ones from -4 to 4
+   ok    former bound of 8 early to 3 late broken: channel 1's first body after a lock (body 0 after its lock) starts 8 samples after the body
+
+The lock item passed on all six configurations, and so did the record item
+(17 of 17). Every sign-off figure is run 20's: setup and hold slack of
++1.305 / +0.056 ns on the partitions, +0.690 / +0.119 ns on the tops of
+release 1.1 and ECO 1 and +0.629 / +0.122 ns on ECO 2's. The body start
+report is run 22's, line for line. ``make checks-eco2`` gave again the flat
+timing of +0.660 / +0.050 ns (func), skew of 0.502 ns on ``clk_core`` and
+the five survivors' proofs, and::
+
+   ok    sync_channel_eco2 VDD  0.068% of the supply, share 2.0%, 0.815 mV at clkbuf_leaf_21_clk_smp (406.06, 188.508)
+   ok    ditchling_sync_eco2 VSS  0.106% of the supply, share 1.0%, 1.28 mV at clkbuf_leaf_63_clk_core_trunk_tap3_clock (5900.6, 986.277)
+   ok    31 antenna rules in the report
+   ok    no antenna marker
+
+``make document-pictures RUN=23`` on run 23's layouts wrote the documents'
+pictures byte for byte as committed, and the top's is run 19's:
+
+.. image:: images/ditchling_sync_run19.png
+   :width: 100%
+
+The GDS files of the six configurations, for later comparison (MD5)::
+
+   8bddee2712be16d0078d1bf59663e289  sync_channel
+   8dc77a6c5d18026fb36b87c99f9ef0cc  ditchling_sync
+   143e6ff530feec070cfb82bd4b242ab3  sync_channel_eco1
+   78bf46f6ced8b3ac24ec554c6100c21e  ditchling_sync_eco1
+   31d4fd8461132daa12df45bd46979d9a  sync_channel_eco2
+   e0777ea52f2e4abe2a651732cdcd9b33  ditchling_sync_eco2
+
+The two tool rows of the pending list were tried again here. The mutants
+check still proves each survivor under a CPU limit of 20 s on the top, and
+the five survivors' proof logs of both older tops are empty, as before::
+
+   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof96.blif; strash; miter proof.aig; ...; dsat -C 1000'
+
+The sign-off's antenna item still reads the top's database, with the
+partition as its abstract, and passed on every configuration; the strict
+check stands in, as above. Both rows stay as they were.
+
+A first try with ``make -j3 signoff`` stopped at once: ``No rule to make
+target 'build/sync_channel_eco2/eco/eco_cells.tcl'``, since ECO 2's patch
+needs ECO 1's netlist, which no rule names as a target. ``make signoff`` ran
+one step at a time, as the README gives it.
 
 Not covered
 -----------

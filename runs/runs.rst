@@ -59,6 +59,12 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 21   8b82be5     sync_channel_eco2    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `eco 2`_
 21   8b82be5     ditchling_sync_eco2  sign-off PASS   +0.63    0        +0.122   0         0      7.54 mm2      `eco 2`_
 22   449994a     ditchling_sync_eco2  RTL measure     n/a      n/a      n/a      n/a       n/a    n/a           `body start`_
+23   23fc6c2     sync_channel         sign-off PASS   +1.31    0        +0.056   0         0      53.2 %        `body start`_
+23   23fc6c2     ditchling_sync       sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `body start`_
+23   23fc6c2     sync_channel_eco1    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `body start`_
+23   23fc6c2     ditchling_sync_eco1  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `body start`_
+23   23fc6c2     sync_channel_eco2    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `body start`_
+23   23fc6c2     ditchling_sync_eco2  sign-off PASS   +0.63    0        +0.122   0         0      7.54 mm2      `body start`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -90,7 +96,9 @@ bars on the two of ECO 2. Run 21 is ``make signoff`` again from a fresh
 clone of 8b82be5, after a rearrangement of the ECO scripts; its other four
 configurations gave run 20's verdicts too. Run 22 is the body start
 measurement on ECO 2's RTL (``make check-body-start``), which has no layout
-figures. From run 7 the top's
+figures. Run 23 is ``make signoff`` from a fresh clone of 23fc6c2, with the
+measurement in ECO 2's checks; it gave run 20's figures and six verdicts and
+run 22's measurement. From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the

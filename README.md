@@ -21,7 +21,8 @@ views](doc/views_readback.rst), the [release notes](doc/releases.rst), and the
 Figures are those of release 1.5 (ECO 2's build), from run 20 in the runs
 table: the whole sign-off of `sync_channel_eco2` and `ditchling_sync_eco2`
 and `make checks-eco2` on the clean rebuild of commit 3d3c76b (run 19, in the
-working build, gave the same); the body start row is from run 22, the
+working build, and run 23, from a fresh clone of 23fc6c2, gave the same);
+the body start row is from run 22, the
 measurement on ECO 2's RTL at commit 449994a. Timing is at the slow corner (1.08 V, 125 C)
 with 5% OCV and 0.3 ns setup uncertainty, and hold at the fast corner as
 well. Releases 1.2 to 1.4 are in the [release notes](doc/releases.rst), and
@@ -90,7 +91,7 @@ of both levels: [release notes, The exit run](doc/releases.rst#the-exit-run).
   proofs.
 - Open as a tool limit: the sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
-  stands in and has found no marker, runs 19 and 20 included.
+  stands in and has found no marker, runs 19, 20 and 23 included.
 
 Known weaknesses that bear on the top's verdict: its mutants are drawn from
 the RTL, so release 1.5's draw is not release 1.2's, and it meets its bar of
@@ -108,7 +109,9 @@ records of runs 20 and 21, one rearrangement of the ECO scripts (commit
 8b82be5), and the body start measurement (run 22) with the accuracy that the
 specification now states from it; run 21, `make signoff` from a fresh clone of
 8b82be5, rebuilt every layout and GDS of run 20 byte for byte and gave its six
-verdicts.
+verdicts, and run 23, the same from a fresh clone of 23fc6c2 with the
+measurement in ECO 2's checks, gave run 20's figures and verdicts and run
+22's measurement.
 
 | release | commit | what changed | `signoff run --release` |
 |---|---|---|---|
