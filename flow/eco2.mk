@@ -102,6 +102,12 @@ $(ECO2_PARTITION)/route/sync_channel.odb: $(ECO1_PARTITION)/final/final.odb $(EC
 
 $(ECO1_PARTITION)/eco/scan_chains.txt: $(ECO1_PARTITION)/route/sync_channel.odb ;
 
+# The patch reads ECO 1's netlists, written with their final databases, and the top's ECO its released chains,
+# written with the top's placement; named here so that a parallel make waits for them.
+$(ECO1_PARTITION)/final/final.v: $(ECO1_PARTITION)/final/final.odb ;
+$(ECO1_TOP)/final/final.v: $(ECO1_TOP)/final/final.odb ;
+build/ditchling_sync/place/scan_chains.txt: build/ditchling_sync/place/ditchling_sync.odb ;
+
 $(ECO2_PARTITION)/final/final.odb: $(ECO2_PARTITION)/route/sync_channel.odb flow/final.tcl \
                                    constraints/sync_channel_eco2.shift.sdc $(LAYOUT_COMMON)
 	mkdir -p $(@D)
