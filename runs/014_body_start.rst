@@ -149,7 +149,7 @@ needs ECO 1's netlist, which no rule names as a target. ``make signoff`` ran
 one step at a time, as the README gives it. Commit 0561408 names ECO 1's
 netlists and the top's released chains as products of the steps that write
 them; from a fresh clone of it, ``make -j3 gds views-sync_channel
-views-ditchling_sync pictures eco1 eco2`` took 4.7 minutes and built all 99
+views-ditchling_sync pictures eco1 eco2`` took 4.7 minutes and built all 63
 DEF, netlist, view and constraint files and all six GDS byte for byte as run
 23 did. The sign-off itself was not run in parallel.
 
