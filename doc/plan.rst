@@ -229,13 +229,16 @@ what a preamble or a symbol without a peak does instead.
   body of that lock starts within ``1.79 (S + 1)`` samples early and
   ``1.79 (S + 1) + 1`` late.
 - A preamble corrects the phase as a peak does, by a quarter of its own error
-  at the reset gains, and is applied within the symbol that carries it, so
-  one in the symbol after the lock peak's moves the first body off that
-  peak's place. A symbol in which no peak is applied leaves the phase to the
-  drift alone, which nothing corrects until the next peak: the flywheel runs
-  on at a rate that the later peaks would have cancelled, for up to three
-  such symbols in a row before the lock ends, and the bound above does not
-  hold for that lock.
+  at the reset gains, and is applied within the symbol that carries it, so one
+  in the symbol after the lock peak's can move the first body off that peak's
+  place. Whether it does follows from the rounding of the second statement: a
+  lock peak one sample late followed by a preamble at its body's exact place
+  leaves the lateness just under three quarters of a sample, which rounds up
+  to one, the lock peak's place. A symbol in which no peak is applied leaves
+  the phase to the drift alone, which nothing corrects until the next peak:
+  the flywheel runs on at a rate that the later peaks would have cancelled,
+  for up to three such symbols in a row before the lock ends, and the bound
+  above does not hold for that lock.
 - The peaks' places depend on the data, and no bound on them follows from the
   data alone. ``M`` adds the magnitudes of the sum's two parts, so a sample
   beside the apex, whose window holds one unrelated product, can exceed the

@@ -438,20 +438,22 @@ ECO 1:
   boundaries across a change of L and passes because of when its stops
   fall. The ``id`` registers are unchanged, so software cannot tell release
   1.5 from release 1.2 by them.
-- Body start accuracy (specification, Timing flywheel): the first body after
-  a lock is placed by derivation and checked at its lock peak in each run,
-  but the peaks' places and the later bodies' range are measurements (run 22:
-  64 runs, about 60,000 peaks and 32,000 later bodies), at ``L = 64``, the
-  reset settings, steady clocks and no noise only; rarer data can go further.
-  The derivation holds only for a lock with a peak in every symbol and no
-  preamble: a preamble moves the phase by its own error, even before the
-  first body, and a symbol without a peak leaves the drift uncorrected, and
-  no figure is given or measured for either. The measurement's stream has
-  no preamble; the symbols in which no peak was declared were not counted.
-  The measurement reads the partitions' internal signals, so it runs on the
-  RTL only. The sign-off bench holds its own symbols, whose prefix edges are
-  shaped, to 8 samples early and 3 late, tighter than the specification, so
-  a change that moves its peaks within the specification can fail it.
+- Body start accuracy (specification, Timing flywheel): the first body after a
+  lock is placed by derivation and checked at its lock peak in each run, but
+  the peaks' places and the later bodies' range are measurements (run 22: 64
+  runs, about 60,000 peaks and 32,000 later bodies), at ``L = 64``, the reset
+  settings, steady clocks and no noise only; rarer data can go further. The
+  derivation holds only for a lock with a peak in every symbol and no
+  preamble: a preamble moves the phase by a quarter of its own error at the
+  reset gains, even before the first body, and so can move that body off its
+  lock peak's place (specification, Timing flywheel), and a symbol without a
+  peak leaves the drift uncorrected, and no figure is given or measured for
+  either. The measurement's stream has no preamble; the symbols in which no
+  peak was declared were not counted. The measurement reads the partitions'
+  internal signals, so it runs on the RTL only. The sign-off bench holds its
+  own symbols, whose prefix edges are shaped, to 8 samples early and 3 late,
+  tighter than the specification, so a change that moves its peaks within the
+  specification can fail it.
 
 .. _run 20 record: ../runs/013_eco2.rst
 .. _run 18 record: ../runs/012_after_release_1_4.rst
