@@ -65,6 +65,8 @@ run  commit      level                stage reached   WNS ns   TNS ns   hold ns 
 23   23fc6c2     ditchling_sync_eco1  sign-off OPEN   +0.69    0        +0.119   0         0      7.54 mm2      `body start`_
 23   23fc6c2     sync_channel_eco2    sign-off PASS   +1.31    0        +0.056   0         0      53.7 %        `body start`_
 23   23fc6c2     ditchling_sync_eco2  sign-off PASS   +0.63    0        +0.122   0         0      7.54 mm2      `body start`_
+24   bcefeda     ditchling_sync       mutants OPEN    n/a      n/a      n/a      n/a       n/a    n/a           `tool rows`_
+24   bcefeda     ditchling_sync_eco2  antenna PASS    n/a      n/a      n/a      n/a       n/a    n/a           `tool rows`_
 ===  ==========  ===================  ==============  =======  =======  =======  ========  =====  ============  ==========================
 
 Synthesis slack is by ideal clocks and fan-out wires, before any repair.
@@ -98,7 +100,10 @@ configurations gave run 20's verdicts too. Run 22 is the body start
 measurement on ECO 2's RTL (``make check-body-start``), which has no layout
 figures. Run 23 is ``make signoff`` from a fresh clone of 23fc6c2, with the
 measurement in ECO 2's checks; it gave run 20's figures and six verdicts and
-run 22's measurement. From run 7 the top's
+run 22's measurement. Run 24 tries the two tool rows of the pending list
+again on a working build of bcefeda (six GDS byte for byte as run 23's): the
+top's mutants item alone and ECO 2's top's antenna item alone; both rows stay.
+From run 7 the top's
 last column counts its placed standard cells.
 Hold in run 3 is the worst over the slow, typical and fast corners (the fast
 corner binds), and so is run 9's, by the flow's timer on the build at the
@@ -118,3 +123,4 @@ flow's own placement density; its second placement is described in the record. U
 .. _after release 1.4: 012_after_release_1_4.rst
 .. _eco 2: 013_eco2.rst
 .. _body start: 014_body_start.rst
+.. _tool rows: 015_tool_rows.rst

@@ -88,10 +88,11 @@ of both levels: [release notes, The exit run](doc/releases.rst#the-exit-run).
   `ditchling_sync_eco1` (releases 1.2 to 1.4) still catch 25 of 30 mutants
   against 26, and their rows in the [pending list](signoff/pending) are tool
   items, with `make check-survivors` standing in for the check's undecided
-  proofs.
+  proofs (tried again in run 24, unchanged).
 - Open as a tool limit: the sign-off's antenna item leaves the nets across a
   partition's edge unjudged; the strict antenna check of the merged GDS
-  stands in and has found no marker, runs 19, 20 and 23 included.
+  stands in and has found no marker, runs 19, 20, 23 and 24 included (run 24
+  tried the item again, unchanged).
 
 Known weaknesses that bear on the top's verdict: its mutants are drawn from
 the RTL, so release 1.5's draw is not release 1.2's, and it meets its bar of
